@@ -1,0 +1,259 @@
+Gorgonea-DMM specification
+==========================
+
+Gorgonea-DMM resolves rays against displaced micro-meshes for one ray-tracing
+core. Traversal sends rays and test requests; each request names one base
+triangle, its subdivision level and up to 16 rays. The block reads the
+triangle's displacement block from L1, expands the triangle into
+micro-triangles, streams them past the ray lanes of eight tiles, and keeps the
+nearest hit of every ray. When traversal has marked a ray's last request and
+every request naming it is resolved, the ray's 128-bit record leaves on the
+east port. Ports, fields and registers are in the Gorgonea-DMM interface page.
+
+The block is built in ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C with 5%
+OCV, and hold is met at FF as well.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``gorgonea_dmm``
+     - spine units, twelve SRAMs, eight ``dmm_tile`` instances
+   * - tile
+     - ``dmm_tile``
+     - stream register, ``LANES_PER_TILE`` lanes, result unit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - 714 ps
+     - 10 ns
+     - datapath, SRAMs, tiles
+   * - ``cfg_clk``
+     - 4 ns
+     - 10 ns
+     - west register port, asynchronous to ``clk``
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks in both
+modes. In mode ``func`` ``scan_en`` is 0; in mode ``shift`` it is 1 and both
+clocks run at 100 MHz. Capture at speed is not signed off.
+
+Data flow
+---------
+
+A ray is written into the ray intake SRAMs at the row of its ID and marked
+stored. A request takes a free tag from the request table, is written into the
+table SRAMs, and is counted against each ray it names (pending count and last
+flag per ray). It then issues one North read. Returned beats are written into
+the displacement buffer at the tag.
+
+The scheduler takes requests in acceptance order. The oldest request is
+started when both of its beats have arrived (a flush request needs none), all
+of its rays are stored, the feeder's free vertex buffer is available, and at
+least 64 cycles have passed since the previous pass started. A request is
+streamed in passes of ``8 x LANES_PER_TILE`` ray slots, so a 16-ray request is
+one pass at two lanes and two back-to-back passes at one lane. Slot r of pass p
+(r counted from p x 8 x LANES_PER_TILE) is tested by tile r mod 8, lane
+r div 8.
+
+For each pass the ray loader reads the pass's rays, moves them into the base
+triangle's box frame and sends each to its lane's shadow register over the
+tile's load port. The feeder generates the level's micro-vertices into its free
+vertex buffer, then streams the micro-triangles, one per cycle, into the feeder
+output register. The stream passes tile 0 to tile 3, the turn register, and
+tile 4 to tile 7, one cycle per hop, so the last tile's input register is
+reached nine cycles after the feeder output register. The first word of a
+pass copies each lane's shadow ray into its active ray. Every lane with an
+active ray sends exactly one result for the pass, a hit or a miss, to its
+tile's result unit, which adds the barycentrics and returns it to the spine's
+collector. The commit merges it into the ray's record.
+
+The 64-cycle pass spacing bounds the result rate: each tile produces at most
+``LANES_PER_TILE`` results per 64 cycles, so the result unit (one result per
+26 cycles) and the collector never overflow, and no credit is needed. Level-3
+passes are 64 micro-triangles long, so at two lanes a 16-ray level-3 request
+completes every 64 cycles and at one lane every 128, and the throughput goal
+``l3_batch_cycles x lanes_per_tile <= 128`` is met either way. Shorter levels
+run at one pass per 64 cycles.
+
+Micro-vertices
+--------------
+
+Level L has n = 2^L segments per edge. Grid point (i, j) of level L, with
+i + j <= n, lies at level-3 point (I, J) = (i, j) x 2^(3-L), with barycentric
+weights w = 8 - I - J, I and J (in eighths) on V0, V1 and V2. With displacement
+code c of point (I, J), the exact micro-vertex is
+
+.. code-block:: text
+
+   N = 2047 x 2^14 x (w V0 + I V1 + J V2) + (2047 x bias + scale x c) x (w D0 + I D1 + J D2)
+   P = N / (8 x 2047 x 2^14)
+
+per axis, which is the base point plus (bias + scale x c/2047) times the
+interpolated direction. P is rounded to the nearest integer, ties to even, and
+saturated to the signed 16-bit range. Level L generates (n+1)(n+2)/2 vertices
+(3, 6, 15 or 45), one per cycle. Every micro-triangle that shares a grid point
+receives the same 16-bit vertex.
+
+Micro-triangles are numbered in this order:
+
+.. code-block:: text
+
+   index = 0
+   for j in 0 .. n-1:
+     for i in 0 .. n-1-j:
+       upright  (i, j), (i+1, j), (i, j+1)            -> index++
+       if i < n-1-j:
+         inverted (i+1, j), (i+1, j+1), (i, j+1)      -> index++
+
+The three grid points are the micro-triangle's vertices A, B and C.
+
+Ray transform (ray loader)
+--------------------------
+
+Inputs are FP32 with denormals read as zero. Every FP32 result below that is
+denormal becomes zero of its sign.
+
+1. Box-frame origin: ``Ob[a] = (o[a] - offset[a]) x 2^s``, one FP32
+   subtraction rounded to nearest even, then an exact exponent change
+   (overflow gives infinity of the sign).
+2. Fixed origin: ``O[a] = round(Ob[a] x 16)``, to nearest even, saturated to
+   the signed 29-bit range (Q24.4; infinity saturates).
+3. Shear: ``sx = round(Sx x 2^16)``, ``sy = round(Sy x 2^16)``, to nearest
+   even, saturated to signed 18 bits.
+4. Sheared origin: ``cx = round((O[kx] x 2^16 - sx x O[kz]) / 2^17)``, to
+   nearest even, saturated to signed 21 bits; cy the same with ky and sy.
+   Units are 1/8.
+5. Depth origin: ``oz = O[kz]``.
+6. Depth scale: ``lz = Sz x 2^(-s-4)``, FP32, exact exponent change (underflow
+   gives zero of the sign, overflow infinity).
+7. tmin and tmax pass unchanged (denormals read as zero).
+
+Saturating cx changes no result: when the sheared origin lies more than 2^17
+box units from every vertex, all sheared x of the triangle share one sign and
+the test misses either way.
+
+Lane arithmetic
+---------------
+
+For a micro-vertex P with components (Px, Py, Pz) along (kx, ky, kz), in units
+of 1/8:
+
+.. code-block:: text
+
+   X = round((Px x 2^16 - sx x Pz) / 2^13) - cx          22-bit signed
+   Y = round((Py x 2^16 - sy x Pz) / 2^13) - cy
+   Z = Pz x 16 - oz                                      30-bit signed, units of 1/16
+
+Rounding is to nearest even. For micro-triangle A, B, C:
+
+.. code-block:: text
+
+   U = XC x YB - YC x XB        44-bit signed, exact
+   V = XA x YC - YA x XC
+   W = XB x YA - YB x XA
+   det = U + V + W              46-bit signed
+   num = U x ZA + V x ZB + W x ZC   77-bit signed, exact
+
+The triangle is a candidate when det is not zero and U, V and W are all at
+least zero or all at most zero. A zero edge value counts as inside, so a ray
+through a shared edge or vertex hits every micro-triangle that touches it, and
+the hit order below picks one.
+
+.. code-block:: text
+
+   q = fp32(num / det)          exact quotient, rounded to nearest even (0 when num is 0)
+   t = fp32(q x lz)             rounded to nearest even
+
+A denormal t becomes zero and t = -0 becomes +0. A candidate is a hit when t
+is finite and tmin <= t <= tmax in FP32 order (+0 equals -0; any comparison
+with a NaN is false).
+
+The lane keeps its pass's first hit with the least t. Because micro-triangles
+arrive in index order, this is the least (t, index) of the pass. The lane
+compares t after rounding, so two micro-triangles at different exact depths
+that round to one t are ordered by index.
+
+Barycentrics of the kept hit, in the result unit:
+
+.. code-block:: text
+
+   u = min(2^24 - 1, floor(|V| x 2^24 / |det|))
+   v = min(2^24 - 1, floor(|W| x 2^24 / |det|))
+
+A lane with no hit returns a miss: hit 0, t = +inf, base_id, index, u and v 0.
+
+Hit order and commit
+--------------------
+
+A record is nearer than another when its key (t, base_id, index) is less,
+compared field by field: t in FP32 order, then base_id and index as unsigned
+integers. A miss has the greatest t (+inf), and a stored record that is not
+valid compares as a miss. The lanes, the commit and the reference model use
+this one order.
+
+The commit holds one 128-bit record per ray in two banks (ray ID bit 0), each
+of two 64-bit register files, and a record-valid bit per ray in flops. Each
+bank completes one compare-and-replace per cycle: it reads the stored record
+(or the previous cycle's winner for the same ray, valid bit included) and
+writes the incoming record when it is a hit and strictly nearer. Every result,
+hit or miss, lowers the ray's pending count by one. When the count reaches
+zero and a last flag has been seen, the ray is marked finished. A finished
+ray's record is read from the register file and sent east (a miss record when
+it is not valid), after which its stored, valid, pending and last state is
+cleared and the ID is free.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - ``rst_n`` is synchronous, from the top's core reset synchronizer
+   * - ``st_in``
+     - 185
+     - in
+     - stream word into the tile's stream register
+   * - ``st_out``
+     - 185
+     - out
+     - the stream register, forwarded unchanged
+   * - ``ld_valid``, ``ld_lane``, ``ld_data``
+     - 1, 1, 217
+     - in
+     - lane ray into lane ``ld_lane``'s shadow register
+   * - ``hr_valid``, ``hr_ready``, ``hr_data``
+     - 1, 1, 128
+     - out, in, out
+     - result record to the collector
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1
+     - in, in, out
+     - one scan chain
+
+Stream word: bit 0 valid, 1 first, 2 last, 8:3 index, 40:9 base_id, 184:41
+vertices (vertex k axis a at 41 + 16(3k + a)). Lane ray: 7:0 ray ID, 9:8 kx,
+11:10 ky, 13:12 kz, 31:14 sx, 49:32 sy, 70:50 cx, 91:71 cy, 120:92 oz,
+152:121 lz, 184:153 tmin, 216:185 tmax.
+
+The load for a pass reaches a tile no earlier than ten cycles after the
+previous pass's first word left the feeder, so the shadow register is never
+overwritten before its ray has been copied.
