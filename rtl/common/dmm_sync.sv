@@ -1,0 +1,24 @@
+// Two-flop synchronizer for level signals entering the clk domain
+module dmm_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // rst_n is synchronous to clk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q <= '0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule
