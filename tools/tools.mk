@@ -1,0 +1,18 @@
+# Commands of the synthesis tool, the router, the simulator and the
+# equivalence checker, included by the top-level Makefile.
+
+# Thread count is fixed: the router's results repeat only at the same count.
+THREADS := 8
+
+# Synthesis: gatesyn running tools/synth.tcl, NAME=VALUE words follow
+SYNTHESIZE = gatesyn tools/synth.tcl threads=$(THREADS)
+
+# Router: laypnr running one stage script; LOG names its log
+ROUTER = laypnr -exit -no_splash -threads $(THREADS) -log $(LOG)
+
+# Simulator and equivalence checker
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck --config
+
+# Tool versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
