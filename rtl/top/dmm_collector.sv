@@ -1,0 +1,156 @@
+// Hit-return collector: eight tiles and the flush miss source into the two commit banks
+//
+// Every source has a one-entry holding register, and each commit bank takes
+// one held result per cycle from the sources whose ray ID bit 0 selects it.
+// An age matrix serves a bank's results in arrival order. Results that
+// arrived in the same cycle are taken round robin. The chosen result is
+// registered and is the bank's compare input in the next cycle.
+module dmm_collector
+  import dmm_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic [TILES-1:0]            hr_valid,
+  output logic [TILES-1:0]            hr_ready,
+  input  logic [TILES-1:0][HIT_W-1:0] hr_data,
+
+  input  logic                        flush_valid,
+  output logic                        flush_ready,
+  input  logic [7:0]                  flush_id,
+
+  output logic [1:0]                  result_valid,
+  output logic [1:0][HIT_W-1:0]       result_data
+);
+
+  localparam int SOURCES = TILES + 1;
+  localparam int FLUSH = TILES;
+
+  logic [SOURCES-1:0]              held;
+  logic [SOURCES-1:0]              bank_of;
+  logic [SOURCES-1:0]              load;
+  logic [SOURCES-1:0]              granted;
+  logic [TILES-1:0][HIT_W-1:0]     tile_entry;
+  logic [7:0]                      flush_entry;
+  logic [SOURCES-1:0][HIT_W-1:0]   source_record;
+  logic [SOURCES-1:0][SOURCES-1:0] older;
+  logic [1:0][SOURCES-1:0]         request;
+  logic [1:0][SOURCES-1:0]         oldest;
+  logic [1:0][SOURCES-1:0]         pool;
+  logic [1:0][SOURCES-1:0]         grant;
+  logic [1:0][SOURCES-1:0]         turn_mask;
+  logic [1:0][SOURCES-1:0]         turn_mask_next;
+  logic [1:0][HIT_W-1:0]           selected;
+
+  // Intake handshakes
+  assign hr_ready = ~held[TILES-1:0] & {TILES{rst_n}};
+  assign flush_ready = ~held[FLUSH] & rst_n;
+  assign load = {flush_valid & flush_ready, hr_valid & hr_ready};
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < TILES; s++) begin
+      if (load[s]) begin
+        tile_entry[s] <= hr_data[s];
+        bank_of[s] <= hr_data[s][HIT_RAY_ID];
+      end
+    end
+    if (load[FLUSH]) begin
+      flush_entry <= flush_id;
+      bank_of[FLUSH] <= flush_id[0];
+    end
+  end
+
+  // Held records
+  always_comb begin
+    for (int s = 0; s < TILES; s++) begin
+      source_record[s] = tile_entry[s];
+    end
+    source_record[FLUSH] = '0;
+    source_record[FLUSH][HIT_RAY_ID +: 8] = flush_entry;
+    source_record[FLUSH][HIT_T +: 32] = FP32_INF;
+  end
+
+  // Oldest first per bank, ties round robin
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        request[b][s] = held[s] && (bank_of[s] == b[0]);
+      end
+
+      for (int s = 0; s < SOURCES; s++) begin
+        oldest[b][s] = request[b][s];
+        for (int j = 0; j < SOURCES; j++) begin
+          if (j != s && request[b][j] && older[j][s]) begin
+            oldest[b][s] = 1'b0;
+          end
+        end
+      end
+
+      pool[b] = (|(oldest[b] & turn_mask[b])) ? (oldest[b] & turn_mask[b]) : oldest[b];
+
+      grant[b] = '0;
+      turn_mask_next[b] = turn_mask[b];
+      for (int s = SOURCES - 1; s >= 0; s--) begin
+        if (pool[b][s]) begin
+          grant[b] = '0;
+          grant[b][s] = 1'b1;
+          turn_mask_next[b] = '1 << (s + 1);
+        end
+      end
+    end
+  end
+
+  assign granted = grant[0] | grant[1];
+
+  // Result mux
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      selected[b] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        selected[b] = selected[b] | ({HIT_W{grant[b][s]}} & source_record[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      result_data[b] <= selected[b];
+    end
+  end
+
+  // Holding state and arrival order
+  // A newly loaded source is younger than every source that stays held, and
+  // sources loaded on the same edge are left unordered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      older <= '0;
+      turn_mask <= '0;
+      result_valid <= '0;
+    end else begin
+      held <= (held & ~granted) | load;
+      for (int i = 0; i < SOURCES; i++) begin
+        for (int j = 0; j < SOURCES; j++) begin
+          if (load[j]) begin
+            older[i][j] <= held[i] & ~granted[i];
+          end else if (load[i]) begin
+            older[i][j] <= 1'b0;
+          end
+        end
+      end
+      turn_mask <= turn_mask_next;
+      result_valid <= {|grant[1], |grant[0]};
+    end
+  end
+
+  // Tiles produce at most LANES_PER_TILE results per pass spacing, so a
+  // tile must always find its holding register free.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < TILES; s++) begin
+        collector_overflow: assert (!(hr_valid[s] && held[s]));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,208 @@
+// East unit: queues finished rays by ID and sends their records on the hit port
+//
+// A finished ray sets its bit in a 256-bit map. Each bank moves its lowest
+// finished row into a candidate register, and a candidate is read from its
+// bank's register file in a cycle when that bank has no result to compare.
+// The read returns a cycle later and goes into a two-entry output queue, a
+// miss record being sent when the record is not valid. When a record leaves,
+// the ray is released so that its state is cleared and its ID is free.
+module dmm_east
+  import dmm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [1:0]            finish_valid,
+  input  logic [1:0][7:0]       finish_id,
+
+  input  logic [1:0]            result_valid,
+  input  logic [1:0][6:0]       result_row,
+
+  output logic [1:0]            read_valid,
+  output logic [1:0][6:0]       read_row,
+  input  logic [1:0][HIT_W-1:0] read_data,
+  input  logic [1:0]            read_record_valid,
+
+  output logic                  e_hit_valid,
+  input  logic                  e_hit_ready,
+  output logic [HIT_W-1:0]      e_hit_data,
+
+  output logic                  release_valid,
+  output logic [7:0]            release_id
+);
+
+  logic [1:0][127:0]   finished;
+  logic [1:0][127:0]   finish_set;
+  logic [1:0][127:0]   pick_mask;
+  logic [1:0]          pick_any;
+  logic [1:0][6:0]     pick_row;
+  logic [1:0]          take;
+
+  logic [1:0]          candidate_valid;
+  logic [1:0][6:0]     candidate_row;
+  logic [1:0]          eligible;
+  logic                room;
+  logic                turn;
+
+  logic                flight_valid;
+  logic                flight_bank;
+  logic [6:0]          flight_row;
+  logic [HIT_W-1:0]    returned;
+
+  logic                head_valid;
+  logic [HIT_W-1:0]    head_data;
+  logic                spare_valid;
+  logic [HIT_W-1:0]    spare_data;
+  logic                pop;
+
+  // Finished map
+  always_comb begin
+    finish_set = '0;
+    for (int f = 0; f < 2; f++) begin
+      if (finish_valid[f]) begin
+        finish_set[finish_id[f][0]][finish_id[f][7:1]] = 1'b1;
+      end
+    end
+  end
+
+  // Lowest finished row of each bank
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      pick_any[b] = |finished[b];
+      pick_row[b] = '0;
+      for (int r = 127; r >= 0; r--) begin
+        if (finished[b][r]) begin
+          pick_row[b] = r[6:0];
+        end
+      end
+      take[b] = pick_any[b] && (!candidate_valid[b] || read_valid[b]);
+      pick_mask[b] = '0;
+      pick_mask[b][pick_row[b]] = take[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= '0;
+      candidate_valid <= '0;
+      candidate_row <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        finished[b] <= (finished[b] & ~pick_mask[b]) | finish_set[b];
+        if (take[b]) begin
+          candidate_valid[b] <= 1'b1;
+          candidate_row[b] <= pick_row[b];
+        end else if (read_valid[b]) begin
+          candidate_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Read issue
+  // A read is issued only while the reads in flight and the queue hold at
+  // most one record together, so that e_hit_ready stays off the read path.
+  assign room = !((flight_valid && head_valid) || (flight_valid && spare_valid) || (head_valid && spare_valid));
+  assign eligible = candidate_valid & ~result_valid;
+  assign read_valid[0] = room && eligible[0] && (!turn || !eligible[1]);
+  assign read_valid[1] = room && eligible[1] && (turn || !eligible[0]);
+  assign read_row = candidate_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+      flight_valid <= 1'b0;
+      flight_bank <= 1'b0;
+      flight_row <= '0;
+    end else begin
+      if (read_valid[0]) begin
+        turn <= 1'b1;
+      end else if (read_valid[1]) begin
+        turn <= 1'b0;
+      end
+      flight_valid <= |read_valid;
+      flight_bank <= read_valid[1];
+      flight_row <= read_valid[1] ? candidate_row[1] : candidate_row[0];
+    end
+  end
+
+  // Record or miss
+  always_comb begin
+    returned = '0;
+    if (read_record_valid[flight_bank]) begin
+      returned[HIT_W-2:0] = read_data[flight_bank][HIT_W-2:0];
+    end else begin
+      returned[HIT_T +: 32] = FP32_INF;
+    end
+    returned[HIT_RAY_ID +: 8] = {flight_row, flight_bank};
+  end
+
+  // Output queue
+  assign pop = head_valid && e_hit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (pop || !head_valid) begin
+        head_valid <= spare_valid || flight_valid;
+        spare_valid <= spare_valid && flight_valid;
+      end else if (flight_valid) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop || !head_valid) begin
+      head_data <= spare_valid ? spare_data : returned;
+      if (spare_valid) begin
+        spare_data <= returned;
+      end
+    end else if (flight_valid) begin
+      spare_data <= returned;
+    end
+  end
+
+  assign e_hit_valid = head_valid;
+  assign e_hit_data = head_data;
+
+  // Release of the ray that leaves
+  assign release_valid = pop;
+  assign release_id = head_data[HIT_RAY_ID +: 8];
+
+  // A ray between finish and release gets no further result and no second finish
+  logic [1:0][127:0] waiting;
+
+  always_comb begin
+    waiting = finished;
+    for (int b = 0; b < 2; b++) begin
+      if (candidate_valid[b]) begin
+        waiting[b][candidate_row[b]] = 1'b1;
+      end
+    end
+    if (flight_valid) begin
+      waiting[flight_bank][flight_row] = 1'b1;
+    end
+    if (head_valid) begin
+      waiting[head_data[HIT_RAY_ID]][head_data[HIT_RAY_ID + 1 +: 7]] = 1'b1;
+    end
+    if (spare_valid) begin
+      waiting[spare_data[HIT_RAY_ID]][spare_data[HIT_RAY_ID + 1 +: 7]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        no_result_after_finish: assert (!(result_valid[b] && waiting[b][result_row[b]]));
+      end
+      for (int f = 0; f < 2; f++) begin
+        single_finish: assert (!(finish_valid[f] && waiting[finish_id[f][0]][finish_id[f][7:1]]));
+      end
+      two_finishes_apart: assert (!(&finish_valid && finish_id[0] == finish_id[1]));
+    end
+  end
+
+endmodule
