@@ -3,7 +3,6 @@
 set design gorgonea_dmm
 set flow_dir [file normalize [file dirname [info script]]]
 set repo_dir [file normalize $flow_dir/../..]
-source $repo_dir/flow/common/platform.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -14,29 +13,27 @@ proc setting {name default} {
 
 # Inputs and results
 # The tile's views are whatever abstract is current: the planned outline at
-# first, the placed tile's own once it exists.
+# first, the placed tile's own once it exists. @CORNER@ in the Liberty name
+# stands for the corner.
 set out_dir [file normalize [setting TOP_OUT $repo_dir/build/$design]]
 set netlist [setting TOP_NETLIST $repo_dir/build/$design/synth/synth.v]
 set sdc_file [setting TOP_SDC $repo_dir/constraints/$design.sdc]
 set tile_lef [setting TILE_LEF $repo_dir/build/dmm_tile/views/dmm_tile.lef]
-set tile_lib [setting TILE_LIB $repo_dir/build/dmm_tile/views/dmm_tile_slow.lib]
+set tile_lib [setting TILE_LIB $repo_dir/build/dmm_tile/views/dmm_tile_@CORNER@.lib]
 file mkdir $out_dir
 
 set_thread_count [setting THREADS 8]
 
-# Libraries, slow corner
-foreach file [concat [cell_libs slow] $sram_libs [list $tile_lib]] {
-  read_liberty $file
-}
+# Kit, SRAM and tile views of the flow's corner
+set block_lefs [list $tile_lef]
+set block_libs [list $tile_lib]
+cd $repo_dir
+source flow/common/setup.tcl
 
 # Design: the netlist for the floorplan, the previous stage's database after it
 proc open_design {{stage ""}} {
-  global tech_lef cell_lefs sram_lefs tile_lef netlist design out_dir sdc_file rc_script dont_use
+  global netlist design out_dir sdc_file rc_script
   if {$stage eq ""} {
-    read_lef $tech_lef
-    foreach file [concat $cell_lefs $sram_lefs [list $tile_lef]] {
-      read_lef $file
-    }
     read_verilog $netlist
     link_design $design
   } else {
@@ -44,7 +41,6 @@ proc open_design {{stage ""}} {
   }
   read_sdc $sdc_file
   source $rc_script
-  set_dont_use $dont_use
 }
 
 # Routing layers

@@ -1,0 +1,191 @@
+# Top placement: scan chains, timing-driven placement of the spine, repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source $repo_dir/flow/common/scan.tcl
+source $repo_dir/flow/common/reports.tcl
+open_design floorplan
+set_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Scan flops
+swap_scan_flops $scan_twins scan_en
+
+# Placement for the chain order
+set density 0.68
+global_placement -density $density -skip_routability
+
+# Chains
+#
+# The tile chains are wired in the RTL from their scan ports to the top's.
+# The top's own chains are the scan_in ports that reach no tile: all but the
+# last run on clk and share its flops, the last runs on cfg_clk, as the
+# constraints have them. Each chain follows a serpentine over strips of the
+# spine, so every link is short.
+proc top_chain_ports {} {
+  set chains {}
+  foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]] {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set reaches_tile 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set reaches_tile 1
+        }
+      }
+    }
+    if {!$reaches_tile} {
+      lappend chains [list $port [string map {scan_in scan_out} $port]]
+    }
+  }
+  return $chains
+}
+
+proc scan_flops_of {clock} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc serpentine {flops strip_width} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {int($x / ($strip_width * $::dbu))}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
+}
+
+# Links flops from in_port to out_port. A synchronizer's first stage never
+# ends a chain, because its output is not a settled value at capture.
+proc stitch_chain {flops in_port out_port} {
+  set block [ord::get_db_block]
+  if {[string match *meta* [[lindex $flops end] getName]] && [llength $flops] > 1} {
+    set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
+  }
+  set previous [[$block findBTerm $in_port] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set port [$block findBTerm $out_port]
+  set old [$port getNet]
+  $port disconnect
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $previous
+  puts "scan: chain $in_port to $out_port, [llength $flops] flops"
+}
+
+set chains [top_chain_ports]
+set strip_width 10.0
+set core_chains [lrange $chains 0 end-1]
+set core_flops [serpentine [scan_flops_of clk] $strip_width]
+set per_chain [expr {int(ceil(double([llength $core_flops]) / [llength $core_chains]))}]
+foreach chain $core_chains {
+  stitch_chain [lrange $core_flops 0 [expr {$per_chain - 1}]] {*}$chain
+  set core_flops [lrange $core_flops $per_chain end]
+}
+stitch_chain [serpentine [scan_flops_of cfg_clk] $strip_width] {*}[lindex $chains end]
+
+# Timing-driven placement
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Timing at SS, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/place_paths.txt
+report_worst_slack -max -digits 1 > $report_dir/place_slack.txt
+report_tns -digits 1 >> $report_dir/place_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
+report_cell_mix $report_dir/place_cells.txt
+
+# Spine utilization: standard cells over the rows left between the SRAMs
+set cell_area 0.0
+set physical_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  } else {
+    set physical_area [expr {$physical_area + $area}]
+  }
+}
+set rows_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows_area [expr {$rows_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+}
+set handle [open $report_dir/place_cells.txt a]
+puts $handle [format "spine_rows_um2 %.1f" $rows_area]
+puts $handle [format "spine_util_pct %.1f" [expr {100.0 * $cell_area / $rows_area}]]
+puts $handle [format "spine_util_with_taps_pct %.1f" [expr {100.0 * ($cell_area + $physical_area) / $rows_area}]]
+close $handle
+
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
+
+# Global route of the placed top, for congestion at the column ends
+set_global_routing_layer_adjustment M2-M7 0.2
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+
+# Overflow at the column ends: the congested gcells of the report that lie in
+# the channels between the die's south or north edge and the end tiles
+set tiles [tile_insts]
+set die [$block getDieArea]
+set channels {}
+foreach {south north} [list [lindex $tiles 0] [lindex $tiles 3] [lindex $tiles 7] [lindex $tiles 4]] {
+  set low [$south getBBox]
+  set high [$north getBBox]
+  lappend channels [list [$low xMin] [$die yMin] [$low xMax] [$low yMin]]
+  lappend channels [list [$high xMin] [$high yMax] [$high xMax] [$die yMax]]
+}
+set total 0
+set at_ends 0
+set handle [open $report_dir/place_congestion.rpt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+    set excess [expr {$usage - $capacity}]
+    incr total $excess
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    set cx [expr {($x0 + $x1) / 2.0 * $dbu}]
+    set cy [expr {($y0 + $y1) / 2.0 * $dbu}]
+    foreach channel $channels {
+      lassign $channel a b c d
+      if {$cx >= $a && $cx <= $c && $cy >= $b && $cy <= $d} {
+        incr at_ends $excess
+      }
+    }
+  }
+}
+close $handle
+set handle [open $report_dir/place_cells.txt a]
+puts $handle "global_route_overflow $total"
+puts $handle "column_end_overflow $at_ends"
+close $handle
+puts "place: global route overflow $total tracks, $at_ends at the column ends"
