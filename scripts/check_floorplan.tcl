@@ -1,12 +1,12 @@
 # Holds the placed top to its floorplan, layer and scan targets
 #
-# Run by the router on build/gorgonea_dmm/placed.odb (TOP_OUT and the tile
+# Run by the router on build/gorgonea_dmm/place.odb (TOP_OUT and the tile
 # views as for the flow). TILE_DB, if given, is the placed tile, whose
 # utilization is checked too. Prints one line a check and a closing count,
 # and exits 1 if any check fails.
 
 source [file normalize [file dirname [info script]]/../flow/gorgonea_dmm/setup.tcl]
-open_design [setting CHECK_STAGE placed]
+open_design [setting CHECK_STAGE place]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -146,9 +146,43 @@ puts $handle [format "spine_util_pct %.1f" [expr {100.0 * $cell_area / $rows_are
 puts $handle [format "spine_util_with_taps_pct %.1f" [expr {100.0 * ($cell_area + $physical_area) / $rows_area}]]
 close $handle
 
-write_db $out_dir/placed.odb
-write_def $out_dir/placed.def
-write_verilog $out_dir/placed.v
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v
+
+# Static drop estimate at SS
+# The kit leaves M8 and M9 without resistance, so they take the extraction
+# rules' values. Every SRAM draws 1.5 mW. A tile draws TILE_POWER_MW until
+# its own power run gives a figure; the default is a cautious guess for
+# 38,000 cells at 1.4 GHz. The sources are the M9 straps, which are the
+# grid's pins.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set tile_power [expr {[setting TILE_POWER_MW 60] / 1000.0}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq [[[lindex [tile_insts] 0] getMaster] getName]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $tile_power
+  } elseif {$master in $sram_macros} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0015
+  }
+}
+set supply 0.63
+set handle [open $report_dir/place_cells.txt a]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $report_dir/place_ir_$net.csv
+  set worst 0.0
+  set csv [open $report_dir/place_ir_$net.csv]
+  gets $csv
+  while {[gets $csv line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $csv
+  puts $handle [format "ir_drop_%s_pct %.2f" [string tolower $net] [expr {100.0 * $worst / $supply}]]
+}
+close $handle
 
 # Global route of the placed top, for congestion at the column ends
 set_global_routing_layer_adjustment M2-M7 0.2
