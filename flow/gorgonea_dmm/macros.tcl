@@ -5,11 +5,13 @@
 # a lane of logic that holds the SRAM's registers and hold buffers; no pin
 # edge faces another SRAM.
 
-# SRAMs by role, found by master and by hierarchy
+# SRAMs by role, found by master and by hierarchy: the request table's
+# 64x256 SRAMs lie under its unit, the displacement buffer's under the North
+# unit
 set ray_srams [masters_of fakeram_256x128]
 set big_srams [masters_of fakeram7_64x256]
 set table_srams [insts_matching $big_srams *request*]
-set buffer_srams [insts_matching $big_srams *displace*]
+set buffer_srams [lmap inst $big_srams {expr {$inst in $table_srams ? [continue] : $inst}}]
 set commit_srams [masters_of fakeregfile_128x64]
 
 foreach {role list count} [list "ray intake" $ray_srams 3 "request table" $table_srams 3 \

@@ -13,6 +13,87 @@ file mkdir $report_dir
 # Scan flops
 swap_scan_flops $scan_twins scan_en
 
+# Stream registers
+# The feeder output register drives tile 0's st_in and sits in the spine's
+# south-west corner, beside the channel that takes the stream west under
+# tile 0. The turn register drives tile 4's st_in and sits in the middle of
+# the spine's north strip, halfway between tile 3's st_out and tile 4's st_in.
+# Both are found by what they drive, and each is held in its box by a region.
+proc stream_drivers {tile} {
+  set flops {}
+  foreach iterm [$tile getITerms] {
+    if {![string match st_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[lindex [lmap input [$driver getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+    }
+    if {$driver ne "" && [[$driver getMaster] isSequential]} {
+      lappend flops $driver
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc hold_in_box {name insts x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "place: [llength $insts] cells of $name held in ([expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]) ([expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}])"
+}
+
+set tiles [tile_insts]
+set die [$block getDieArea]
+set spine_x0 [$die xMax]
+set spine_x1 [$die xMin]
+foreach row [$block getRows] {
+  set spine_x0 [expr {min($spine_x0, [[$row getBBox] xMin])}]
+  set spine_x1 [expr {max($spine_x1, [[$row getBBox] xMax])}]
+}
+set sram_low [$die yMax]
+set sram_high [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && $inst ni $tiles} {
+    set sram_low [expr {min($sram_low, [[$inst getBBox] yMin])}]
+    set sram_high [expr {max($sram_high, [[$inst getBBox] yMax])}]
+  }
+}
+
+# Box width for the register at half density in the strip's height
+set keepout [expr {round(1.08 * $dbu)}]
+proc box_width {insts height} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {round(2.0 * $area / $height)}]
+}
+set feed [stream_drivers [lindex $tiles 0]]
+set height [expr {$sram_low - $keepout - [$die yMin]}]
+hold_in_box feeder_output $feed $spine_x0 [$die yMin] \
+  [expr {$spine_x0 + [box_width $feed $height]}] [expr {$sram_low - $keepout}]
+set turn [stream_drivers [lindex $tiles 4]]
+set height [expr {[$die yMax] - $sram_high - $keepout}]
+set width [box_width $turn $height]
+set middle [expr {($spine_x0 + $spine_x1) / 2}]
+hold_in_box stream_turn $turn [expr {$middle - $width / 2}] [expr {$sram_high + $keepout}] \
+  [expr {$middle + $width / 2}] [$die yMax]
+
 # Placement for the chain order
 set density 0.68
 global_placement -density $density -skip_routability
@@ -113,7 +194,7 @@ check_placement
 
 # Timing at SS, ideal clocks
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/place_paths.txt
 report_worst_slack -max -digits 1 > $report_dir/place_slack.txt
 report_tns -digits 1 >> $report_dir/place_slack.txt
