@@ -1,0 +1,155 @@
+// North unit: displacement reads to L1 and the displacement buffer for their returns
+//
+// Each request's read leaves through a one-entry output register with the
+// address BASE + block index, and marks its tag outstanding with no beat in.
+// A returned beat is registered, then written into the beat's 64x256 SRAM at
+// the tag when its tag is outstanding and that beat has not arrived yet.
+// Every other beat is dropped and logged. The scheduler reads both beats of a
+// tag in any cycle in which no return is being written.
+module dmm_north
+  import dmm_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [41:0]                base,
+
+  // Reads from the request table
+  input  logic                       issue_valid,
+  output logic                       issue_ready,
+  input  logic [5:0]                 issue_tag,
+  input  logic [32:0]                issue_block,
+
+  // L1
+  output logic                       n_rd_valid,
+  input  logic                       n_rd_ready,
+  output logic [RD_W-1:0]            n_rd_data,
+  input  logic                       n_ret_valid,
+  output logic                       n_ret_ready,
+  input  logic [RET_W-1:0]           n_ret_data,
+
+  // Scheduler
+  output logic [TAGS-1:0]            beats_done,
+  input  logic                       buffer_read_valid,
+  output logic                       buffer_read_ready,
+  input  logic [5:0]                 buffer_read_tag,
+  output logic [11*BLOCK_VALUES-1:0] buffer_read_data,
+
+  // Registers
+  output logic                       unexpected_beat,
+  output logic [5:0]                 unexpected_tag
+);
+
+  localparam int BEAT0_W = 11 * BEAT0_VALUES;
+  localparam int BEAT1_W = 11 * (BLOCK_VALUES - BEAT0_VALUES);
+
+  logic [TAGS-1:0]      outstanding;
+  logic [TAGS-1:0][1:0] beat_in;
+
+  logic                 return_valid;
+  logic [5:0]           return_tag;
+  logic                 return_beat;
+  logic [255:0]         return_data;
+  logic                 expected;
+  logic [1:0]           write;
+  logic                 issue;
+  logic                 buffer_read;
+  logic [1:0][255:0]    beat_data;
+
+  // Read issue
+  assign issue_ready = !n_rd_valid;
+  assign issue = issue_valid && issue_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      n_rd_valid <= 1'b0;
+    end else if (issue) begin
+      n_rd_valid <= 1'b1;
+    end else if (n_rd_ready) begin
+      n_rd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      n_rd_data[RD_TAG +: 6] <= issue_tag;
+      n_rd_data[RD_ADDR +: 42] <= base + {9'd0, issue_block};
+    end
+  end
+
+  // Return register
+  assign n_ret_ready = rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= n_ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (n_ret_valid) begin
+      return_tag <= n_ret_data[RET_TAG +: 6];
+      return_beat <= n_ret_data[RET_BEAT];
+      return_data <= n_ret_data[RET_DATA +: 256];
+    end
+  end
+
+  // Expected beats only
+  assign expected = outstanding[return_tag] && !beat_in[return_tag][return_beat];
+  assign write[0] = return_valid && expected && !return_beat;
+  assign write[1] = return_valid && expected && return_beat;
+  assign unexpected_beat = return_valid && !expected;
+  assign unexpected_tag = return_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      beat_in <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (issue && issue_tag == t[5:0]) begin
+          outstanding[t] <= 1'b1;
+          beat_in[t] <= 2'b00;
+        end else if (|write && return_tag == t[5:0]) begin
+          beat_in[t][return_beat] <= 1'b1;
+          if (beat_in[t][!return_beat]) begin
+            outstanding[t] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      beats_done[t] = &beat_in[t];
+    end
+  end
+
+  // Displacement buffer, one SRAM per beat
+  assign buffer_read_ready = !return_valid && rst_n;
+  assign buffer_read = buffer_read_valid && buffer_read_ready;
+
+  for (genvar b = 0; b < 2; b++) begin : g_beat
+    dmm_sram_64x256 u_sram (
+      .clk   (clk),
+      .en    (write[b] || buffer_read),
+      .we    (write[b]),
+      .addr  (write[b] ? return_tag : buffer_read_tag),
+      .wdata (return_data),
+      .rdata (beat_data[b])
+    );
+  end
+
+  assign buffer_read_data = {beat_data[1][BEAT1_W-1:0], beat_data[0][BEAT0_W-1:0]};
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      read_tag_not_outstanding: assert (!issue || !outstanding[issue_tag]);
+      read_not_during_write: assert (!(buffer_read && |write));
+    end
+  end
+
+endmodule

@@ -1,0 +1,298 @@
+// Request table: tags, request storage and the per-ray pending counts
+//
+// A request is taken into a holding register with the next tag, asks the
+// north unit for its displacement read, and walks its slots one per cycle so
+// that each ray is counted once against its pending count and last flag. The
+// walk merges a repeated ray ID into its first slot and drops slots whose ray
+// has already seen its last request. The request and the mask of counted
+// slots are then written at the tag into three 64x256 SRAMs. Because the
+// scheduler retires requests in acceptance order, the free list is a ring.
+module dmm_request_table
+  import dmm_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 accept,
+
+  // South requests
+  input  logic                 s_req_valid,
+  output logic                 s_req_ready,
+  input  logic [REQ_W-1:0]     s_req_data,
+
+  // Displacement read to the north unit
+  output logic                 issue_valid,
+  input  logic                 issue_ready,
+  output logic [5:0]           issue_tag,
+  output logic [32:0]          issue_block,
+
+  // Scheduler: new requests, row reads, retired tags
+  output logic                 accepted_valid,
+  output logic [5:0]           accepted_tag,
+  input  logic                 row_read_valid,
+  input  logic [5:0]           row_read_tag,
+  output logic [3*256-1:0]     row_read_data,
+  input  logic                 free_valid,
+  input  logic [5:0]           free_tag,
+
+  // Commit: results counted down, finished rays, released rays
+  input  logic [1:0]           decrement_valid,
+  input  logic [1:0][7:0]      decrement_id,
+  output logic [1:0]           finish_valid,
+  output logic [1:0][7:0]      finish_id,
+  input  logic                 release_valid,
+  input  logic [7:0]           release_id,
+
+  // Registers
+  output logic [6:0]           held_count,
+  output logic                 busy,
+  output logic                 request_accepted,
+  output logic                 duplicate_ray,
+  output logic                 ray_finished,
+  output logic [7:0]           error_ray_id
+);
+
+  localparam int ROW_W = 3 * 256;
+
+  logic [RAYS-1:0][6:0]    pending;
+  logic [RAYS-1:0]         last_seen;
+
+  logic                    held;
+  logic [REQ_W-1:0]        request;
+  logic [5:0]              tag;
+  logic                    issued;
+  logic [4:0]              slot;
+  logic [SLOTS-1:0]        counted;
+  logic [5:0]              allocate_pointer;
+  logic                    ready_hold;
+
+  logic                    push;
+  logic                    store;
+  logic                    walk_more;
+  logic                    walk_done;
+  logic [6:0]              held_next;
+  logic [SLOTS-1:0][7:0]   slot_id;
+  logic [SLOTS-1:0]        slot_last;
+  logic [SLOTS-1:0]        slot_used;
+  logic [SLOTS-1:0]        slot_match;
+  logic [SLOTS-1:0]        slot_before;
+  logic [3:0]              slot_index;
+
+  logic                    check_valid;
+  logic [3:0]              check_slot;
+  logic [7:0]              check_id;
+  logic                    check_repeat;
+  logic                    check_last;
+  logic                    check_finished;
+  logic                    check_count;
+
+  logic                    count_valid;
+  logic [7:0]              count_id;
+  logic                    count_last;
+
+  logic [RAYS-1:0]         increment_hit;
+  logic [RAYS-1:0]         decrement_hit;
+  logic [RAYS-1:0]         release_hit;
+  logic [RAYS-1:0]         will_finish;
+  logic [1:0]              bank_finish;
+
+  logic [ROW_W-1:0]        row;
+
+  // Request slots
+  assign slot_index = slot[3:0];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_id[k] = request[REQ_RAY_ID + 8*k +: 8];
+      slot_last[k] = request[REQ_LAST + k];
+      slot_used[k] = k[3:0] <= request[REQ_COUNT_M1 +: 4];
+      slot_match[k] = slot_used[k] && slot_id[k] == slot_id[slot_index];
+      slot_before[k] = k[3:0] < slot_index;
+    end
+  end
+
+  // Holding register
+  assign push = s_req_valid && s_req_ready;
+  assign walk_more = held && slot <= {1'b0, request[REQ_COUNT_M1 +: 4]};
+  assign walk_done = held && !walk_more && !check_valid && !count_valid;
+  assign store = walk_done && issued && !row_read_valid;
+  assign held_next = held_count + {6'd0, push} - {6'd0, free_valid};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      request <= s_req_data;
+      tag <= allocate_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      issued <= 1'b0;
+      slot <= '0;
+      allocate_pointer <= '0;
+      held_count <= '0;
+      ready_hold <= 1'b1;
+    end else begin
+      if (push) begin
+        held <= 1'b1;
+        issued <= s_req_data[REQ_FLUSH];
+        allocate_pointer <= allocate_pointer + 6'd1;
+      end else if (store) begin
+        held <= 1'b0;
+      end
+      if (issue_valid && issue_ready) begin
+        issued <= 1'b1;
+      end
+      if (push) begin
+        slot <= '0;
+      end else if (walk_more) begin
+        slot <= slot + 5'd1;
+      end
+      held_count <= held_next;
+      ready_hold <= accept && (held ? store : !push) && held_next != 7'd64;
+    end
+  end
+
+  // Ready is held through reset by a flop and gated by rst_n, which opens
+  // the port in the first cycle after reset.
+  assign s_req_ready = ready_hold && rst_n;
+  assign busy = held;
+  assign request_accepted = push;
+
+  // Displacement read
+  assign issue_valid = held && !issued;
+  assign issue_tag = tag;
+  assign issue_block = request[REQ_BLOCK +: 33];
+
+  // Walk, first stage: repeats within the request
+  always_ff @(posedge clk) begin
+    check_slot <= slot_index;
+    check_id <= slot_id[slot_index];
+    check_repeat <= |(slot_match & slot_before);
+    check_last <= |(slot_match & slot_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= walk_more;
+    end
+  end
+
+  // Walk, second stage: rays already finished
+  assign check_finished = last_seen[check_id];
+  assign check_count = check_valid && !check_repeat && !check_finished;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      counted <= '0;
+    end else if (check_count) begin
+      counted[check_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_id <= check_id;
+    count_last <= check_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= check_count;
+    end
+  end
+
+  assign duplicate_ray = check_valid && check_repeat;
+  assign ray_finished = check_valid && !check_repeat && check_finished;
+  assign error_ray_id = check_id;
+
+  // Pending counts and last flags
+  always_comb begin
+    for (int r = 0; r < RAYS; r++) begin
+      increment_hit[r] = count_valid && count_id == r[7:0];
+      decrement_hit[r] = decrement_valid[r % 2] && decrement_id[r % 2] == r[7:0];
+      release_hit[r] = release_valid && release_id == r[7:0];
+      will_finish[r] = decrement_hit[r] && !increment_hit[r] && last_seen[r] && pending[r] == 7'd1;
+    end
+    for (int b = 0; b < 2; b++) begin
+      bank_finish[b] = 1'b0;
+      for (int r = b; r < RAYS; r += 2) begin
+        bank_finish[b] = bank_finish[b] | will_finish[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      last_seen <= '0;
+    end else begin
+      for (int r = 0; r < RAYS; r++) begin
+        if (increment_hit[r] && !decrement_hit[r]) begin
+          pending[r] <= pending[r] + 7'd1;
+        end else if (decrement_hit[r] && !increment_hit[r]) begin
+          pending[r] <= pending[r] - 7'd1;
+        end
+        if (increment_hit[r] && count_last) begin
+          last_seen[r] <= 1'b1;
+        end else if (release_hit[r]) begin
+          last_seen[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_valid <= '0;
+    end else begin
+      finish_valid <= bank_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_id <= decrement_id;
+  end
+
+  // Request storage: the request, then the mask of counted slots
+  assign row = {{(ROW_W - REQ_W - SLOTS){1'b0}}, counted, request};
+
+  for (genvar s = 0; s < 3; s++) begin : g_part
+    dmm_sram_64x256 u_sram (
+      .clk   (clk),
+      .en    (store || row_read_valid),
+      .we    (store),
+      .addr  (row_read_valid ? row_read_tag : tag),
+      .wdata (row[256*s +: 256]),
+      .rdata (row_read_data[256*s +: 256])
+    );
+  end
+
+  assign accepted_valid = store;
+  assign accepted_tag = tag;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      tag_not_reused: assert (!push || held_count != 7'd64);
+      tag_freed_in_order: assert (!free_valid || (held_count != 7'd0 && free_tag == allocate_pointer - held_count[5:0]));
+      freed_tag_not_held: assert (!(free_valid && held && free_tag == tag));
+      one_walk_at_a_time: assert (!(push && held));
+      count_ids_differ: assert (!(check_valid && !check_repeat && count_valid && check_id == count_id));
+    end
+  end
+
+  for (genvar r = 0; r < RAYS; r++) begin : g_ray_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        pending_no_overflow: assert (!(increment_hit[r] && !decrement_hit[r] && pending[r] == 7'd127));
+        pending_no_underflow: assert (!(decrement_hit[r] && !increment_hit[r] && pending[r] == 7'd0));
+        release_of_finished: assert (!(release_hit[r] && (pending[r] != 7'd0 || !last_seen[r] || increment_hit[r])));
+      end
+    end
+  end
+
+endmodule
