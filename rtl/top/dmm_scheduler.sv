@@ -73,6 +73,7 @@ module dmm_scheduler
   logic [6:0]             since_pass;
 
   logic                   advance;
+  logic                   head_stored;
   logic                   retire;
   logic [PASSES-1:0]      pass_needed;
   logic                   more_passes;
@@ -105,9 +106,22 @@ module dmm_scheduler
   always_comb begin
     advance = 1'b0;
     if (state == CHECK) begin
-      advance = !ring_counted[0] || stored[ring_id[0]];
+      advance = !ring_counted[0] || head_stored;
     end else if (state == FLUSH) begin
       advance = !ring_counted[0] || flush_ready;
+    end
+  end
+
+  // The stored bit of the ring's head is looked up a cycle ahead, which keeps
+  // the 256-way select off the ring's enables. A counted ray stays stored
+  // until this request is done, so a bit found set cannot go stale.
+  always_ff @(posedge clk) begin
+    if (state != CHECK) begin
+      head_stored <= 1'b0;
+    end else if (advance) begin
+      head_stored <= stored[ring_id[1]];
+    end else begin
+      head_stored <= stored[ring_id[0]];
     end
   end
 
