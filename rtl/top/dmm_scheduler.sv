@@ -219,7 +219,11 @@ module dmm_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!rst_n) begin
+      pass_shown <= 1'b0;
+      pass_last <= 1'b0;
+      pass_ray_valid <= '0;
+    end else if (start) begin
       pass_shown <= pass;
       pass_last <= !more_passes;
       pass_ray_valid <= ring_counted[int'(pass)*PASS_SLOTS +: PASS_SLOTS];
