@@ -14,6 +14,24 @@ module dmm_fp32_sub (
   output logic [31:0] difference
 );
 
+  function automatic logic [4:0] trailing_zeros(input logic [23:0] value);
+    trailing_zeros = 5'd31;
+    for (int k = 23; k >= 0; k--) begin
+      if (value[k]) begin
+        trailing_zeros = 5'(k);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] leading_zeros(input logic [23:0] value);
+    leading_zeros = 5'd24;
+    for (int k = 0; k < 24; k++) begin
+      if (value[k]) begin
+        leading_zeros = 5'(23 - k);
+      end
+    end
+  endfunction
+
   // Unpack, with b negated
   logic        a_sign;
   logic        b_sign;
@@ -41,6 +59,7 @@ module dmm_fp32_sub (
   logic [7:0]  big_exp;
   logic [23:0] big_mant;
   logic [23:0] small_mant;
+  logic [4:0]  small_zeros;
   logic        big_sign;
   logic        subtract;
 
@@ -51,32 +70,60 @@ module dmm_fp32_sub (
   assign big_exp = a_first ? a_exp : b_exp;
   assign big_mant = a_first ? a_mant : b_mant;
   assign small_mant = a_first ? b_mant : a_mant;
+  assign small_zeros = a_first ? trailing_zeros(b_mant) : trailing_zeros(a_mant);
   assign big_sign = a_first ? a_sign : b_sign;
   assign subtract = a_sign ^ b_sign;
 
-  // Align the smaller operand: 24 bits, guard, round, sticky
+  // Align the smaller operand: 24 bits, then guard and round by shifting;
+  // sticky from its trailing zeros, so that it does not wait for the shifter
   logic [4:0]  align_shift;
-  logic [50:0] spread;
-  logic [26:0] aligned;
+  logic [25:0] upper;
+  logic        sticky;
+  logic [23:0] addend;
+  logic [2:0]  low;
 
   assign align_shift = gap > 8'd27 ? 5'd27 : gap[4:0];
-  assign spread = {small_mant, 27'd0} >> align_shift;
-  assign aligned = {spread[50:25], |spread[24:0]};
+  assign upper = {small_mant, 2'b00} >> align_shift;
+  assign sticky = {1'b0, align_shift} >= {1'b0, small_zeros} + 6'd3;
+  assign addend = subtract ? ~upper[25:2] : upper[25:2];
+  assign low = {upper[1:0], sticky};
 
   // Near case: exact difference in units of half the big operand's lsb
-  logic [24:0] a_minus_b;
-  logic [23:0] b_minus_a;
-  logic [24:0] twice_minus;
-  logic [24:0] near_diff;
+  logic        a_below;
+  logic [22:0] a_minus_b;
+  logic [22:0] b_minus_a;
+  logic [24:0] twice_a;
+  logic [24:0] twice_b;
+  logic        exp_equal;
+  logic        a_above;
+  logic        b_above;
+  logic [23:0] near_diff;
   logic        near_sign;
   logic        near;
 
-  assign a_minus_b = {1'b0, a_mant} - {1'b0, b_mant};
-  assign b_minus_a = b_mant - a_mant;
-  assign twice_minus = {big_mant, 1'b0} - {1'b0, small_mant};
-  assign near_diff = gap == 8'd0 ? {(a_minus_b[24] ? b_minus_a : a_minus_b[23:0]), 1'b0} : twice_minus;
-  assign near_sign = gap == 8'd0 ? (a_minus_b[24] ? b_sign : a_sign) : big_sign;
-  assign near = subtract & (gap == 8'd0 | (gap == 8'd1 & ~twice_minus[24]));
+  assign a_below = a_mant < b_mant;
+  assign a_minus_b = 23'(a_mant - b_mant);
+  assign b_minus_a = 23'(b_mant - a_mant);
+  assign twice_a = {a_mant, 1'b0} - {1'b0, b_mant};
+  assign twice_b = {b_mant, 1'b0} - {1'b0, a_mant};
+  assign exp_equal = a_exp == b_exp;
+  assign a_above = a_less_b == 9'd1;
+  assign b_above = b_less_a == 8'd1;
+
+  always_comb begin
+    if (exp_equal) begin
+      near_diff = {(a_below ? b_minus_a : a_minus_b), 1'b0};
+      near_sign = a_below ? b_sign : a_sign;
+    end else if (a_above) begin
+      near_diff = twice_a[23:0];
+      near_sign = a_sign;
+    end else begin
+      near_diff = twice_b[23:0];
+      near_sign = b_sign;
+    end
+  end
+
+  assign near = subtract & (exp_equal | (a_above & ~twice_a[24]) | (b_above & ~twice_b[24]));
 
   // Infinities and NaNs
   logic        nan;
@@ -90,10 +137,11 @@ module dmm_fp32_sub (
   // Stage 1 register
   logic [7:0]  s1_exp;
   logic [23:0] s1_mant;
-  logic [26:0] s1_aligned;
+  logic [23:0] s1_addend;
+  logic [2:0]  s1_low;
   logic        s1_sign;
   logic        s1_subtract;
-  logic [24:0] s1_near_diff;
+  logic [23:0] s1_near_diff;
   logic        s1_near_sign;
   logic        s1_near;
   logic        s1_nan;
@@ -103,7 +151,8 @@ module dmm_fp32_sub (
   always_ff @(posedge clk) begin
     s1_exp <= big_exp;
     s1_mant <= big_mant;
-    s1_aligned <= aligned;
+    s1_addend <= addend;
+    s1_low <= low;
     s1_sign <= big_sign;
     s1_subtract <= subtract;
     s1_near_diff <= near_diff;
@@ -114,56 +163,50 @@ module dmm_fp32_sub (
     s1_inf_sign <= inf_sign;
   end
 
-  // Far case: sum and sum plus one
-  logic [23:0] addend;
+  // Far case: sum and sum plus one; for a subtraction the addend is
+  // inverted and the borrow of the guard bits comes in as a missing carry
   logic        low_nonzero;
   logic        carry_in;
+  logic [2:0]  low_neg;
   logic [24:0] sum0;
   logic [25:0] sum1;
-  logic [2:0]  low_neg;
 
-  assign addend = s1_subtract ? ~s1_aligned[26:3] : s1_aligned[26:3];
-  assign low_nonzero = |s1_aligned[2:0];
+  assign low_nonzero = |s1_low;
   assign carry_in = s1_subtract & ~low_nonzero;
-  assign sum0 = {1'b0, s1_mant} + {1'b0, addend} + {24'd0, carry_in};
-  assign sum1 = {2'b00, s1_mant} + {2'b00, addend} + {25'd0, carry_in} + 26'd1;
-  assign low_neg = 3'd0 - s1_aligned[2:0];
+  assign low_neg = 3'd0 - s1_low;
+  assign sum0 = {1'b0, s1_mant} + {1'b0, s1_addend} + {24'd0, carry_in};
+  assign sum1 = {2'b00, s1_mant} + {2'b00, s1_addend} + {24'd0, carry_in, ~carry_in};
 
-  // Far case: pick the rounded fraction; a carry out of the significand moves the exponent
-  logic        round_up;
-  logic        far_carry;
-  logic [22:0] far_frac;
-  logic [1:0]  far_case;
+  // Far case: round each normalization candidate, then pick by the sum's top bits
+  logic        up_add;
+  logic        up_add_carry;
+  logic        up_sub;
+  logic        up_sub_left;
+  logic        lift_sub_left;
+  logic [22:0] frac_add;
+  logic [22:0] frac_add_carry;
+  logic [22:0] frac_sub;
+  logic [22:0] frac_sub_left;
 
-  always_comb begin
-    if (!s1_subtract && !sum0[24]) begin
-      far_case = 2'd1;
-      round_up = s1_aligned[2] & (|s1_aligned[1:0] | sum0[0]);
-      far_carry = round_up & sum1[24];
-      far_frac = round_up ? sum1[22:0] : sum0[22:0];
-    end else if (!s1_subtract) begin
-      far_case = 2'd2;
-      round_up = sum0[0] & (low_nonzero | sum0[1]);
-      far_carry = round_up & sum1[25];
-      far_frac = round_up ? sum1[23:1] : sum0[23:1];
-    end else if (sum0[23]) begin
-      far_case = 2'd1;
-      round_up = low_neg[2] & (|low_neg[1:0] | sum0[0]);
-      far_carry = round_up & sum1[25];
-      far_frac = round_up ? sum1[22:0] : sum0[22:0];
-    end else begin
-      far_case = 2'd0;
-      round_up = low_neg[1] & (low_neg[0] | low_neg[2]);
-      far_carry = low_neg[2] & round_up & sum1[23];
-      far_frac = (low_neg[2] & round_up) ? {sum1[21:0], 1'b0} : {sum0[21:0], low_neg[2] | round_up};
-    end
-  end
+  assign up_add = s1_low[2] & (s1_low[1] | s1_low[0] | sum0[0]);
+  assign up_add_carry = sum0[0] & (low_nonzero | sum0[1]);
+  assign up_sub = low_neg[2] & (low_neg[1] | low_neg[0] | sum0[0]);
+  assign up_sub_left = low_neg[1] & (low_neg[0] | low_neg[2]);
+  assign lift_sub_left = low_neg[2] & up_sub_left;
 
-  // Far case: exponent, from big_exp - 1 + far_case + carry
+  assign frac_add = up_add ? sum1[22:0] : sum0[22:0];
+  assign frac_add_carry = up_add_carry ? sum1[23:1] : sum0[23:1];
+  assign frac_sub = up_sub ? sum1[22:0] : sum0[22:0];
+  assign frac_sub_left = lift_sub_left ? {sum1[21:0], 1'b0} : {sum0[21:0], low_neg[2] | up_sub_left};
+
+  // Far case: exponent is big_exp - 1 + shift + carry, each candidate classed ahead
   logic [9:0]  exp_less;
   logic [9:0]  exp_same;
   logic [9:0]  exp_more;
   logic [9:0]  exp_most;
+  logic [1:0]  far_shift;
+  logic        far_carry;
+  logic [22:0] far_frac;
   logic [9:0]  far_exp;
   logic [31:0] far_result;
 
@@ -173,7 +216,27 @@ module dmm_fp32_sub (
   assign exp_most = {2'b00, s1_exp} + 10'd2;
 
   always_comb begin
-    case ({far_case, far_carry})
+    if (!s1_subtract && !sum0[24]) begin
+      far_shift = 2'd1;
+      far_carry = up_add & sum1[24];
+      far_frac = frac_add;
+    end else if (!s1_subtract) begin
+      far_shift = 2'd2;
+      far_carry = up_add_carry & sum1[25];
+      far_frac = frac_add_carry;
+    end else if (sum0[23]) begin
+      far_shift = 2'd1;
+      far_carry = up_sub & sum1[25];
+      far_frac = frac_sub;
+    end else begin
+      far_shift = 2'd0;
+      far_carry = lift_sub_left & sum1[23];
+      far_frac = frac_sub_left;
+    end
+  end
+
+  always_comb begin
+    case ({far_shift, far_carry})
       3'b000: far_exp = exp_less;
       3'b001: far_exp = exp_same;
       3'b010: far_exp = exp_same;
@@ -190,31 +253,25 @@ module dmm_fp32_sub (
     end
   end
 
-  // Near case: normalize
-  logic [4:0]  lead_zeros;
+  // Near case: normalize, no rounding
+  logic [4:0]  lead;
   logic [22:0] near_frac;
-  logic [9:0]  near_exp;
+  logic [7:0]  near_exp;
+  logic        near_under;
   logic [31:0] near_result;
 
-  always_comb begin
-    lead_zeros = 5'd24;
-    for (int k = 0; k < 24; k++) begin
-      if (s1_near_diff[k]) begin
-        lead_zeros = 5'(23 - k);
-      end
-    end
-  end
-
-  assign near_frac = 23'(s1_near_diff[23:0] << lead_zeros);
-  assign near_exp = {2'b00, s1_exp} - 10'd1 - {5'd0, lead_zeros};
+  assign lead = leading_zeros(s1_near_diff);
+  assign near_frac = 23'(s1_near_diff << lead);
+  assign near_exp = s1_exp - 8'd1 - {3'd0, lead};
+  assign near_under = {4'd0, lead} + 9'd1 >= {1'b0, s1_exp};
 
   always_comb begin
-    if (s1_near_diff == 25'd0) begin
+    if (lead == 5'd24) begin
       near_result = 32'd0;
-    end else if (near_exp[9] || near_exp == 10'd0) begin
+    end else if (near_under) begin
       near_result = {s1_near_sign, 31'd0};
     end else begin
-      near_result = {s1_near_sign, near_exp[7:0], near_frac};
+      near_result = {s1_near_sign, near_exp, near_frac};
     end
   end
 

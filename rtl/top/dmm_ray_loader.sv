@@ -1,0 +1,373 @@
+// Ray loader
+//
+// For each pass the loader reads the pass's rays from the ray intake, one per
+// granted cycle, moves each into the base triangle's box frame, converts it to
+// the lane format and drives it on the tiles' load bus ten cycles after the
+// read. Reads for a pass begin only after the previous pass's first word has
+// left the feeder, so with that latency no load reaches a tile earlier than
+// ten cycles after that word and no shadow register is overwritten before its
+// ray has been copied. The pass is reported loaded once its last word is out.
+module dmm_ray_loader
+  import dmm_pkg::*;
+#(
+  parameter int LANES = LANES_PER_TILE
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // Pass command
+  input  logic                         pass_valid,
+  output logic                         pass_ready,
+  input  logic [TILES*LANES-1:0]       pass_slot_valid,
+  input  logic [TILES*LANES-1:0][7:0]  pass_ray_id,
+  input  logic [95:0]                  pass_offset,
+  input  logic [7:0]                   pass_exponent,
+  output logic                         pass_loaded,
+
+  // Valid and first bits of the feeder output register
+  input  logic                         stream_first,
+
+  // Ray intake read, data one cycle after a granted read; the direction
+  // and the reserved bits are not used
+  output logic                         rd_valid,
+  output logic [7:0]                   rd_id,
+  input  logic                         rd_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [RAY_W-1:0]             rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Load bus to the tiles
+  output logic [TILES-1:0]             ld_valid,
+  output logic                         ld_lane,
+  output logic [LOAD_W-1:0]            ld_data
+);
+
+  localparam int PASS_SLOTS = TILES * LANES;
+  localparam int SLOT_W = LANES > 1 ? 4 : 3;
+  localparam int LAST = 8;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [7:0]        id;
+    logic [5:0]        axes;
+    logic [31:0]       tmin;
+    logic [31:0]       tmax;
+  } side_t;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    HOLD,
+    READ,
+    DRAIN
+  } state_t;
+
+  state_t                  state;
+  logic [PASS_SLOTS-1:0]        pending;
+  logic [PASS_SLOTS-1:0][7:0]   ray_ids;
+  logic [2:0][31:0]        offset;
+  logic [7:0]              exponent;
+  logic signed [9:0]       origin_shift;
+  logic signed [9:0]       depth_shift;
+
+  logic                    read_valid;
+  logic [SLOT_W-1:0]       read_slot;
+  logic [7:0]              read_id;
+  logic                    accept;
+  logic                    fetch;
+  logic                    next_found;
+  logic [SLOT_W-1:0]       next_slot;
+  logic                    pipe_busy;
+
+  // Pass command and per-pass constants
+  assign pass_ready = state == IDLE;
+
+  always_ff @(posedge clk) begin
+    if (pass_valid && pass_ready) begin
+      ray_ids <= pass_ray_id;
+      offset <= pass_offset;
+      exponent <= pass_exponent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    origin_shift <= {{2{exponent[7]}}, exponent} + 10'sd4;
+    depth_shift <= -10'sd4 - {{2{exponent[7]}}, exponent};
+  end
+
+  // Next slot to read
+  always_comb begin
+    next_found = 1'b0;
+    next_slot = '0;
+    for (int k = PASS_SLOTS - 1; k >= 0; k--) begin
+      if (pending[k]) begin
+        next_found = 1'b1;
+        next_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  assign accept = read_valid & rd_grant;
+  assign fetch = (state == HOLD && !pass_loaded) || (state == READ && (!read_valid || rd_grant));
+
+  always_ff @(posedge clk) begin
+    if (pass_valid && pass_ready) begin
+      pending <= pass_slot_valid;
+    end else if (fetch && next_found) begin
+      pending[next_slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      read_slot <= next_slot;
+      read_id <= ray_ids[next_slot];
+    end
+  end
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      read_valid <= 1'b0;
+      pass_loaded <= 1'b0;
+    end else begin
+      if (fetch) begin
+        read_valid <= next_found;
+      end
+      case (state)
+        IDLE: begin
+          if (pass_valid) begin
+            state <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (!pass_loaded) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (fetch && !next_found) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (!pipe_busy) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+      if (state == DRAIN && !pipe_busy) begin
+        pass_loaded <= 1'b1;
+      end else if (stream_first) begin
+        pass_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign rd_valid = read_valid;
+  assign rd_id = read_id;
+
+  // Stage valids: granted read, capture, then stages 1 to 8 (8 is the load bus)
+  logic              granted;
+  logic [SLOT_W-1:0] granted_slot;
+  logic [LAST-1:0]   valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 1'b0;
+      valid <= '0;
+    end else begin
+      granted <= accept;
+      valid <= {valid[LAST-2:0], granted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_slot <= read_slot;
+  end
+
+  assign pipe_busy = granted | (|valid[LAST-1:0]) | read_valid;
+
+  // Capture the ray, then carry the fields that need no arithmetic
+  side_t             side [LAST];
+  logic [31:0]       lz [1:LAST-1];
+  logic [2:0][31:0]  origin;
+  logic [31:0]       shear_x;
+  logic [31:0]       shear_y;
+  logic [31:0]       shear_z;
+  logic [31:0]       depth_scale;
+
+  dmm_fp32_scale u_depth_scale (
+    .value  (shear_z),
+    .shift  (depth_shift),
+    .scaled (depth_scale)
+  );
+
+  always_ff @(posedge clk) begin
+    side[0].slot <= granted_slot;
+    side[0].id <= rd_data[RAY_ID +: 8];
+    side[0].axes <= rd_data[RAY_KX +: 6];
+    side[0].tmin <= rd_data[RAY_TMIN +: 32];
+    side[0].tmax <= rd_data[RAY_TMAX +: 32];
+    origin <= rd_data[RAY_ORIGIN +: 96];
+    shear_x <= rd_data[RAY_SX +: 32];
+    shear_y <= rd_data[RAY_SY +: 32];
+    shear_z <= rd_data[RAY_SZ +: 32];
+
+    side[1].slot <= side[0].slot;
+    side[1].id <= side[0].id;
+    side[1].axes <= side[0].axes;
+    side[1].tmin <= side[0].tmin[30:23] == 8'd0 ? {side[0].tmin[31], 31'd0} : side[0].tmin;
+    side[1].tmax <= side[0].tmax[30:23] == 8'd0 ? {side[0].tmax[31], 31'd0} : side[0].tmax;
+    lz[1] <= depth_scale;
+
+    for (int k = 2; k < LAST; k++) begin
+      side[k] <= side[k-1];
+      lz[k] <= lz[k-1];
+    end
+  end
+
+  // Stages 1 and 2: box-frame origin difference; shear constants to Q1.16
+  logic [2:0][31:0]         box;
+  logic signed [17:0]       sx;
+  logic signed [17:0]       sy;
+
+  for (genvar a = 0; a < 3; a++) begin : g_axis
+    dmm_fp32_sub u_sub (
+      .clk        (clk),
+      .a          (origin[a]),
+      .b          (offset[a]),
+      .difference (box[a])
+    );
+  end
+
+  dmm_fp32_to_fixed #(
+    .WIDTH (18)
+  ) u_sx (
+    .clk   (clk),
+    .value (shear_x),
+    .shift (10'sd16),
+    .fixed (sx)
+  );
+
+  dmm_fp32_to_fixed #(
+    .WIDTH (18)
+  ) u_sy (
+    .clk   (clk),
+    .value (shear_y),
+    .shift (10'sd16),
+    .fixed (sy)
+  );
+
+  // Stages 3 and 4: origin to Q24.4, the box exponent folded into the shift
+  logic [2:0][28:0] fixed_origin;
+
+  for (genvar a = 0; a < 3; a++) begin : g_fixed
+    dmm_fp32_to_fixed #(
+      .WIDTH (29)
+    ) u_fixed (
+      .clk   (clk),
+      .value (box[a]),
+      .shift (origin_shift),
+      .fixed (fixed_origin[a])
+    );
+  end
+
+  logic [17:0] sx_delay [3:LAST-1];
+  logic [17:0] sy_delay [3:LAST-1];
+
+  always_ff @(posedge clk) begin
+    sx_delay[3] <= sx;
+    sy_delay[3] <= sy;
+    for (int k = 4; k < LAST; k++) begin
+      sx_delay[k] <= sx_delay[k-1];
+      sy_delay[k] <= sy_delay[k-1];
+    end
+  end
+
+  // Stage 5: axis permutation, code 3 reads as x
+  logic [28:0] along_x;
+  logic [28:0] along_y;
+  logic [28:0] oz [5:LAST-1];
+
+  function automatic logic [28:0] pick(input logic [1:0] code, input logic [2:0][28:0] values);
+    case (code)
+      2'd1: pick = values[1];
+      2'd2: pick = values[2];
+      default: pick = values[0];
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    along_x <= pick(side[4].axes[1:0], fixed_origin);
+    along_y <= pick(side[4].axes[3:2], fixed_origin);
+    oz[5] <= pick(side[4].axes[5:4], fixed_origin);
+    for (int k = 6; k < LAST; k++) begin
+      oz[k] <= oz[k-1];
+    end
+  end
+
+  // Stages 6 to 8: sheared origin
+  logic signed [20:0] cx;
+  logic signed [20:0] cy;
+
+  dmm_origin_shear u_cx (
+    .clk     (clk),
+    .axis    (along_x),
+    .depth   (oz[5]),
+    .shear   (sx_delay[5]),
+    .sheared (cx)
+  );
+
+  dmm_origin_shear u_cy (
+    .clk     (clk),
+    .axis    (along_y),
+    .depth   (oz[5]),
+    .shear   (sy_delay[5]),
+    .sheared (cy)
+  );
+
+  // Stage 8: load bus register
+  side_t       out_side;
+  logic [31:0] out_lz;
+  logic [17:0] out_sx;
+  logic [17:0] out_sy;
+  logic [28:0] out_oz;
+
+  always_ff @(posedge clk) begin
+    out_side <= side[LAST-1];
+    out_lz <= lz[LAST-1];
+    out_sx <= sx_delay[LAST-1];
+    out_sy <= sy_delay[LAST-1];
+    out_oz <= oz[LAST-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_valid <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        ld_valid[t] <= valid[LAST-1] && side[LAST-1].slot[2:0] == 3'(t);
+      end
+    end
+  end
+
+  assign ld_lane = LANES > 1 ? out_side.slot[SLOT_W-1] : 1'b0;
+
+  always_comb begin
+    ld_data = '0;
+    ld_data[LD_RAY_ID +: 8] = out_side.id;
+    ld_data[LD_KX +: 2] = out_side.axes[1:0];
+    ld_data[LD_KY +: 2] = out_side.axes[3:2];
+    ld_data[LD_KZ +: 2] = out_side.axes[5:4];
+    ld_data[LD_SX +: 18] = out_sx;
+    ld_data[LD_SY +: 18] = out_sy;
+    ld_data[LD_CX +: 21] = cx;
+    ld_data[LD_CY +: 21] = cy;
+    ld_data[LD_OZ +: 29] = out_oz;
+    ld_data[LD_LZ +: 32] = out_lz;
+    ld_data[LD_TMIN +: 32] = out_side.tmin;
+    ld_data[LD_TMAX +: 32] = out_side.tmax;
+  end
+
+endmodule
