@@ -24,5 +24,15 @@ foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Tracks/Pref {Trac
   lappend options -display_option [list $control false]
 }
 
+# The viewer leaves out cells of under a few pixels, so the picture is drawn
+# at three times its width and then scaled down where ImageMagick is found.
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1000}]
-save_image -width $width {*}$options [file normalize $::env(PNG)]
+set png [file normalize $::env(PNG)]
+if {[auto_execok convert] ne ""} {
+  set large [file rootname $png]_large.png
+  save_image -width [expr {3 * $width}] {*}$options $large
+  exec convert $large -resize ${width}x $png
+  file delete $large
+} else {
+  save_image -width $width {*}$options $png
+}
