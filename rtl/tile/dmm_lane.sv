@@ -1,0 +1,297 @@
+// One ray lane: tests its active ray against every stream word of a pass
+//
+// A ray is loaded into the shadow register and becomes the active ray when the
+// pass's first word enters the stream register, so the next pass's ray can be
+// loaded while this one is tested. Words flow through a fixed 28-stage
+// pipeline; a control pipeline carries valid, first, last and the index beside
+// the data. Pass constants are copied into each stage that needs them when the
+// first word reaches it, because the previous pass's words are still in the
+// later stages. After the pass's last word the lane offers its best hit (or a
+// miss) to the result unit for one cycle.
+module dmm_lane
+  import dmm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [STREAM_W-1:0]   stream,
+  input  logic                  pass_start,
+  input  logic                  load_valid,
+  input  logic [LOAD_W-1:0]     load_data,
+
+  output logic                  winner_valid,
+  output logic [7:0]            winner_ray_id,
+  output logic                  winner_hit,
+  output logic [31:0]           winner_t,
+  output logic [31:0]           winner_base_id,
+  output logic [5:0]            winner_index,
+  output logic [DET_W-2:0]      winner_divisor,
+  output logic [1:0][DET_W-2:0] winner_bary
+);
+
+  localparam int DEPTH = 27;
+
+  // Shadow and active ray
+  logic [LOAD_W-1:0] shadow_q;
+  logic              shadow_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_valid_q <= 1'b0;
+    end else if (load_valid) begin
+      shadow_valid_q <= 1'b1;
+    end else if (pass_start) begin
+      shadow_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      shadow_q <= load_data;
+    end
+  end
+
+  // sx and sy are kept as Booth digits of -sx and -sy for the shear trees
+  logic [1:0][8:0][2:1] shear_select;
+  logic [1:0][8:0]      shear_digit_negative;
+
+  dmm_booth_encode #(
+    .B_W(18),
+    .SIGNED(1),
+    .DIGIT_BITS(2)
+  ) u_encode_sx (
+    .b(shadow_q[LD_SX+:18]),
+    .select(shear_select[0]),
+    .negate(shear_digit_negative[0])
+  );
+
+  dmm_booth_encode #(
+    .B_W(18),
+    .SIGNED(1),
+    .DIGIT_BITS(2)
+  ) u_encode_sy (
+    .b(shadow_q[LD_SY+:18]),
+    .select(shear_select[1]),
+    .negate(shear_digit_negative[1])
+  );
+
+  logic                 active_q;
+  logic [7:0]           ray_id_q;
+  logic [1:0]           kx_q;
+  logic [1:0]           ky_q;
+  logic [1:0]           kz_q;
+  logic [1:0][8:0][2:1] shear_select_q;
+  logic [1:0][8:0]      shear_negate_q;
+  logic [20:0]          cx_q;
+  logic [20:0]          cy_q;
+  logic [28:0]          oz_q;
+  logic [31:0]          lz_q;
+  logic [31:0]          t_min_q;
+  logic [31:0]          t_max_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else if (pass_start) begin
+      active_q <= shadow_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      ray_id_q <= shadow_q[LD_RAY_ID+:8];
+      kx_q <= shadow_q[LD_KX+:2];
+      ky_q <= shadow_q[LD_KY+:2];
+      kz_q <= shadow_q[LD_KZ+:2];
+      shear_select_q <= shear_select;
+      shear_negate_q <= ~shear_digit_negative;
+      cx_q <= shadow_q[LD_CX+:21];
+      cy_q <= shadow_q[LD_CY+:21];
+      oz_q <= shadow_q[LD_OZ+:29];
+      lz_q <= shadow_q[LD_LZ+:32];
+      t_min_q <= shadow_q[LD_TMIN+:32];
+      t_max_q <= shadow_q[LD_TMAX+:32];
+    end
+  end
+
+  // Control pipeline, stage 0 being the stream register
+  logic [DEPTH:0] valid_pipe;
+  logic [DEPTH:0] first_pipe;
+  logic [DEPTH:0] last_pipe;
+  logic [DEPTH:0][5:0] index_pipe;
+  logic [DEPTH:0] pass_first;
+
+  assign valid_pipe[0] = stream[ST_VALID];
+  assign first_pipe[0] = stream[ST_FIRST];
+  assign last_pipe[0] = stream[ST_LAST];
+  assign index_pipe[0] = stream[ST_INDEX+:6];
+  assign pass_first = valid_pipe & first_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe[DEPTH:1] <= '0;
+    end else begin
+      valid_pipe[DEPTH:1] <= valid_pipe[DEPTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_pipe[DEPTH:1] <= first_pipe[DEPTH-1:0];
+    last_pipe[DEPTH:1] <= last_pipe[DEPTH-1:0];
+    index_pipe[DEPTH:1] <= index_pipe[DEPTH-1:0];
+  end
+
+  // Base triangle of the pass, from its first word
+  logic [31:0] pass_base_id_q;
+
+  always_ff @(posedge clk) begin
+    if (pass_first[0]) begin
+      pass_base_id_q <= stream[ST_BASE_ID+:32];
+    end
+  end
+
+  // Stages 1 to 3
+  logic [3*86-1:0]  sheared;
+  logic [2:0][15:0] sheared_depth;
+
+  dmm_shear_stage u_shear (
+    .clk(clk),
+    .vertex(stream[ST_VERTEX+:9*16]),
+    .kx(kx_q),
+    .ky(ky_q),
+    .kz(kz_q),
+    .shear_select(shear_select_q),
+    .shear_negate(shear_negate_q),
+    .cx(cx_q),
+    .cy(cy_q),
+    .load_round(pass_first[0]),
+    .load_origin(pass_first[1]),
+    .sheared_q(sheared),
+    .depth_q(sheared_depth)
+  );
+
+  // Stages 4 and 5
+  logic [3*EDGE_W-1:0]   edge_values;
+  logic [2:0][14:0][2:1] z_select;
+  logic [2:0][14:0]      z_negate;
+
+  dmm_edge_stage u_edge (
+    .clk(clk),
+    .sheared(sheared),
+    .depth(sheared_depth),
+    .oz(oz_q),
+    .load_depth(pass_first[3]),
+    .edge_q(edge_values),
+    .z_select_q(z_select),
+    .z_negate_q(z_negate)
+  );
+
+  // Stages 6 to 8
+  logic [NUM_W-1:0]       numerator;
+  logic [DET_W-2:0]       det_abs;
+  logic [5:0]             det_zeros;
+  logic                   det_negative;
+  logic                   depth_candidate;
+  logic [1:0][EDGE_W-2:0] depth_bary;
+
+  dmm_depth_stage u_depth (
+    .clk(clk),
+    .edge_values(edge_values),
+    .z_select(z_select),
+    .z_negate(z_negate),
+    .numerator_q(numerator),
+    .det_abs_q(det_abs),
+    .det_zeros_q(det_zeros),
+    .det_negative_q(det_negative),
+    .candidate_q(depth_candidate),
+    .bary_q(depth_bary)
+  );
+
+  // Stages 9 to 24
+  logic                   q_negative;
+  logic                   q_zero;
+  logic [7:0]             q_exponent;
+  logic [23:0]            q_mantissa;
+  logic                   q_round_up;
+  logic                   quotient_candidate;
+  logic [DET_W-2:0]       divisor;
+  logic [1:0][DET_W-2:0]  quotient_bary;
+
+  dmm_divider u_divider (
+    .clk(clk),
+    .numerator(numerator),
+    .det_abs(det_abs),
+    .det_zeros(det_zeros),
+    .det_negative(det_negative),
+    .candidate(depth_candidate),
+    .bary(depth_bary),
+    .q_negative_q(q_negative),
+    .q_zero_q(q_zero),
+    .q_exponent_q(q_exponent),
+    .q_mantissa_q(q_mantissa),
+    .q_round_up_q(q_round_up),
+    .candidate_q(quotient_candidate),
+    .divisor_q(divisor),
+    .bary_q(quotient_bary)
+  );
+
+  // Stages 25 to 27
+  localparam int PAYLOAD_W = 1 + 3 * (DET_W - 1);
+
+  logic [31:0]            t;
+  logic                   t_finite;
+  logic [PAYLOAD_W-1:0]   t_payload;
+  logic                   t_candidate;
+  logic [DET_W-2:0]       t_divisor;
+  logic [1:0][DET_W-2:0]  t_bary;
+
+  dmm_fp_multiply #(
+    .PAYLOAD_W(PAYLOAD_W)
+  ) u_multiply (
+    .clk(clk),
+    .q_negative(q_negative),
+    .q_zero(q_zero),
+    .q_exponent(q_exponent),
+    .q_mantissa(q_mantissa),
+    .q_round_up(q_round_up),
+    .payload({quotient_candidate, divisor, quotient_bary}),
+    .lz(lz_q),
+    .load_product(pass_first[23]),
+    .load_round(pass_first[25]),
+    .t_q(t),
+    .t_finite_q(t_finite),
+    .payload_q(t_payload)
+  );
+
+  assign {t_candidate, t_divisor, t_bary} = t_payload;
+
+  // Stage 28
+  dmm_best_hit u_best (
+    .clk(clk),
+    .rst_n(rst_n),
+    .valid(valid_pipe[DEPTH]),
+    .first(first_pipe[DEPTH]),
+    .last(last_pipe[DEPTH]),
+    .index(index_pipe[DEPTH]),
+    .candidate(t_candidate),
+    .t(t),
+    .t_finite(t_finite),
+    .divisor(t_divisor),
+    .bary(t_bary),
+    .active(active_q),
+    .ray_id(ray_id_q),
+    .base_id(pass_base_id_q),
+    .t_min(t_min_q),
+    .t_max(t_max_q),
+    .load_pass(pass_first[DEPTH-1]),
+    .winner_valid_q(winner_valid),
+    .winner_ray_id(winner_ray_id),
+    .winner_hit(winner_hit),
+    .winner_t(winner_t),
+    .winner_base_id(winner_base_id),
+    .winner_index(winner_index),
+    .winner_divisor(winner_divisor),
+    .winner_bary(winner_bary)
+  );
+
+endmodule
