@@ -47,14 +47,20 @@ lassign [sram_size [lindex $commit_srams 0]] commit_w commit_h
 set south_strip 8.64
 set north_strip 8.64
 
+# Edge lanes
+# No SRAM touches the spine's long edges: a lane of logic along each one
+# takes the load and hit-return ports of the tiles that face it.
+set west_x [expr {$spine_x0 + $edge_lane}]
+set east_x [expr {$spine_x1 - $edge_lane}]
+
 # Request table row, across the spine above the South strip
-# RT0 and RT1 face one wide lane; RT2 sits at the east end facing the lane
-# along the spine's east edge.
+# RT0 and RT1 face one wide lane; RT2 sits at the east end and faces the
+# east edge lane, which its pin lane widens.
 set y $south_strip
 lassign $table_srams table0 table1 table2
-place_sram $table0 $spine_x0 $y MY
-place_sram $table1 [expr {$spine_x0 + $table_w + $sram_wide_lane}] $y R0
-place_sram $table2 [expr {$spine_x1 - $sram_wide_lane - $table_w}] $y MY
+place_sram $table0 $west_x $y MY
+place_sram $table1 [expr {$west_x + $table_w + $sram_wide_lane}] $y R0
+place_sram $table2 [expr {$east_x - $sram_wide_lane - $table_w}] $y MY
 
 # Displacement buffer row height, at the north end below the North strip
 set buffer_y [expr {floor(($die_h - $north_strip - $table_h) / $grid_y) * $grid_y}]
@@ -66,15 +72,15 @@ if {$ray_y - $table_top < 2 * $sram_halo || $buffer_y - $ray_y - $ray_h < 2 * $s
   error "spine too short for its SRAM rows: [expr {$table_top + $ray_h + 4 * $sram_halo}] um between the strips"
 }
 lassign $ray_srams ray0 ray1 ray2
-place_sram $ray0 $spine_x0 $ray_y MY
-place_sram $ray1 [expr {$spine_x0 + $ray_w + $sram_lane}] $ray_y R0
-place_sram $ray2 [expr {$spine_x1 - $sram_lane - $ray_w}] $ray_y MY
+place_sram $ray0 $west_x $ray_y MY
+place_sram $ray1 [expr {$west_x + $ray_w + $sram_lane}] $ray_y R0
+place_sram $ray2 [expr {$east_x - $sram_lane - $ray_w}] $ray_y MY
 
 # Commit in the middle of the spine, between the ray intake SRAMs: two pairs,
 # each pair facing one lane, one pair for each bank
 set commit_width [expr {4 * $commit_w + 2 * $sram_lane + 2 * $sram_halo}]
-set free_x0 [expr {$spine_x0 + 2 * $ray_w + $sram_lane}]
-set free_x1 [expr {$spine_x1 - $sram_lane - $ray_w}]
+set free_x0 [expr {$west_x + 2 * $ray_w + $sram_lane}]
+set free_x1 [expr {$east_x - $sram_lane - $ray_w}]
 set x [expr {($free_x0 + $free_x1 - $commit_width) / 2.0}]
 set y [expr {($die_h - $commit_h) / 2.0}]
 lassign $commit_srams commit0 commit1 commit2 commit3
