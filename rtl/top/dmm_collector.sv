@@ -143,12 +143,25 @@ module dmm_collector
     end
   end
 
-  // Tiles produce at most LANES_PER_TILE results per pass spacing, so a
-  // tile must always find its holding register free.
+  // Every held result is taken within SOURCES cycles, because at most the
+  // other sources can be older in its bank. The tile's result unit counts on
+  // that bound for its holding registers, so a longer wait is an overflow.
+  logic [SOURCES-1:0][3:0] wait_cycles;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (load[s]) begin
+        wait_cycles[s] <= '0;
+      end else if (held[s] && !granted[s]) begin
+        wait_cycles[s] <= wait_cycles[s] + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int s = 0; s < TILES; s++) begin
-        collector_overflow: assert (!(hr_valid[s] && held[s]));
+      for (int s = 0; s < SOURCES; s++) begin
+        collector_overflow: assert (!held[s] || wait_cycles[s] < 4'(SOURCES));
       end
     end
   end

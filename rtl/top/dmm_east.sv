@@ -33,6 +33,7 @@ module dmm_east
 
   logic [1:0][127:0]   finished;
   logic [1:0][127:0]   finish_set;
+  logic [1:0][127:0]   pick_lowest;
   logic [1:0][127:0]   pick_mask;
   logic [1:0]          pick_any;
   logic [1:0][6:0]     pick_row;
@@ -69,15 +70,15 @@ module dmm_east
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       pick_any[b] = |finished[b];
+      pick_lowest[b] = finished[b] & (~finished[b] + 128'd1);
       pick_row[b] = '0;
-      for (int r = 127; r >= 0; r--) begin
-        if (finished[b][r]) begin
-          pick_row[b] = r[6:0];
+      for (int r = 0; r < 128; r++) begin
+        if (pick_lowest[b][r]) begin
+          pick_row[b] = pick_row[b] | r[6:0];
         end
       end
       take[b] = pick_any[b] && (!candidate_valid[b] || read_valid[b]);
-      pick_mask[b] = '0;
-      pick_mask[b][pick_row[b]] = take[b];
+      pick_mask[b] = pick_lowest[b] & {128{take[b]}};
     end
   end
 
