@@ -2,7 +2,7 @@
 package dmm_pkg;
 
   // Sizing
-  parameter int LANES_PER_TILE = 2;
+  parameter int LANES_PER_TILE = 1;
   parameter int TILES = 8;
   parameter int RAYS = 256;
   parameter int TAGS = 64;
