@@ -158,9 +158,9 @@ module dmm_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int s = 0; s < SOURCES; s++) begin
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
         collector_overflow: assert (!held[s] || wait_cycles[s] < 4'(SOURCES));
       end
     end

@@ -44,6 +44,12 @@ module dmm_commit
       .decrement_valid   (decrement_valid[b]),
       .decrement_id      (decrement_id[b])
     );
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        result_in_bank: assert (!(result_valid[b] && result_data[b][HIT_RAY_ID] != b[0]));
+      end
+    end
   end
 
   dmm_east u_east (
@@ -63,14 +69,5 @@ module dmm_commit
     .release_valid     (release_valid),
     .release_id        (release_id)
   );
-
-  // Each bank only sees its own rays
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        result_in_bank: assert (!(result_valid[b] && result_data[b][HIT_RAY_ID] != b[0]));
-      end
-    end
-  end
 
 endmodule

@@ -194,14 +194,17 @@ module dmm_east
     end
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_bank_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        no_result_after_finish: assert (!(result_valid[b] && waiting[b][result_row[b]]));
+        single_finish: assert (!(finish_valid[b] && waiting[finish_id[b][0]][finish_id[b][7:1]]));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        no_result_after_finish: assert (!(result_valid[b] && waiting[b][result_row[b]]));
-      end
-      for (int f = 0; f < 2; f++) begin
-        single_finish: assert (!(finish_valid[f] && waiting[finish_id[f][0]][finish_id[f][7:1]]));
-      end
       two_finishes_apart: assert (!(&finish_valid && finish_id[0] == finish_id[1]));
     end
   end
