@@ -328,46 +328,51 @@ module dmm_ray_loader
   );
 
   // Stage 8: load bus register
-  side_t       out_side;
+  logic [7:0]  out_id;
+  logic [5:0]  out_axes;
+  logic [31:0] out_tmin;
+  logic [31:0] out_tmax;
   logic [31:0] out_lz;
   logic [17:0] out_sx;
   logic [17:0] out_sy;
   logic [28:0] out_oz;
 
   always_ff @(posedge clk) begin
-    out_side <= side[LAST-1];
+    out_id <= side[LAST-1].id;
+    out_axes <= side[LAST-1].axes;
+    out_tmin <= side[LAST-1].tmin;
+    out_tmax <= side[LAST-1].tmax;
     out_lz <= lz[LAST-1];
     out_sx <= sx_delay[LAST-1];
     out_sy <= sy_delay[LAST-1];
     out_oz <= oz[LAST-1];
   end
 
+  // Valid and lane are 0 between loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_valid <= '0;
+      ld_lane <= 1'b0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
         ld_valid[t] <= valid[LAST-1] && side[LAST-1].slot[2:0] == 3'(t);
       end
+      ld_lane <= valid[LAST-1] && LANES > 1 && side[LAST-1].slot[SLOT_W-1];
     end
   end
 
-  assign ld_lane = LANES > 1 ? out_side.slot[SLOT_W-1] : 1'b0;
-
   always_comb begin
     ld_data = '0;
-    ld_data[LD_RAY_ID +: 8] = out_side.id;
-    ld_data[LD_KX +: 2] = out_side.axes[1:0];
-    ld_data[LD_KY +: 2] = out_side.axes[3:2];
-    ld_data[LD_KZ +: 2] = out_side.axes[5:4];
+    ld_data[LD_RAY_ID +: 8] = out_id;
+    ld_data[LD_KX +: 6] = out_axes;
     ld_data[LD_SX +: 18] = out_sx;
     ld_data[LD_SY +: 18] = out_sy;
     ld_data[LD_CX +: 21] = cx;
     ld_data[LD_CY +: 21] = cy;
     ld_data[LD_OZ +: 29] = out_oz;
     ld_data[LD_LZ +: 32] = out_lz;
-    ld_data[LD_TMIN +: 32] = out_side.tmin;
-    ld_data[LD_TMAX +: 32] = out_side.tmax;
+    ld_data[LD_TMIN +: 32] = out_tmin;
+    ld_data[LD_TMAX +: 32] = out_tmax;
   end
 
 endmodule
