@@ -109,14 +109,18 @@ module dmm_vertex_generator (
   assign step = 4'd1 << (2'd3 - level);
   assign busy = valid[0] | valid[1];
 
-  // Stage 0: grid walk on the level-3 grid, with the point's code index
+  // Stage 0 walks the level-3 grid, with the point's code index; stages 1
+  // to 8 carry the point
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid[0] <= 1'b0;
-    end else if (start) begin
-      valid[0] <= 1'b1;
-    end else if (point[0].last) begin
-      valid[0] <= 1'b0;
+      valid <= '0;
+    end else begin
+      valid[STAGES-1:1] <= valid[STAGES-2:0];
+      if (start) begin
+        valid[0] <= 1'b1;
+      end else if (point[0].last) begin
+        valid[0] <= 1'b0;
+      end
     end
   end
 
@@ -139,18 +143,6 @@ module dmm_vertex_generator (
         code_index <= code_index + {2'b00, step};
       end
     end
-  end
-
-  // Stages 1 to 8: point and valid
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid[STAGES-1:1] <= '0;
-    end else begin
-      valid[STAGES-1:1] <= valid[STAGES-2:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int k = 1; k < STAGES; k++) begin
       point[k] <= point[k-1];
     end
