@@ -133,7 +133,9 @@ module dmm_feeder
     end
   end
 
-  assign stream_busy = pending | active;
+  // A go is taken in the cycle that loads the last word of a pass, because
+  // its start reaches the emitter one cycle later.
+  assign stream_busy = pending | (active & ~closing);
   assign stream_done = pass_end;
 
   // Generator, store and emitter
