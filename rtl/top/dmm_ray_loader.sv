@@ -4,9 +4,10 @@
 // granted cycle, moves each into the base triangle's box frame, converts it to
 // the lane format and drives it on the tiles' load bus ten cycles after the
 // read. Reads for a pass begin only after the previous pass's first word has
-// left the feeder, so with that latency no load reaches a tile earlier than
+// left the feeder, so with that latency its loads reach the tiles more than
 // ten cycles after that word and no shadow register is overwritten before its
-// ray has been copied. The pass is reported loaded once its last word is out.
+// ray has been copied. The pass is reported loaded once its last word is out,
+// until its own first word leaves the feeder.
 module dmm_ray_loader
   import dmm_pkg::*;
 #(
@@ -61,22 +62,22 @@ module dmm_ray_loader
     DRAIN
   } state_t;
 
-  state_t                  state;
-  logic [PASS_SLOTS-1:0]        pending;
-  logic [PASS_SLOTS-1:0][7:0]   ray_ids;
-  logic [2:0][31:0]        offset;
-  logic [7:0]              exponent;
-  logic signed [9:0]       origin_shift;
-  logic signed [9:0]       depth_shift;
+  state_t                      state;
+  logic [PASS_SLOTS-1:0]       pending;
+  logic [PASS_SLOTS-1:0][7:0]  ray_ids;
+  logic [2:0][31:0]            offset;
+  logic [7:0]                  exponent;
+  logic signed [9:0]           origin_shift;
+  logic signed [9:0]           depth_shift;
 
-  logic                    read_valid;
-  logic [SLOT_W-1:0]       read_slot;
-  logic [7:0]              read_id;
-  logic                    accept;
-  logic                    fetch;
-  logic                    next_found;
-  logic [SLOT_W-1:0]       next_slot;
-  logic                    pipe_busy;
+  logic                        read_valid;
+  logic [SLOT_W-1:0]           read_slot;
+  logic [7:0]                  read_id;
+  logic                        accept;
+  logic                        fetch;
+  logic                        next_found;
+  logic [SLOT_W-1:0]           next_slot;
+  logic                        pipe_busy;
 
   // Pass command and per-pass constants
   assign pass_ready = state == IDLE;
