@@ -190,6 +190,17 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+
+# Repair in the functional mode
+# The constraints without a mode time scan_en at the core clock, so that
+# repair_design buffers it; its 17,000 loads can't meet that, and shift runs
+# at 10 ns. Timing repair and the placed figures take the functional mode,
+# where scan_en is held at 0.
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement
 
 # Timing at SS, ideal clocks
@@ -198,6 +209,31 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
   > $report_dir/place_paths.txt
 report_worst_slack -max -digits 1 > $report_dir/place_slack.txt
 report_tns -digits 1 >> $report_dir/place_slack.txt
+
+# Failing ends by unit: count and summed slack under each top-level instance
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+  -format end -unique_paths_to_endpoint > $report_dir/place_ends.txt
+set units {}
+set handle [open $report_dir/place_ends.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\S+)\s.*\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+    set unit [lindex [split $pin ./] 0]
+    regsub {\[.*} $unit {} unit
+    if {![dict exists $units $unit]} {
+      dict set units $unit {0 0.0}
+    }
+    lassign [dict get $units $unit] count total
+    dict set units $unit [list [incr count] [expr {$total + $slack}]]
+  }
+}
+close $handle
+set rows [lmap {unit figures} $units {list $unit {*}$figures}]
+set handle [open $report_dir/place_slack.txt a]
+foreach row [lsort -real -index 2 $rows] {
+  puts $handle [format "failing %-20s %6d ends %10.1f ps" {*}$row]
+}
+close $handle
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
 report_cell_mix $report_dir/place_cells.txt
 
