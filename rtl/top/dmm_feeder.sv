@@ -62,33 +62,34 @@ module dmm_feeder
     end
   end
 
-  // Banks
-  logic            fill_bank;
-  logic [1:0]      bank_used;
-  logic [1:0][1:0] bank_passes;
-  logic [1:0][1:0] bank_level;
+  // Banks: in use from start to the end of the last pass, complete once
+  // written, and whether a second pass follows the next go
+  logic             fill_bank;
+  logic [1:0]       bank_used;
+  logic [1:0]       bank_repeat;
+  logic [1:0][1:0]  bank_level;
   logic [1:0][31:0] bank_base_id;
-  logic            go_accept;
-  logic            go_final;
-  logic            pending;
-  logic            pending_bank;
-  logic            pending_final;
+  logic             go_accept;
+  logic             go_final;
+  logic             pending;
+  logic             pending_bank;
+  logic             pending_final;
 
-  logic            write_valid;
-  logic            write_last;
-  logic            write_bank;
-  logic [5:0]      write_addr;
-  logic [47:0]     write_data;
-  logic            active;
-  logic            closing;
-  logic            closing_bank;
-  logic            closing_final;
-  logic            pass_end;
+  logic             write_valid;
+  logic             write_last;
+  logic             write_bank;
+  logic [5:0]       write_addr;
+  logic [47:0]      write_data;
+  logic             active;
+  logic             closing;
+  logic             closing_bank;
+  logic             closing_final;
+  logic             pass_end;
 
   assign start_ready = ~bank_used[fill_bank] & ~generating;
-  assign stream_ready = bank_complete[stream_bank] & (bank_passes[stream_bank] != 2'd0);
+  assign stream_ready = bank_complete[stream_bank];
   assign go_accept = go & stream_ready;
-  assign go_final = bank_passes[stream_bank] == 2'd1;
+  assign go_final = ~bank_repeat[stream_bank];
   assign pass_end = st_data[ST_VALID] & st_data[ST_LAST];
 
   always_ff @(posedge clk) begin
@@ -97,19 +98,19 @@ module dmm_feeder
       stream_bank <= 1'b0;
       bank_used <= '0;
       bank_complete <= '0;
-      bank_passes <= '0;
+      bank_repeat <= '0;
       pending <= 1'b0;
     end else begin
       if (start_accept) begin
         fill_bank <= ~fill_bank;
         bank_used[fill_bank] <= 1'b1;
-        bank_passes[fill_bank] <= start_passes_m1 ? 2'd2 : 2'd1;
+        bank_repeat[fill_bank] <= start_passes_m1;
       end
       if (write_valid && write_last) begin
         bank_complete[write_bank] <= 1'b1;
       end
       if (go_accept) begin
-        bank_passes[stream_bank] <= bank_passes[stream_bank] - 2'd1;
+        bank_repeat[stream_bank] <= 1'b0;
         if (go_final) begin
           stream_bank <= ~stream_bank;
         end
