@@ -385,11 +385,13 @@ foreach clock [all_clocks] {
     dict lappend flop_clocks [get_full_name $cell] [get_name $clock]
   }
 }
+# The database escapes brackets in names that the timer reads plain
 proc flop_clock {inst} {
-  if {![dict exists $::flop_clocks [$inst getName]]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $::flop_clocks $name]} {
     return ""
   }
-  return [join [lsort -unique [dict get $::flop_clocks [$inst getName]]] ,]
+  return [join [lsort -unique [dict get $::flop_clocks $name]] ,]
 }
 
 # Sinks of a net, looking through the buffers and inverters that repair
