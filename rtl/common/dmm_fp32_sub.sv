@@ -244,7 +244,7 @@ module dmm_fp32_sub (
       3'b100: far_exp = exp_more;
       default: far_exp = exp_most;
     endcase
-    if (far_exp[9] || far_exp == 10'd0) begin
+    if (far_exp == 10'd0) begin
       far_result = {s1_sign, 31'd0};
     end else if (far_exp >= 10'd255) begin
       far_result = {s1_sign, 8'hff, 23'd0};

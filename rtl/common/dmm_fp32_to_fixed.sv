@@ -43,10 +43,9 @@ module dmm_fp32_to_fixed #(
   assign distance = 12'(HEAD + 150) - {4'd0, exp} - {{2{shift[9]}}, shift};
   assign overflow = infinite || (normal && distance <= FIRST_OVERFLOW);
 
+  // A negative distance is an overflow, or a NaN with no significand
   always_comb begin
-    if (distance < 12'sd0) begin
-      right = 6'd0;
-    end else if (distance > 12'(FIELD + 1)) begin
+    if (distance > 12'(FIELD + 1)) begin
       right = 6'(FIELD + 1);
     end else begin
       right = distance[5:0];

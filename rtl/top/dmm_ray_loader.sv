@@ -187,7 +187,7 @@ module dmm_ray_loader
     granted_slot <= read_slot;
   end
 
-  assign pipe_busy = granted | (|valid[LAST-1:0]) | read_valid;
+  assign pipe_busy = granted | (|valid);
 
   // Capture the ray, then carry the fields that need no arithmetic
   side_t             side [LAST];
