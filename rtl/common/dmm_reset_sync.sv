@@ -7,9 +7,10 @@ module dmm_reset_sync (
 
   logic meta;
 
-  // These two flops clear asynchronously so that the reset reaches the
-  // logic even while the clock is stopped. Release is synchronous to clk,
-  // and every other flop uses rst_n as a synchronous reset.
+  // These two flops clear asynchronously, so rst_n falls with the pin even
+  // while the clock is stopped, and the ports that gate ready or acknowledge
+  // with it close at once. Release is synchronous to clk, and every other
+  // flop uses rst_n as a synchronous reset.
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
       meta <= 1'b0;
