@@ -4,6 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 # Sources
 RTL_PACKAGE := rtl/dmm_pkg.sv
@@ -15,9 +16,18 @@ COMMON_FLOW := flow/common/platform.tcl flow/common/setup.tcl
 TILE := build/dmm_tile
 TOP := build/gorgonea_dmm
 
-.PHONY: all synth tile top sizing early check clean
+.PHONY: all synth tile top views sizing early check clean
+.PHONY: tile-synth tile-floorplan tile-place top-synth top-floorplan top-place
 all: tile top
-synth: $(TILE)/synth/synth.v $(TOP)/synth/synth.v
+synth: tile-synth top-synth
+tile: tile-place views
+top: top-place
+tile-synth: $(TILE)/synth/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-place: $(TILE)/place.odb
+top-synth: $(TOP)/synth/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/place.odb
 
 # Reads the sources in this order: package, shared wrappers, level
 define source_list
@@ -78,6 +88,61 @@ $(SIZING)/lanes%/cells.txt: $(SIZING)/lanes%/synth/synth.v flow/common/netlist_r
 %/synth/cells.txt: %/synth/synth.v flow/common/netlist_report.tcl $(COMMON_FLOW)
 	NETLIST=$< DESIGN=$(notdir $*) REPORT=$@ $(ROUTER) flow/common/netlist_report.tcl > /dev/null
 	@cat $@
+
+# Tile layout
+# Each stage reads the database of the one before and writes its own, with a
+# DEF beside it for the open tools.
+TILE_FLOW := $(COMMON_FLOW) flow/common/reports.tcl flow/dmm_tile/setup.tcl
+
+$(TILE)/floorplan.odb: LOG = $(TILE)/floorplan.log
+$(TILE)/floorplan.odb: $(TILE)/synth/synth.v constraints/dmm_tile.sdc $(TILE_FLOW) flow/common/scan.tcl \
+    flow/dmm_tile/floorplan.tcl flow/dmm_tile/pins.tcl flow/dmm_tile/pdn.tcl
+	$(ROUTER) flow/dmm_tile/floorplan.tcl > /dev/null || { tail -20 $(LOG); false; }
+
+$(TILE)/place.odb: LOG = $(TILE)/place.log
+$(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE_FLOW) flow/common/scan.tcl flow/dmm_tile/slice.tcl \
+    flow/dmm_tile/place.tcl
+	$(ROUTER) flow/dmm_tile/place.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TILE)/place_timing.txt $(TILE)/place_cells.txt $(TILE)/place_area.txt
+
+# Tile views for the top: a LEF and one Liberty file a corner, each corner in
+# a session of its own
+TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
+views: $(TILE_VIEWS)
+$(TILE)/views/dmm_tile_%.lib: LOG = $(TILE)/views/abstract_$*.log
+$(TILE)/views/dmm_tile_%.lib: $(TILE)/place.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl
+	@mkdir -p $(@D)
+	FLOW_CORNER=$* $(ROUTER) flow/dmm_tile/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
+$(TILE)/views/dmm_tile.lef: $(TILE)/views/dmm_tile_slow.lib
+
+# Top layout
+# Stage scripts in flow/gorgonea_dmm/, one database a stage, on the tile's
+# current views.
+$(TOP)/floorplan.odb: LOG = $(TOP)/floorplan.log
+$(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TILE_VIEWS) constraints/gorgonea_dmm.sdc $(COMMON_FLOW) \
+    $(wildcard flow/gorgonea_dmm/*.tcl)
+	$(ROUTER) flow/gorgonea_dmm/floorplan.tcl > /dev/null || { tail -20 $(LOG); false; }
+
+$(TOP)/place.odb: LOG = $(TOP)/place.log
+$(TOP)/place.odb: $(TOP)/floorplan.odb flow/common/scan.tcl $(wildcard flow/gorgonea_dmm/*.tcl)
+	$(ROUTER) flow/gorgonea_dmm/place.tcl > /dev/null || { tail -20 $(LOG); false; }
+
+# Floorplan and scan targets of the placed top and tile
+.PHONY: check-floorplan
+check-floorplan: LOG = $(TOP)/check_floorplan.log
+check-floorplan: $(TOP)/place.odb $(TILE)/place.odb
+	TILE_DB=$(TILE)/place.odb $(ROUTER) scripts/check_floorplan.tcl
+
+# Sign-off
+# early: constraints and taps on the placed tile and the top's netlist.
+# check: the sources and benches of both levels.
+early:
+	signoff run signoff/dmm_tile.toml --early $(TILE)/place.def --out build/signoff/early_dmm_tile
+	signoff run signoff/gorgonea_dmm.toml --early $(TOP)/synth/synth.v --out build/signoff/early_gorgonea_dmm
+
+check:
+	signoff run signoff/dmm_tile.toml --only lock,design,bench --out build/signoff/check_dmm_tile
+	signoff run signoff/gorgonea_dmm.toml --only lock,design,bench --out build/signoff/check_gorgonea_dmm
 
 clean:
 	rm -rf $(TILE) $(TOP) $(SIZING)

@@ -74,6 +74,11 @@ set fill_cells {
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# Scan flops that layout may size between; synthesis uses none of them
+set scan_masters {
+  SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R
+}
+
 # Scan flop twins, plain master to scan master
 set scan_twins {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R

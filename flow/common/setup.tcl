@@ -26,3 +26,4 @@ foreach file $block_libs {
   read_liberty [string map [list @CORNER@ $corner] $file]
 }
 set_dont_use $dont_use
+unset_dont_use $scan_masters

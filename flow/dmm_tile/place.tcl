@@ -18,12 +18,15 @@ source flow/dmm_tile/slice.tcl
 # chain order.
 global_placement -density $place_density
 stitch_scan_chain scan_in scan_out $scan_strip
+unslice_lanes
 
 # Timing-driven placement and repair
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+detailed_placement
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement

@@ -50,7 +50,8 @@ set slice_groups {
   sheared_q 0.22
   edge_q    0.46
 }
-set lane_pattern {lane\\?\[([0-9]+)\\?\]}
+set lane_pattern {g_lane\\?\[([0-9]+)\\?\]\.}
+set lane_arrays {stream_q_lane 185}
 set column_gap 0.216
 
 # Scan

@@ -11,9 +11,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Registers of a group: {lane register bit instance}, lane -1 when shared
+# Registers of a group: {lane register bit instance}, lane -1 when shared.
+# The lane comes from the lane's scope in the name, or for a register that
+# holds one word a lane from the bit's word.
 proc slice_registers {group} {
-  global lane_pattern
+  global lane_pattern lane_arrays
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential]} {
@@ -27,6 +29,12 @@ proc slice_registers {group} {
     }
     set lane -1
     regexp $lane_pattern $name -> lane
+    if {[dict exists $lane_arrays $register]} {
+      set word [dict get $lane_arrays $register]
+      set lane [expr {$bit / $word}]
+      set register "$register\[$lane\]"
+      set bit [expr {$bit % $word}]
+    }
     lappend found [list $lane [join [lreplace $path end end $register] .] $bit $inst]
   }
   return $found
@@ -167,3 +175,95 @@ foreach slot $slots {
 }
 close $handle
 puts "slice: [llength $slots] registers fixed in bit-ordered columns"
+
+# Lane regions
+# With two lanes, each lane's registers and the logic of their input cones
+# are held on the lane's side of the stream columns during global placement,
+# so that its later stages (depth, divider, multiply) stay together instead
+# of drifting towards the result pins. The result unit and the few other
+# shared cells join the east lane, next to the hit-return pins. The boundary
+# splits the core in proportion to the two sides' cell area. The regions are
+# removed after global placement (unslice_lanes), so that buffers and the
+# clock tree can go anywhere.
+proc lane_members {} {
+  global lane_pattern
+  set members {}
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $lane_pattern [$inst getName] -> lane]} {
+      dict set members $inst $lane
+      lappend queue $inst $lane
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach {inst lane} $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          if {[[$source getMaster] isSequential] || [[$source getMaster] getType] ne "CORE"} {
+            continue
+          }
+          if {![dict exists $members $source]} {
+            dict set members $source $lane
+            lappend next $source $lane
+          } elseif {[dict get $members $source] != $lane && [dict get $members $source] >= 0} {
+            dict set members $source -1
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $members
+}
+
+set members [lane_members]
+set side_area {0 0.0 1 0.0}
+set side_insts {0 {} 1 {}}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set side 1
+  if {[dict exists $members $inst] && [dict get $members $inst] == 0} {
+    set side 0
+  }
+  dict set side_area $side [expr {[dict get $side_area $side] + double([$master getWidth]) * [$master getHeight]}]
+  dict lappend side_insts $side $inst
+}
+if {[llength [lsort -unique [dict values $members]]] > 1} {
+  set share [expr {[dict get $side_area 0] / ([dict get $side_area 0] + [dict get $side_area 1])}]
+  set boundary [expr {round([$core xMin] + $share * ([$core xMax] - [$core xMin]))}]
+  foreach side {0 1} {
+    set region [odb::dbRegion_create $block lane$side]
+    if {$side} {
+      odb::dbBox_create $region $boundary [$core yMin] [$core xMax] [$core yMax]
+    } else {
+      odb::dbBox_create $region [$core xMin] [$core yMin] $boundary [$core yMax]
+    }
+    set group [odb::dbGroup_create $region lane$side]
+    foreach inst [dict get $side_insts $side] {
+      $group addInst $inst
+    }
+    puts "slice: [llength [$group getInsts]] cells held on the side of lane $side"
+  }
+  puts [format "slice: lane boundary at x = %.1f um" [expr {$boundary / double($dbu)}]]
+}
+
+proc unslice_lanes {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
