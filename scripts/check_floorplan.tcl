@@ -411,7 +411,7 @@ proc chain_sinks {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next_nets [$output getNet]

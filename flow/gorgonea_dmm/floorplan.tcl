@@ -38,13 +38,13 @@ set die_h [snap [expr {2 * $end_channel + 4 * $tile_h + 3 * $tile_gap}] $row_h]
 # Every flop is counted at the area of its scan twin, because the swap comes
 # after the floorplan. Each SRAM blocks its outline and a keep-out of
 # sram_halo on every side. The width is also held to the widest SRAM row:
-# three request-table SRAMs, two pin lanes and the lanes along both spine
+# the ray intake row, with two facing pairs and the lanes along both spine
 # edges that take the tiles' ports (macros.tcl).
 set spine_util 0.62
 set sram_halo 1.08
 set sram_lane 7.56
 set sram_wide_lane 10.8
-set edge_lane 8.64
+set edge_lane 5.4
 
 set twin_area {}
 foreach {plain scan} $scan_twins {
@@ -78,9 +78,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set table_master [[ord::get_db] findMaster fakeram7_64x256]
-set table_w [microns [$table_master getWidth]]
-set spine_w_rows [expr {3 * $table_w + 2 * $sram_wide_lane + 2 * $sram_halo + 2 * $edge_lane}]
+set table_w [microns [[[ord::get_db] findMaster fakeram7_64x256] getWidth]]
+set ray_w [microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set spine_w_rows [expr {3 * $ray_w + $table_w + $sram_lane + $sram_wide_lane + 2 * $sram_halo + 2 * $edge_lane}]
 set spine_w_area [expr {($cell_area / $spine_util + $sram_blocked) / $die_h}]
 set grid_x 0.432
 set spine_w [snap [expr {max($spine_w_rows, $spine_w_area)}] $grid_x]

@@ -1,9 +1,14 @@
 # SRAM rows of the spine, in the order of the data flow from south to north
 #
 # Every SRAM has its pins on one short edge (M4), on the west side in R0. The
-# SRAMs are set in pairs, back to back or facing, so that each pin edge faces
-# a lane of logic that holds the SRAM's registers and hold buffers; no pin
-# edge faces another SRAM.
+# SRAMs are set in facing pairs, one in MY and one in R0, so that both pin
+# edges face one lane of logic that holds their registers and hold buffers;
+# no pin edge faces another SRAM's back.
+#
+# From south to north: the request table's first two SRAMs; the ray intake
+# with the request table's third SRAM; the commit register files in the
+# middle; the displacement buffer at the north end. No row is wider than two
+# 64x256 SRAMs and a 256x128 one, so the spine's width follows its cells.
 
 # SRAMs by role, found by master and by hierarchy: the request table's
 # 64x256 SRAMs lie under its unit, the displacement buffer's under the North
@@ -52,48 +57,49 @@ set north_strip 8.64
 # takes the load and hit-return ports of the tiles that face it.
 set west_x [expr {$spine_x0 + $edge_lane}]
 set east_x [expr {$spine_x1 - $edge_lane}]
+set middle_x [expr {($spine_x0 + $spine_x1) / 2.0}]
 
-# Request table row, across the spine above the South strip
-# RT0 and RT1 face one wide lane; RT2 sits at the east end and faces the
-# east edge lane, which its pin lane widens.
-set y $south_strip
-lassign $table_srams table0 table1 table2
-place_sram $table0 $west_x $y MY
-place_sram $table1 [expr {$west_x + $table_w + $sram_wide_lane}] $y R0
-place_sram $table2 [expr {$east_x - $sram_wide_lane - $table_w}] $y MY
-
-# Displacement buffer row height, at the north end below the North strip
+# Row heights: the request table row on the South strip, the displacement
+# buffer row under the North strip, and the ray intake and commit rows
+# spread evenly between them, so that logic lies between every two rows
+set table_y $south_strip
 set buffer_y [expr {floor(($die_h - $north_strip - $table_h) / $grid_y) * $grid_y}]
-
-# Ray intake row, in the same pattern, halfway between the two
-set table_top [expr {$south_strip + $table_h}]
-set ray_y [expr {floor(($table_top + $buffer_y - $ray_h) / 2.0 / $grid_y) * $grid_y}]
-if {$ray_y - $table_top < 2 * $sram_halo || $buffer_y - $ray_y - $ray_h < 2 * $sram_halo} {
-  error "spine too short for its SRAM rows: [expr {$table_top + $ray_h + 4 * $sram_halo}] um between the strips"
+set free_h [expr {$buffer_y - ($table_y + $table_h) - $ray_h - $commit_h}]
+if {$free_h < 6 * $sram_halo} {
+  error "spine too short for its SRAM rows: [format %.1f $free_h] um left between rows"
 }
+set ray_y [expr {floor(($table_y + $table_h + $free_h / 3.0) / $grid_y) * $grid_y}]
+set commit_y [expr {floor(($ray_y + $ray_h + $free_h / 3.0) / $grid_y) * $grid_y}]
+
+lassign $table_srams table0 table1 table2
 lassign $ray_srams ray0 ray1 ray2
+lassign $commit_srams commit0 commit1 commit2 commit3
+lassign $buffer_srams buffer0 buffer1
+
+# Request table row: RT0 and RT1 face one wide lane, in the middle of the
+# spine above the South pins
+set x [expr {$middle_x - $table_w - $sram_wide_lane / 2.0}]
+place_sram $table0 $x $table_y MY
+place_sram $table1 [expr {$x + $table_w + $sram_wide_lane}] $table_y R0
+
+# Ray intake row: RI0 and RI1 face a lane at the west end; RI2 and RT2 face
+# a wide lane at the east end
 place_sram $ray0 $west_x $ray_y MY
 place_sram $ray1 [expr {$west_x + $ray_w + $sram_lane}] $ray_y R0
-place_sram $ray2 [expr {$east_x - $sram_lane - $ray_w}] $ray_y MY
+set x [expr {$east_x - $table_w - $sram_wide_lane - $ray_w}]
+place_sram $ray2 $x $ray_y MY
+place_sram $table2 [expr {$x + $ray_w + $sram_wide_lane}] $ray_y R0
 
-# Commit in the middle of the spine, between the ray intake SRAMs: two pairs,
-# each pair facing one lane, one pair for each bank
-set commit_width [expr {4 * $commit_w + 2 * $sram_lane + 2 * $sram_halo}]
-set free_x0 [expr {$west_x + 2 * $ray_w + $sram_lane}]
-set free_x1 [expr {$east_x - $sram_lane - $ray_w}]
-set x [expr {($free_x0 + $free_x1 - $commit_width) / 2.0}]
-set y [expr {($die_h - $commit_h) / 2.0}]
-lassign $commit_srams commit0 commit1 commit2 commit3
-place_sram $commit0 $x $y MY
-place_sram $commit1 [expr {$x + $commit_w + $sram_lane}] $y R0
+# Commit row: one facing pair for each bank, in the middle of the spine
+set x [expr {$middle_x - 2 * $commit_w - $sram_lane - $sram_halo}]
+place_sram $commit0 $x $commit_y MY
+place_sram $commit1 [expr {$x + $commit_w + $sram_lane}] $commit_y R0
 set x [expr {$x + 2 * $commit_w + $sram_lane + 2 * $sram_halo}]
-place_sram $commit2 $x $y MY
-place_sram $commit3 [expr {$x + $commit_w + $sram_lane}] $y R0
+place_sram $commit2 $x $commit_y MY
+place_sram $commit3 [expr {$x + $commit_w + $sram_lane}] $commit_y R0
 
-# Displacement buffer at the north end, one pair facing a wide lane in the
-# middle of the spine, below the North strip
-set pair_width [expr {2 * $table_w + $sram_wide_lane}]
-set x [expr {($spine_x0 + $spine_x1 - $pair_width) / 2.0}]
-lassign $buffer_srams buffer0 buffer1
+# Displacement buffer row: one facing pair in the middle, under the North
+# strip
+set x [expr {$middle_x - $table_w - $sram_wide_lane / 2.0}]
 place_sram $buffer0 $x $buffer_y MY
 place_sram $buffer1 [expr {$x + $table_w + $sram_wide_lane}] $buffer_y R0
