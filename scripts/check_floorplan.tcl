@@ -258,10 +258,14 @@ foreach {pattern side layers} {s_* south {M5} n_* north {M5} e_* east {M6} w_* w
 }
 
 # East and west buses on tracks that the tiles leave free on M6
-proc covered_by_tile_m6 {y_low y_high} {
+# Only the tiles between the pin's edge and the spine count
+proc covered_by_tile_m6 {side y_low y_high} {
   foreach inst [tile_insts] {
     set box [$inst getBBox]
     if {$y_high <= [$box yMin] || $y_low >= [$box yMax]} {
+      continue
+    }
+    if {($side eq "east") != ([$box xMin] >= $::spine_x1)} {
       continue
     }
     set master [$inst getMaster]
@@ -299,7 +303,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [pin_side $bterm] where layer box
-  if {$box ne "" && [covered_by_tile_m6 [$box yMin] [$box yMax]]} {
+  if {$box ne "" && [covered_by_tile_m6 $where [$box yMin] [$box yMax]]} {
     lappend on_shapes [$bterm getName]
   }
 }

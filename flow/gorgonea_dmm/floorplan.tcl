@@ -90,7 +90,7 @@ set west_x 0.0
 set spine_x0 [snap [expr {$west_x + $tile_w + $spine_gap}] $grid_x]
 set spine_x1 [expr {$spine_x0 + $spine_w}]
 set east_x [snap [expr {$spine_x1 + $spine_gap}] $grid_x]
-set die_w [expr {$east_x + $tile_w}]
+set die_w [snap [expr {$east_x + $tile_w}] $grid_x]
 
 puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um" $tile_w $tile_h $die_w $die_h]
 puts [format "floorplan: %d cells (%d flops), %.0f um2 with scan, SRAMs block %.0f um2" \

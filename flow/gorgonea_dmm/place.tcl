@@ -335,6 +335,12 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+# Timing on the global routes, where the buses over the tile columns take
+# M6's resistance rather than the average of all layers
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report_dir/place_slack_routed.txt
+report_tns -digits 1 >> $report_dir/place_slack_routed.txt
+
 set handle [open $report_dir/place_cells.txt a]
 puts $handle "global_route_overflow $total"
 puts $handle "column_end_overflow $at_ends"
