@@ -31,7 +31,7 @@ set png [file normalize $::env(PNG)]
 if {[auto_execok convert] ne ""} {
   set large [file rootname $png]_large.png
   save_image -width [expr {3 * $width}] {*}$options $large
-  exec convert $large -resize ${width}x $png
+  exec convert $large -resize ${width}x -colors 32 $png
   file delete $large
 } else {
   save_image -width $width {*}$options $png
