@@ -44,12 +44,13 @@ module dmm_shear_stage
   logic [2:0][15:0]              py_q;
   logic [2:0][15:0]              pz_q;
 
+  // Axis code 3 is not used by the loader and reads as x
   function automatic logic [15:0] axis(input logic [9*16-1:0] word, input int v, input logic [1:0] k);
     logic [15:0] value;
     case (k)
-      2'd0: value = word[16*(3*v)+:16];
       2'd1: value = word[16*(3*v+1)+:16];
-      default: value = word[16*(3*v+2)+:16];
+      2'd2: value = word[16*(3*v+2)+:16];
+      default: value = word[16*(3*v)+:16];
     endcase
     return value;
   endfunction
