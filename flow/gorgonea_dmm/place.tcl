@@ -269,13 +269,13 @@ write_verilog $out_dir/place.v
 
 # Static drop estimate at SS
 # The kit leaves M8 and M9 without resistance, so they take the extraction
-# rules' values. Every SRAM draws 1.5 mW. A tile draws TILE_POWER_MW until
-# its own power run gives a figure; the default is a cautious guess for
-# 38,000 cells at 1.4 GHz. The sources are the M9 straps, which are the
-# grid's pins.
+# rules' values. Every SRAM draws 1.5 mW. A tile draws TILE_POWER_MW, by
+# default the placed one-lane tile's own figure at SS with the timer's
+# default activity, until its power run gives one. The sources are the M9
+# straps, which are the grid's pins.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set tile_power [expr {[setting TILE_POWER_MW 60] / 1000.0}]
+set tile_power [expr {[setting TILE_POWER_MW 236] / 1000.0}]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq [[[lindex [tile_insts] 0] getMaster] getName]} {
