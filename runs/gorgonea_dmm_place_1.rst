@@ -107,3 +107,15 @@ repair and the figures above take the functional mode.
 
 Not run: clock tree, routing, hold, and the sign-off drop. Run C's tile
 views were written from the tile's placement before its clock tree.
+
+Clock tree, first try
+---------------------
+
+``flow/gorgonea_dmm/clock.tcl`` was run once on run C. The tile's clock pin
+in views written before the tile's own tree loads the top's tree with the
+tile's whole clock net (4.8 pF), so the builder made 92 levels, 2.3 to 3.2 ns
+of latency and 7.8 ns slews on the eight nets into the tiles. With that pin
+set to 2 fF by hand the tree had 7 levels, 243 to 376 ps of latency and
+133 ps of skew, and WNS after setup repair was -524 ps. The top's tree must
+wait for tile views written after the tile's clock tree; hold was not looked
+at.
