@@ -2,8 +2,9 @@
 //
 // A candidate is a hit when t is finite and tmin <= t <= tmax in FP32 order.
 // The first hit with the least t is kept, so ties go to the lower index. When
-// the pass's last word has been compared, the kept record (or a miss) is
-// offered to the result unit for one cycle.
+// the pass's last word has been compared, the kept record is offered to the
+// result unit for one cycle; with winner_hit low its other fields are stale and
+// the result unit sends a miss.
 module dmm_best_hit
   import dmm_pkg::*;
 (
@@ -118,12 +119,12 @@ module dmm_best_hit
     end
   end
 
-  // Offered record, a miss when nothing was hit
+  // Offered record
   assign winner_ray_id = best_ray_id_q;
   assign winner_hit = best_hit_q;
-  assign winner_t = best_hit_q ? best_t_q : FP32_INF;
-  assign winner_base_id = best_hit_q ? best_base_id_q : 32'd0;
-  assign winner_index = best_hit_q ? best_index_q : 6'd0;
+  assign winner_t = best_t_q;
+  assign winner_base_id = best_base_id_q;
+  assign winner_index = best_index_q;
   assign winner_divisor = best_divisor_q;
   assign winner_bary = best_bary_q;
 

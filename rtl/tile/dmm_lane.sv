@@ -2,7 +2,8 @@
 //
 // A ray is loaded into the shadow register and becomes the active ray when the
 // pass's first word enters the stream register, so the next pass's ray can be
-// loaded while this one is tested. Words flow through a fixed 28-stage
+// loaded while this one is tested. The lane's own copy of the stream register
+// holds the vertices in the ray's (kx, ky, kz) order. Words flow through a fixed 28-stage
 // pipeline; a control pipeline carries valid, first, last and the index beside
 // the data. Pass constants are copied into each stage that needs them when the
 // first word reaches it, because the previous pass's words are still in the
@@ -14,7 +15,7 @@ module dmm_lane
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [STREAM_W-1:0]   stream,
+  input  logic [STREAM_W-1:0]   st_in,
   input  logic                  pass_start,
   input  logic                  load_valid,
   input  logic [LOAD_W-1:0]     load_data,
@@ -114,6 +115,48 @@ module dmm_lane
     end
   end
 
+  // Lane copy of the stream register, vertices permuted with the ray of the
+  // incoming word: the shadow ray for a pass's first word, else the active ray
+  logic [1:0] kx_in;
+  logic [1:0] ky_in;
+  logic [1:0] kz_in;
+  logic [9*16-1:0] permuted;
+  logic [STREAM_W-1:0] stream_q;
+
+  assign kx_in = pass_start ? shadow_q[LD_KX+:2] : kx_q;
+  assign ky_in = pass_start ? shadow_q[LD_KY+:2] : ky_q;
+  assign kz_in = pass_start ? shadow_q[LD_KZ+:2] : kz_q;
+
+  // Axis code 3 is not used by the loader and reads as x
+  function automatic logic [15:0] axis(input logic [9*16-1:0] word, input int v, input logic [1:0] k);
+    logic [15:0] value;
+    case (k)
+      2'd1: value = word[16*(3*v+1)+:16];
+      2'd2: value = word[16*(3*v+2)+:16];
+      default: value = word[16*(3*v)+:16];
+    endcase
+    return value;
+  endfunction
+
+  for (genvar v = 0; v < 3; v++) begin : g_permute
+    assign permuted[16*(3*v)+:16] = axis(st_in[ST_VERTEX+:9*16], v, kx_in);
+    assign permuted[16*(3*v+1)+:16] = axis(st_in[ST_VERTEX+:9*16], v, ky_in);
+    assign permuted[16*(3*v+2)+:16] = axis(st_in[ST_VERTEX+:9*16], v, kz_in);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_q[ST_VALID] <= 1'b0;
+    end else begin
+      stream_q[ST_VALID] <= st_in[ST_VALID];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_q[ST_VERTEX-1:ST_VALID+1] <= st_in[ST_VERTEX-1:ST_VALID+1];
+    stream_q[STREAM_W-1:ST_VERTEX] <= permuted;
+  end
+
   // Control pipeline, stage 0 being the stream register
   logic [DEPTH:0] valid_pipe;
   logic [DEPTH:0] first_pipe;
@@ -121,10 +164,10 @@ module dmm_lane
   logic [DEPTH:0][5:0] index_pipe;
   logic [DEPTH:0] pass_first;
 
-  assign valid_pipe[0] = stream[ST_VALID];
-  assign first_pipe[0] = stream[ST_FIRST];
-  assign last_pipe[0] = stream[ST_LAST];
-  assign index_pipe[0] = stream[ST_INDEX+:6];
+  assign valid_pipe[0] = stream_q[ST_VALID];
+  assign first_pipe[0] = stream_q[ST_FIRST];
+  assign last_pipe[0] = stream_q[ST_LAST];
+  assign index_pipe[0] = stream_q[ST_INDEX+:6];
   assign pass_first = valid_pipe & first_pipe;
 
   always_ff @(posedge clk) begin
@@ -146,7 +189,7 @@ module dmm_lane
 
   always_ff @(posedge clk) begin
     if (pass_first[0]) begin
-      pass_base_id_q <= stream[ST_BASE_ID+:32];
+      pass_base_id_q <= stream_q[ST_BASE_ID+:32];
     end
   end
 
@@ -156,10 +199,7 @@ module dmm_lane
 
   dmm_shear_stage u_shear (
     .clk(clk),
-    .vertex(stream[ST_VERTEX+:9*16]),
-    .kx(kx_q),
-    .ky(ky_q),
-    .kz(kz_q),
+    .vertex(stream_q[ST_VERTEX+:9*16]),
     .shear_select(shear_select_q),
     .shear_negate(shear_negate_q),
     .cx(cx_q),

@@ -103,13 +103,19 @@ module dmm_result_unit
   end
 
   // Round-robin from the lane after the one served last
+  logic next_hit;
+
   always_comb begin
     pending = 1'b0;
     next_lane = lane_q;
+    next_hit = 1'b0;
     for (int k = LANES; k >= 1; k--) begin
-      if (waiting[(int'(lane_q) + k) % LANES]) begin
-        pending = 1'b1;
-        next_lane = LANE_W'((int'(lane_q) + k) % LANES);
+      for (int l = 0; l < LANES; l++) begin
+        if (l == (int'(lane_q) + k) % LANES && waiting[l]) begin
+          pending = 1'b1;
+          next_lane = LANE_W'(l);
+          next_hit = hold_hit_q[l][read_slot_q[l]];
+        end
       end
     end
   end
@@ -122,7 +128,7 @@ module dmm_result_unit
       case (state_q)
         IDLE: begin
           if (pending) begin
-            state_q <= hold_hit_q[next_lane][read_slot_q[next_lane]] ? DIVIDE : OFFER;
+            state_q <= next_hit ? DIVIDE : OFFER;
           end
         end
         DIVIDE: begin
@@ -158,14 +164,37 @@ module dmm_result_unit
     end
   end
 
-  // Record being served
-  logic                    slot;
-  logic                    serve_hit;
-  logic [D_W-1:0]          serve_divisor;
+  // Head records of the lane being served and of the lane to serve next
+  logic                  serve_hit;
+  logic [7:0]            serve_ray_id;
+  logic [31:0]           serve_t;
+  logic [31:0]           serve_base_id;
+  logic [5:0]            serve_index;
+  logic [D_W-1:0]        serve_divisor;
+  logic [1:0][D_W-1:0]   next_bary;
 
-  assign slot = read_slot_q[lane_q];
-  assign serve_hit = hold_hit_q[lane_q][slot];
-  assign serve_divisor = hold_divisor_q[lane_q][slot];
+  always_comb begin
+    serve_hit = 1'b0;
+    serve_ray_id = '0;
+    serve_t = '0;
+    serve_base_id = '0;
+    serve_index = '0;
+    serve_divisor = '0;
+    next_bary = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_q == LANE_W'(l)) begin
+        serve_hit = hold_hit_q[l][read_slot_q[l]];
+        serve_ray_id = hold_ray_id_q[l][read_slot_q[l]];
+        serve_t = hold_t_q[l][read_slot_q[l]];
+        serve_base_id = hold_base_id_q[l][read_slot_q[l]];
+        serve_index = hold_index_q[l][read_slot_q[l]];
+        serve_divisor = hold_divisor_q[l][read_slot_q[l]];
+      end
+      if (next_lane == LANE_W'(l)) begin
+        next_bary = hold_bary_q[l][read_slot_q[l]];
+      end
+    end
+  end
 
   // Barycentric dividers
   logic        divider_start;
@@ -182,7 +211,7 @@ module dmm_result_unit
     .clk(clk),
     .start(divider_start),
     .step(divider_step),
-    .dividend(hold_bary_q[next_lane][read_slot_q[next_lane]][0]),
+    .dividend(next_bary[0]),
     .divisor(serve_divisor),
     .quotient_q(u)
   );
@@ -193,7 +222,7 @@ module dmm_result_unit
     .clk(clk),
     .start(divider_start),
     .step(divider_step),
-    .dividend(hold_bary_q[next_lane][read_slot_q[next_lane]][1]),
+    .dividend(next_bary[1]),
     .divisor(serve_divisor),
     .quotient_q(v)
   );
@@ -203,11 +232,11 @@ module dmm_result_unit
 
   always_comb begin
     record = '0;
-    record[HIT_RAY_ID+:8] = hold_ray_id_q[lane_q][slot];
+    record[HIT_RAY_ID+:8] = serve_ray_id;
     record[HIT_FLAG] = serve_hit;
-    record[HIT_T+:32] = hold_t_q[lane_q][slot];
-    record[HIT_BASE_ID+:32] = hold_base_id_q[lane_q][slot];
-    record[HIT_INDEX+:6] = hold_index_q[lane_q][slot];
+    record[HIT_T+:32] = serve_hit ? serve_t : FP32_INF;
+    record[HIT_BASE_ID+:32] = serve_hit ? serve_base_id : 32'd0;
+    record[HIT_INDEX+:6] = serve_hit ? serve_index : 6'd0;
     record[HIT_U+:24] = serve_hit ? u : 24'd0;
     record[HIT_V+:24] = serve_hit ? v : 24'd0;
   end

@@ -1,6 +1,7 @@
 // Translate and shear the three vertices of a stream word
 //
-// Stage 1 forms -sx*Pz and -sy*Pz as carry-save rows, with sx and sy already
+// The vertices arrive already in (kx, ky, kz) order from the lane's stream
+// register. Stage 1 forms -sx*Pz and -sy*Pz as carry-save rows, with sx and sy already
 // Booth coded in the active ray. Stage 2 adds Px*2^16, the rows' constant and
 // the rounding half, and rounds to nearest even at 2^13. Stage 3 subtracts the
 // sheared origin and holds each vertex in the form the edge trees take: X, 3X
@@ -11,11 +12,8 @@ module dmm_shear_stage
 (
   input  logic                           clk,
 
-  // Stream word and active ray
+  // Permuted vertices and active ray
   input  logic [9*16-1:0]                vertex,
-  input  logic [1:0]                     kx,
-  input  logic [1:0]                     ky,
-  input  logic [1:0]                     kz,
   input  logic [1:0][8:0][2:1]           shear_select,
   input  logic [1:0][8:0]                shear_negate,
   input  logic [20:0]                    cx,
@@ -31,7 +29,7 @@ module dmm_shear_stage
   localparam int SUM_W = 35;
   localparam int VERTEX_W = 86;
 
-  // Stage 1: permute and multiply
+  // Stage 1: multiply
   logic [2:0][15:0]              px;
   logic [2:0][15:0]              py;
   logic [2:0][15:0]              pz;
@@ -44,21 +42,10 @@ module dmm_shear_stage
   logic [2:0][15:0]              py_q;
   logic [2:0][15:0]              pz_q;
 
-  // Axis code 3 is not used by the loader and reads as x
-  function automatic logic [15:0] axis(input logic [9*16-1:0] word, input int v, input logic [1:0] k);
-    logic [15:0] value;
-    case (k)
-      2'd1: value = word[16*(3*v+1)+:16];
-      2'd2: value = word[16*(3*v+2)+:16];
-      default: value = word[16*(3*v)+:16];
-    endcase
-    return value;
-  endfunction
-
   for (genvar v = 0; v < 3; v++) begin : g_vertex
-    assign px[v] = axis(vertex, v, kx);
-    assign py[v] = axis(vertex, v, ky);
-    assign pz[v] = axis(vertex, v, kz);
+    assign px[v] = vertex[16*(3*v)+:16];
+    assign py[v] = vertex[16*(3*v+1)+:16];
+    assign pz[v] = vertex[16*(3*v+2)+:16];
 
     for (genvar s = 0; s < 2; s++) begin : g_shear
       logic [8:0][SUM_W-1:0] rows;

@@ -1,8 +1,8 @@
 // Intersection tile: stream register, ray lanes and the result unit
 //
 // The stream word is registered once per cycle and forwarded unchanged on
-// st_out. Each lane reads its own copy of the stream register, which keeps the
-// fanout of any one copy to a single lane. A lane's ray arrives on the load
+// st_out. Each lane registers its own copy of the word in the same cycle, which
+// keeps the fanout of any one copy to a single lane. A lane's ray arrives on the load
 // port into its shadow register; the lanes' winners go to the shared result
 // unit, which returns one 128-bit record per lane and pass on the hit-return
 // port.
@@ -32,9 +32,8 @@ module dmm_tile
 
   localparam int LANES = LANES_PER_TILE;
 
-  // Stream register and the lanes' copies
-  logic [STREAM_W-1:0]            stream_q;
-  logic [LANES-1:0][STREAM_W-1:0] stream_q_lane;
+  // Forwarding copy of the stream register
+  logic [STREAM_W-1:0] stream_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,20 +45,6 @@ module dmm_tile
 
   always_ff @(posedge clk) begin
     stream_q[STREAM_W-1:ST_VALID+1] <= st_in[STREAM_W-1:ST_VALID+1];
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_stream_copy
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stream_q_lane[l][ST_VALID] <= 1'b0;
-      end else begin
-        stream_q_lane[l][ST_VALID] <= st_in[ST_VALID];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      stream_q_lane[l][STREAM_W-1:ST_VALID+1] <= st_in[STREAM_W-1:ST_VALID+1];
-    end
   end
 
   assign st_out = stream_q;
@@ -83,7 +68,7 @@ module dmm_tile
     dmm_lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
-      .stream(stream_q_lane[l]),
+      .st_in(st_in),
       .pass_start(pass_start),
       .load_valid(ld_valid & (ld_lane == 1'(l))),
       .load_data(ld_data),
