@@ -144,5 +144,10 @@ check:
 	signoff run signoff/dmm_tile.toml --only lock,design,bench --out build/signoff/check_dmm_tile
 	signoff run signoff/gorgonea_dmm.toml --only lock,design,bench --out build/signoff/check_gorgonea_dmm
 
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model
+
 clean:
 	rm -rf $(TILE) $(TOP) $(SIZING)
