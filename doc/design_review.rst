@@ -1,0 +1,180 @@
+Design review
+=============
+
+Before design work the architecture was reviewed by working concrete cases
+through it: rays, requests and returns step by step, area and pin counts
+against the floorplan, and timing budgets across boundaries and corners. Its
+findings are DR-1 to DR-13 of the Gorgonea-DMM design review of the
+architecture. The specification then changed the architecture in places (pass
+spacing instead of result credits, the flush request, the block address), and
+those changes were reviewed the same way, which gave four more cases, SR-1 to
+SR-4.
+
+Each row gives the failing case, its severity, the fix as the specification and
+the interface now have it, and the test or run that covers it. A testbench test
+is named by its ``+test`` name. Model runs are those of the Gorgonea-DMM model
+checking page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 30
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Ray 37 meets micro-triangles 3 and 40 at exact depths that round to
+       the same FP32 t. The hit order wants index 3, but a lane that keeps its
+       winner on the unrounded depth keeps 40. The same happens at tmax.
+     - serious
+     - Each lane rounds t to FP32 before its depth test and keeps the least
+       (t, index) (specification, Lane arithmetic).
+     - Tile testbench ``+test=directed`` (two depths that round to one t, t
+       equal to tmax and one step over it). Top testbench: not yet run.
+   * - DR-2
+     - Ray 37 finishes with a hit at t = 2.0. Its ID is reused and the new
+       ray's only hit is at t = 5.0, but the compare reads the old record and
+       2.0 is sent. A core reset alone, power-up and scan shift leave the same
+       stale rows.
+     - serious
+     - A record-valid bit per ray in flops, cleared by reset and when the
+       record leaves. An invalid record, also from the bypass, compares as a
+       miss (specification, Hit order and commit).
+     - Commit model (switch ``NO_RECORD_VALID`` fails on a reused ID). Top
+       testbench, ID reuse with a farther hit and after a mid-traffic core
+       reset: not yet run. Gate-level runs from random starts: not yet run.
+   * - DR-3
+     - A new ray waits for the intake SRAM while a request naming it is
+       accepted, gets its beats and is loaded before the ray is written. A
+       request sent ahead of its ray fails the same way.
+     - serious
+     - A stored bit per ray. A request is started only when all its rays are
+       stored (specification, Data flow; interface, Where requests meet).
+     - North model (a pass waits for its rays; ray write timing left out).
+       Top testbench, request ahead of its ray and ID reuse while the loader
+       is busy: not yet run.
+   * - DR-4
+     - Credits taken at hand-off are held for at least 130 cycles, so a pool
+       of 32 allows one 64-cycle batch per 65 cycles or more.
+     - serious
+     - No credits. Pass starts are at least 64 cycles apart, which bounds the
+       results of every tile and the collector, and a finished ray waits in
+       the commit's queue by ID, so the commit never waits for the east port
+       (specification, Data flow and Hit order and commit).
+     - Commit model (east port held not ready for any number of cycles,
+       results never wait). Tile testbench ``+test=back_to_back``. Top
+       testbench workload (``l3_batch_cycles``): not yet run.
+   * - DR-5
+     - A read on tag 0 is outstanding when the core is reset. After the reset
+       a new request takes tag 0 and accepts the old read's beat, so it
+       streams the wrong block. A duplicated beat or a beat for a tag never
+       issued does the same.
+     - serious
+     - Per-tag outstanding and per-beat bits. Any other beat is dropped and
+       logged, and L1 is reset with the core (interface, Displacement read
+       and return).
+     - North model (switches ``L1_KEEPS_READS_OVER_RESET`` and
+       ``L1_LATE_COPIES`` fail). Top testbench, duplicated beat, beat for an
+       idle tag and core reset in mid-traffic: not yet run.
+   * - DR-6
+     - A request names ray 9 in slots 3 and 11 with last set. The count goes
+       to 1, the first result frees the ray, the second wraps the count, and
+       the next ray 9 never finishes.
+     - serious
+     - A repeated ray ID is counted once, in its first slot, and logged as
+       ``duplicate_ray`` (interface, Request).
+     - North model (switch ``DUPLICATE_KEEPS_LANE`` fails). Top testbench:
+       not yet run.
+   * - DR-7
+     - A write to a core register during a core reset is acknowledged and
+       lost, and a read whose acknowledge is cleared by the core reset
+       returns zero or mixed data.
+     - serious
+     - The core end of the crossing is reset from ``cfg_rst_n``, holds
+       acknowledge and data until the request falls, and waits while the core
+       is in reset. CFG_STATUS shows the core's reset (interface, Resets).
+     - Top testbench, each reset alone in mid-access and an access in the
+       first cycle after each reset: not yet run.
+   * - DR-8
+     - A 95 um spine less its SRAMs leaves 5,883 um2, and its flops and
+       logic need 65% of it before hold buffers.
+     - serious
+     - The spine is sized from its cells, about 115 um wide.
+     - Top placement, first runs (run C): spine cells at 61.8% at floorplan
+       and 69.2% once placed, against 62%. Not met yet.
+   * - DR-9
+     - About 520 ps of logic a stage at SS, and a 16-bit multiplier with its
+       adder takes about 800 ps in RVT.
+     - serious
+     - Every multiplier takes two cycles, about 14 lane stages.
+     - Top placement, first runs: SLVT 18.7%, WNS -332 ps (run C) on paths
+       outside the lanes. Placed tile timing: not yet run.
+   * - DR-10
+     - The lane's partial products alone need 12,000 to 15,000 cells, so a
+       two-lane tile is 52,000 to 64,000 cells, not 38,000.
+     - serious
+     - Both lane counts are synthesized and ``LANES_PER_TILE`` takes the one
+       nearest 38,000. One lane streams a 16-ray request as two passes.
+     - First synthesis: 48,860 cells at one lane and 99,078 at two, so
+       ``LANES_PER_TILE`` is 1.
+   * - DR-11
+     - A derated 240 ps read leaves 385 ps, and bypass, compare, a 128-bit
+       winner select and wire need 435 ps in RVT.
+     - minor
+     - The compare drives the write enable and the incoming record is
+       written. The winner is registered for the bypass.
+     - Top placement, first runs (run A): the compare after the read fails by
+       76 ps. Signed-off timing: not yet run.
+   * - DR-12
+     - A hit at t = -0 compares above the miss's +inf as an unsigned key.
+     - minor
+     - t = -0 is sent as +0 (specification, Lane arithmetic).
+     - Tile testbench ``+test=directed`` (zero depth with a negative
+       determinant).
+   * - DR-13
+     - Four tiles and three channels fill 202 of 205 um, which leaves about
+       95 tracks for about 183 stream wires at each column end.
+     - minor
+     - Channels of about 8 um at the column ends, die about 220 um tall.
+     - Top placement, first runs (A to C): no overflow at the column ends.
+   * - SR-1
+     - Level-0 passes are one micro-triangle long and could start a few cycles
+       apart. The credits covered the commit's queues only, so a tile's
+       result unit, which takes 26 cycles a result, got two lanes' results
+       every few cycles and lost them.
+     - serious
+     - Pass starts are at least 64 cycles apart and the credit pool is gone,
+       so a tile produces at most ``LANES_PER_TILE`` results per 64 cycles
+       (specification, Data flow).
+     - Tile testbench ``+test=back_to_back`` (levels 0 to 2 at the pass
+       spacing, hit-return port ready half the time). Top testbench: not yet
+       run.
+   * - SR-2
+     - Traversal sends a request for ray 9 without last, then finds no further
+       triangle for it. Ray 9's count reaches zero with no last flag, so the
+       ray is never returned and its ID never freed.
+     - serious
+     - The flush request: no triangle, counted against its rays like any
+       request, no read and no stream, one miss for each named ray
+       (interface, Request).
+     - North model (flush requests with and without last). Top testbench:
+       not yet run.
+   * - SR-3
+     - A request names ray 9 in slots 3 and 11 with last only in slot 11.
+       Dropping slot 11 drops the flag, and ray 9 is never returned.
+     - serious
+     - The last flags of all slots of a repeated ray go into its first slot
+       (interface, Request).
+     - North model (switch ``DUPLICATE_DROPS_LAST`` fails). Top testbench:
+       not yet run.
+   * - SR-4
+     - A North read carries a 42-bit block address, but no unit made one and
+       the request had 33 bits left, not 42.
+     - serious
+     - The request carries a 33-bit block index, and the address is
+       BASE_HI:BASE_LO plus the index modulo 2^42 (interface, Request and
+       Register port).
+     - Top testbench, nonzero BASE with a sum that carries past bit 32: not
+       yet run.
