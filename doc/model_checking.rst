@@ -169,7 +169,7 @@ Decisions
 ---------
 
 The models had to fix these points, which the specification leaves open or
-states loosely. Each is needed: the switch named beside it fails without it.
+states loosely. Where a switch is named, the model fails without the rule.
 
 * L1 sends no copy of a beat once it has sent both beats of the read. The
   return port is in order, so every copy then arrives while the read is
