@@ -173,8 +173,9 @@ Request (``s_req_data``, 640 bits)
 
 Slots from count_m1+1 to 15 are ignored. A request is accepted when a tag is
 free. A ray named in two slots of one request is counted once, in its first
-slot; the last flags of all its slots are ORed into that slot, and the error
-``duplicate_ray`` is logged. A slot naming a ray whose last request has already
+slot; the last flags of all its slots are ORed into that slot, the later
+slots get no lane and return no result, and the error ``duplicate_ray`` is
+logged. A slot naming a ray whose last request has already
 been seen is dropped and ``ray_finished`` is logged, because the ray's result
 may already be on its way out.
 
@@ -221,9 +222,16 @@ arrived. Any other beat is accepted, dropped and logged as
 ``unexpected_beat``, and RETURNS_DROPPED counts it. ``n_ret_ready`` is high
 whenever the core is out of reset.
 
-L1 is reset together with the core. No return may arrive after ``rst_n`` falls
-for a read issued before it; a return that does arrive then names a tag that
-is not outstanding and is dropped.
+L1 is reset together with the core and drops every read it holds when
+``rst_n`` falls. A beat of such a read that still arrived after its tag was
+issued again would be taken as the new read's beat, so L1 must never send one.
+A beat that arrives while its tag is idle is dropped and logged.
+
+L1 may repeat a beat only until it has sent both beats of the read, and sends
+nothing for that read afterwards. A repeat that arrives while the read is
+outstanding is dropped and logged. A tag is freed when its request's last pass
+starts, and may be issued again at once, which is why a late repeat would be
+taken for the next read.
 
 Displacement value k belongs to level-3 grid point (I, J) with
 k = 9J - J(J-1)/2 + I, I + J at most 8. Values are UNORM11: code c means c/2047.

@@ -63,7 +63,9 @@ started when both of its beats have arrived (a flush request needs none), all
 of its rays are stored, the feeder's free vertex buffer is available, and at
 least 64 cycles have passed since the previous pass started. A request is
 streamed in passes of ``8 x LANES_PER_TILE`` ray slots, so a 16-ray request is
-one pass at two lanes and two back-to-back passes at one lane. Slot r of pass p
+one pass at two lanes and two back-to-back passes at one lane. The pass data
+go to the feeder and the ray loader by value, so a request's tag is freed when
+its last pass starts; results carry the ray ID, not the tag. Slot r of pass p
 (r counted from p x 8 x LANES_PER_TILE) is tested by tile r mod 8, lane
 r div 8.
 
@@ -213,6 +215,15 @@ zero and a last flag has been seen, the ray is marked finished. A finished
 ray's record is read from the register file and sent east (a miss record when
 it is not valid), after which its stored, valid, pending and last state is
 cleared and the ID is free.
+
+The record-valid bit is read with the row, and the bypass carries it. The
+bypass holds only the previous cycle's winner and is cleared in a cycle
+without a result for that bank. The east read uses a bank's read port only in
+a cycle in which no result enters that bank, so results never wait for it. A
+ray enters the finished-ray queue at the edge that writes its last result, and
+its east read comes at a later edge. When the request table raises a ray's
+count and the commit lowers it in the same cycle, both apply, and the ray
+finishes only when the sum is zero and a last flag has been seen.
 
 Tile ports
 ----------
