@@ -56,12 +56,21 @@ module dmm_divider
     .count(num_lead)
   );
 
+  // A negative numerator of -2^k is the only case where the count is not one
+  // short; it is found here so that stage 10's fix-up select starts at a register
+  logic [MAG_W-1:0] num_inverse;
+  logic             exact_count;
+
+  assign num_inverse = ~numerator[MAG_W-1:0];
+  assign exact_count = num_negative & ~|(num_inverse[MAG_W-1:1] & ~num_inverse[MAG_W-2:0]);
+
   assign divisor = det_abs << det_zeros;
   assign bary_norm[0] = D_W'(bary[0]) << det_zeros;
   assign bary_norm[1] = D_W'(bary[1]) << det_zeros;
 
   logic [MAG_W-1:0]     num_abs_q;
   logic [6:0]           num_lead_q;
+  logic                 exact_count_q;
   logic [5:0]           det_zeros_q;
   logic                 q_negative_s9_q;
   logic                 q_zero_s9_q;
@@ -72,6 +81,7 @@ module dmm_divider
   always_ff @(posedge clk) begin
     num_abs_q <= num_abs;
     num_lead_q <= num_lead;
+    exact_count_q <= exact_count;
     det_zeros_q <= det_zeros;
     q_negative_s9_q <= num_negative ^ det_negative;
     q_zero_s9_q <= (numerator == '0);
@@ -87,8 +97,8 @@ module dmm_divider
   logic [7:0]       exponent_high;
 
   assign shifted = num_abs_q << num_lead_q;
-  assign normalized = shifted[MAG_W-1] ? shifted : shifted << 1;
-  assign num_zeros = num_lead_q + (shifted[MAG_W-1] ? 7'd0 : 7'd1);
+  assign normalized = exact_count_q ? shifted : shifted << 1;
+  assign num_zeros = num_lead_q + (exact_count_q ? 7'd0 : 7'd1);
   assign exponent_high = 8'(127 + DIGITS - 1 + SHIFT) + 8'(det_zeros_q) - 8'(num_zeros);
 
   // Payload carried unchanged through the recurrence
@@ -106,27 +116,46 @@ module dmm_divider
     side_s10_q <= {exponent_high, |normalized[SHIFT-1:0], q_negative_s9_q, q_zero_s9_q, candidate_s9_q, bary_s9_q};
   end
 
-  // One SRT digit: residual y = 2r + b in carry-save form, digit from its top
-  // four bits. The residual's top bit is shifted out, which is safe because
-  // |y| < 2^(RES_W-2).
-  function automatic logic [2*RES_W+1:0] srt_digit(input logic [RES_W-2:0] sum, input logic [RES_W-2:0] carry,
-                                                   input logic [RES_W-1:0] divisor_wide, input logic bit_in);
+  // One SRT digit on the residual y = 2r + b in carry-save form. The digit
+  // comes from the estimate, the sum of the top four bits of both rows; the
+  // residual's top bit is shifted out, which is safe because |y| < 2^(RES_W-2).
+  // The function also returns the next digit's estimate for each of the three
+  // digits, so that a stage's second digit does not wait for the first one's
+  // select to fan out across the residual.
+  function automatic logic [3:0] next_estimate(input logic [4:0] y_sum, input logic [4:0] y_carry,
+                                               input logic [4:0] addend);
+    logic [3:0] top_sum;
+    logic [3:0] top_majority;
+    top_sum = y_sum[4:1] ^ y_carry[4:1] ^ addend[4:1];
+    top_majority = (y_sum[3:0] & y_carry[3:0]) | (y_sum[3:0] & addend[3:0]) | (y_carry[3:0] & addend[3:0]);
+    return top_sum + top_majority;
+  endfunction
+
+  function automatic logic [2*RES_W+5:0] srt_digit(input logic [RES_W-2:0] sum, input logic [RES_W-2:0] carry,
+                                                   input logic [RES_W-1:0] divisor_wide, input logic bit_in,
+                                                   input logic [3:0] estimate);
     logic [RES_W-1:0] y_sum;
     logic [RES_W-1:0] y_carry;
-    logic [3:0]       estimate;
     logic             plus;
     logic             minus;
     logic [RES_W-1:0] addend;
     logic [RES_W-2:0] majority;
+    logic [3:0]       estimate_plus;
+    logic [3:0]       estimate_minus;
+    logic [3:0]       estimate_zero;
+    logic [3:0]       estimate_next;
 
     y_sum = {sum, bit_in};
     y_carry = {carry, 1'b0};
-    estimate = y_sum[RES_W-1:RES_W-4] + y_carry[RES_W-1:RES_W-4];
     plus = ~estimate[3];
     minus = estimate[3] & (estimate != 4'b1111);
     addend = plus ? ~divisor_wide : (minus ? divisor_wide : '0);
     majority = (y_sum[RES_W-2:0] & y_carry[RES_W-2:0]) | (y_sum[RES_W-2:0] & addend[RES_W-2:0]) | (y_carry[RES_W-2:0] & addend[RES_W-2:0]);
-    return {y_sum ^ y_carry ^ addend, majority, plus, plus, minus};
+    estimate_plus = next_estimate(y_sum[RES_W-2-:5], y_carry[RES_W-2-:5], ~divisor_wide[RES_W-2-:5]);
+    estimate_minus = next_estimate(y_sum[RES_W-2-:5], y_carry[RES_W-2-:5], divisor_wide[RES_W-2-:5]);
+    estimate_zero = next_estimate(y_sum[RES_W-2-:5], y_carry[RES_W-2-:5], 5'd0);
+    estimate_next = plus ? estimate_plus : (minus ? estimate_minus : estimate_zero);
+    return {y_sum ^ y_carry ^ addend, majority, plus, estimate_next, plus, minus};
   endfunction
 
   // Stages 11 to 23
@@ -171,14 +200,17 @@ module dmm_divider
     always_comb begin
       logic [RES_W-1:0]    sum;
       logic [RES_W-1:0]    carry;
-      logic [2*RES_W+1:0]  step;
+      logic [3:0]          estimate;
+      logic [2*RES_W+5:0]  step;
 
       sum = sum_in;
       carry = carry_in;
+      estimate = {sum_in[RES_W-2:RES_W-5]} + {carry_in[RES_W-2:RES_W-5]};
       for (int k = 0; k < STEPS; k++) begin
-        step = srt_digit(sum[RES_W-2:0], carry[RES_W-2:0], divisor_wide, bits_in[STEPS-1-k]);
-        sum = step[2*RES_W+1-:RES_W];
-        carry = step[RES_W+1-:RES_W];
+        step = srt_digit(sum[RES_W-2:0], carry[RES_W-2:0], divisor_wide, bits_in[STEPS-1-k], estimate);
+        sum = step[2*RES_W+5-:RES_W];
+        carry = step[RES_W+5-:RES_W];
+        estimate = step[5:2];
         plus[STEPS-1-k] = step[1];
         minus[STEPS-1-k] = step[0];
       end

@@ -52,7 +52,8 @@ module dmm_lane
     end
   end
 
-  // sx and sy are kept as Booth digits of -sx and -sy for the shear trees
+  // sx and sy are kept as Booth digits of -sx and -sy for the shear trees, one
+  // copy per vertex
   logic [1:0][8:0][2:1] shear_select;
   logic [1:0][8:0]      shear_digit_negative;
 
@@ -81,8 +82,8 @@ module dmm_lane
   logic [1:0]           kx_q;
   logic [1:0]           ky_q;
   logic [1:0]           kz_q;
-  logic [1:0][8:0][2:1] shear_select_q;
-  logic [1:0][8:0]      shear_negate_q;
+  logic [2:0][1:0][8:0][2:1] shear_select_q;
+  logic [2:0][1:0][8:0]      shear_negate_q;
   logic [20:0]          cx_q;
   logic [20:0]          cy_q;
   logic [28:0]          oz_q;
@@ -98,14 +99,23 @@ module dmm_lane
     end
   end
 
+  // The axis codes and shear digits switch with the incoming first word; the
+  // other fields are used from stage 2 on and load a cycle later, which keeps
+  // the input-side fanout of pass_start small. The shadow still holds the ray
+  // then, as the next load arrives no earlier than a cycle after that.
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      ray_id_q <= shadow_q[LD_RAY_ID+:8];
       kx_q <= shadow_q[LD_KX+:2];
       ky_q <= shadow_q[LD_KY+:2];
       kz_q <= shadow_q[LD_KZ+:2];
-      shear_select_q <= shear_select;
-      shear_negate_q <= ~shear_digit_negative;
+      shear_select_q <= {3{shear_select}};
+      shear_negate_q <= {3{~shear_digit_negative}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_first[0]) begin
+      ray_id_q <= shadow_q[LD_RAY_ID+:8];
       cx_q <= shadow_q[LD_CX+:21];
       cy_q <= shadow_q[LD_CY+:21];
       oz_q <= shadow_q[LD_OZ+:29];

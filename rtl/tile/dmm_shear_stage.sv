@@ -1,7 +1,8 @@
 // Translate and shear the three vertices of a stream word
 //
 // The vertices arrive already in (kx, ky, kz) order from the lane's stream
-// register. Stage 1 forms -sx*Pz and -sy*Pz as carry-save rows, with sx and sy already
+// register, and the shear digits come in one copy per vertex to keep their
+// fanout low. Stage 1 forms -sx*Pz and -sy*Pz as carry-save rows, with sx and sy already
 // Booth coded in the active ray. Stage 2 adds Px*2^16, the rows' constant and
 // the rounding half, and rounds to nearest even at 2^13. Stage 3 subtracts the
 // sheared origin and holds each vertex in the form the edge trees take: X, 3X
@@ -14,8 +15,8 @@ module dmm_shear_stage
 
   // Permuted vertices and active ray
   input  logic [9*16-1:0]                vertex,
-  input  logic [1:0][8:0][2:1]           shear_select,
-  input  logic [1:0][8:0]                shear_negate,
+  input  logic [2:0][1:0][8:0][2:1]      shear_select,
+  input  logic [2:0][1:0][8:0]           shear_negate,
   input  logic [20:0]                    cx,
   input  logic [20:0]                    cy,
   input  logic                           load_round,
@@ -60,8 +61,8 @@ module dmm_shear_stage
       ) u_rows (
         .a(pz[v]),
         .a_triple('0),
-        .select(shear_select[s]),
-        .negate(shear_negate[s]),
+        .select(shear_select[v][s]),
+        .negate(shear_negate[v][s]),
         .rows(rows)
       );
 
@@ -85,7 +86,7 @@ module dmm_shear_stage
       .DIGITS(9),
       .P_W(SUM_W)
     ) u_constant (
-      .negate(shear_negate[s]),
+      .negate(shear_negate[0][s]),
       .constant_row(row_constant[s])
     );
 
