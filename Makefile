@@ -15,6 +15,7 @@ COMMON_FLOW := flow/common/platform.tcl flow/common/setup.tcl
 
 TILE := build/dmm_tile
 TOP := build/gorgonea_dmm
+TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 
 .PHONY: all synth tile top views sizing early check clean
 .PHONY: tile-synth tile-floorplan tile-place top-synth top-floorplan top-place
@@ -65,8 +66,8 @@ $(TOP)/synth/synth.v: $(TOP)/sources.f $(RTL_PACKAGE) $(RTL_COMMON) $(RTL_TILE) 
 # The tile at one and two lanes, from a copy of the package with the lane
 # count replaced, for choosing LANES_PER_TILE.
 SIZING := build/sizing
-sizing: $(SIZING)/lanes1/cells.txt $(SIZING)/lanes2/cells.txt
-	@for lanes in 1 2; do echo "LANES_PER_TILE=$$lanes"; cat $(SIZING)/lanes$$lanes/cells.txt; done
+sizing: $(SIZING)/lanes1/counts.txt $(SIZING)/lanes2/counts.txt
+	@for lanes in 1 2; do echo "LANES_PER_TILE=$$lanes"; cat $(SIZING)/lanes$$lanes/counts.txt; done
 
 $(SIZING)/lanes%/dmm_pkg.sv: $(RTL_PACKAGE)
 	@mkdir -p $(@D)
@@ -79,14 +80,22 @@ $(SIZING)/lanes%/synth/synth.v: $(SIZING)/lanes%/sources.f $(RTL_COMMON) $(RTL_T
     constraints/dmm_tile.sdc tools/synth.tcl flow/common/platform.tcl
 	$(call synth_run,dmm_tile,$(@D),constraints/dmm_tile.sdc,$<)
 
-$(SIZING)/lanes%/cells.txt: LOG = $(@D)/cells.log
-$(SIZING)/lanes%/cells.txt: $(SIZING)/lanes%/synth/synth.v flow/common/netlist_report.tcl $(COMMON_FLOW)
+$(SIZING)/lanes%/counts.txt: LOG = $(@D)/counts.log
+$(SIZING)/lanes%/counts.txt: $(SIZING)/lanes%/synth/synth.v flow/common/netlist_report.tcl $(COMMON_FLOW)
 	NETLIST=$< DESIGN=dmm_tile REPORT=$@ $(ROUTER) flow/common/netlist_report.tcl > /dev/null
 	@cat $@
 
-%/synth/cells.txt: LOG = $(@D)/cells.log
-%/synth/cells.txt: %/synth/synth.v flow/common/netlist_report.tcl $(COMMON_FLOW)
-	NETLIST=$< DESIGN=$(notdir $*) REPORT=$@ $(ROUTER) flow/common/netlist_report.tcl > /dev/null
+# Counts of a level's synthesized netlist; the top reads the tile's views
+.PHONY: counts
+counts: $(TILE)/synth/counts.txt $(TOP)/synth/counts.txt
+$(TILE)/synth/counts.txt: LOG = $(@D)/counts.log
+$(TILE)/synth/counts.txt: $(TILE)/synth/synth.v flow/common/netlist_report.tcl $(COMMON_FLOW)
+	NETLIST=$< DESIGN=dmm_tile REPORT=$@ $(ROUTER) flow/common/netlist_report.tcl > /dev/null
+	@cat $@
+$(TOP)/synth/counts.txt: LOG = $(@D)/counts.log
+$(TOP)/synth/counts.txt: $(TOP)/synth/synth.v $(TILE_VIEWS) flow/common/netlist_report.tcl $(COMMON_FLOW)
+	NETLIST=$< DESIGN=gorgonea_dmm REPORT=$@ BLOCK_LEFS=$(TILE)/views/dmm_tile.lef \
+	  BLOCK_LIBS=$(TILE)/views/dmm_tile_@CORNER@.lib $(ROUTER) flow/common/netlist_report.tcl > /dev/null
 	@cat $@
 
 # Tile layout
@@ -107,7 +116,6 @@ $(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE_FLOW) flow/common/scan.tcl flow/
 
 # Tile views for the top: a LEF and one Liberty file a corner, each corner in
 # a session of its own
-TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 views: $(TILE_VIEWS)
 $(TILE)/views/dmm_tile_%.lib: LOG = $(TILE)/views/abstract_$*.log
 $(TILE)/views/dmm_tile_%.lib: $(TILE)/place.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl

@@ -1,5 +1,11 @@
 # Cell counts of a synthesized netlist (NETLIST, DESIGN, REPORT from make)
 
+# A level with hardened blocks names their views (BLOCK_LEFS, BLOCK_LIBS)
+foreach name {BLOCK_LEFS BLOCK_LIBS} {
+  if {[info exists ::env($name)]} {
+    set [string tolower $name] $::env($name)
+  }
+}
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 
