@@ -45,11 +45,12 @@ if {$mode ne "layout"} {
 }
 
 # Derates
-# The SRAMs have a typical view only, so they take 10% both ways.
+# The SRAMs have a typical view only, so their delays take 10% both ways and
+# their setup checks 10% more.
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeregfile_128x64}]
-set_timing_derate -early -cell_delay -cell_check 0.90 $srams
+set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay -cell_check 1.10 $srams
 
 # Drivers and loads

@@ -1,0 +1,66 @@
+# gorgonea_dmm, the top: spine logic, twelve SRAMs and eight hardened tiles
+include = "signoff/gorgonea_dmm.limits.toml"
+design = "designs/gorgonea_dmm.json"
+
+[files]
+synth = "build/gorgonea_dmm/synth/synth.v"
+def = "build/gorgonea_dmm/final.def"
+gds = "build/gorgonea_dmm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gorgonea_dmm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gorgonea_dmm.sdc"]
+
+# Drivers and loads of every port; the shares are the locked ones, and scan
+# ports take half the period of their chain's clock.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Hardened tile, with its views from the tile's own flow
+[[macro]]
+name = "dmm_tile"
+lef = "build/dmm_tile/views/dmm_tile.lef"
+gds = "build/dmm_tile/final.gds"
+lib = { slow = "build/dmm_tile/views/dmm_tile_slow.lib", typical = "build/dmm_tile/views/dmm_tile_typical.lib", fast = "build/dmm_tile/views/dmm_tile_fast.lib" }
+
+# SRAMs: the kit's views, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Resets are asynchronous at the pins and reach the logic through two-flop
+# synchronizers with an asynchronous clear.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each has its own synchronizer"
+
+# Scan: the spine's flops are swapped for scan twins and stitched into chains
+# 8 to 10 by the layout flow; the tiles' chains are wired in the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the spine's scan swap and chains are database edits of the layout flow"
