@@ -90,6 +90,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/dmm_ref_pkg.sv",
   "macros": [
+    "dmm_tile",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_128x64"
