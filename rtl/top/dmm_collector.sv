@@ -27,7 +27,7 @@ module dmm_collector
   localparam int FLUSH = TILES;
 
   logic [SOURCES-1:0]              held;
-  logic [SOURCES-1:0]              bank_of;
+  logic [SOURCES-1:0]              load_bank;
   logic [SOURCES-1:0]              load;
   logic [SOURCES-1:0]              granted;
   logic [TILES-1:0][HIT_W-1:0]     tile_entry;
@@ -43,6 +43,8 @@ module dmm_collector
   logic [1:0][HIT_W-1:0]           selected;
 
   // Intake handshakes
+  // A held result is kept as a request to its bank.
+  assign held = request[0] | request[1];
   assign hr_ready = ~held[TILES-1:0] & {TILES{rst_n}};
   assign flush_ready = ~held[FLUSH] & rst_n;
   assign load = {flush_valid & flush_ready, hr_valid & hr_ready};
@@ -51,13 +53,18 @@ module dmm_collector
     for (int s = 0; s < TILES; s++) begin
       if (load[s]) begin
         tile_entry[s] <= hr_data[s];
-        bank_of[s] <= hr_data[s][HIT_RAY_ID];
       end
     end
     if (load[FLUSH]) begin
       flush_entry <= flush_id;
-      bank_of[FLUSH] <= flush_id[0];
     end
+  end
+
+  always_comb begin
+    for (int s = 0; s < TILES; s++) begin
+      load_bank[s] = hr_data[s][HIT_RAY_ID];
+    end
+    load_bank[FLUSH] = flush_id[0];
   end
 
   // Held records
@@ -73,10 +80,6 @@ module dmm_collector
   // Oldest first per bank, ties round robin
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        request[b][s] = held[s] && (bank_of[s] == b[0]);
-      end
-
       for (int s = 0; s < SOURCES; s++) begin
         oldest[b][s] = request[b][s];
         for (int j = 0; j < SOURCES; j++) begin
@@ -123,12 +126,14 @@ module dmm_collector
   // sources loaded on the same edge are left unordered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= '0;
+      request <= '0;
       older <= '0;
       turn_mask <= '0;
       result_valid <= '0;
     end else begin
-      held <= (held & ~granted) | load;
+      for (int b = 0; b < 2; b++) begin
+        request[b] <= (request[b] & ~grant[b]) | (load & (b[0] ? load_bank : ~load_bank));
+      end
       for (int i = 0; i < SOURCES; i++) begin
         for (int j = 0; j < SOURCES; j++) begin
           if (load[j]) begin

@@ -39,8 +39,6 @@ module dmm_commit
       .read_row          (read_row[b]),
       .read_data         (read_data[b]),
       .read_record_valid (read_record_valid[b]),
-      .clear_valid       (release_valid && release_id[0] == b[0]),
-      .clear_row         (release_id[7:1]),
       .decrement_valid   (decrement_valid[b]),
       .decrement_id      (decrement_id[b])
     );

@@ -1,13 +1,13 @@
 // One commit bank: nearest-hit records of the 128 rays whose ID bit 0 matches
 //
 // A result from the collector reads its ray's row and record-valid bit in the
-// first cycle. In the second cycle the stored key, or the previous result's
-// outcome when it was for the same ray, is compared with the incoming key,
-// and the compare alone drives the register-file write enable with the
-// incoming record as write data. The outcome is not selected in that cycle:
-// both keys and the compare result are registered, and the next cycle's
-// bypass picks between them. The east unit borrows the read port in cycles
-// without a result.
+// first cycle. In the second cycle its key is compared at once with the
+// stored key and with both keys of the previous result; when the previous
+// result was for the same ray, the compare against that result's outcome is
+// taken instead (bypass). The compare alone drives the register-file write
+// enable, with the incoming record as write data, so no record select follows
+// it. The east unit borrows the read port in cycles without a result, and
+// that read clears the ray's record-valid bit.
 module dmm_commit_bank
   import dmm_pkg::*;
 (
@@ -22,29 +22,35 @@ module dmm_commit_bank
   output logic [HIT_W-1:0] read_data,
   output logic             read_record_valid,
 
-  input  logic             clear_valid,
-  input  logic [6:0]       clear_row,
-
   output logic             decrement_valid,
   output logic [7:0]       decrement_id
 );
 
   localparam int KEY_W = 70;
 
-  // Key in FP32 order from the record's t, base_id and index fields, which
-  // are contiguous from HIT_T. The sign of t is folded so that the whole key
-  // compares as one unsigned number.
-  function automatic logic [KEY_W-1:0] order_key(input logic [KEY_W-1:0] fields);
-    logic [31:0] t;
-    t = fields[31:0];
-    order_key = {~t[31], t[30:0] ^ {31{t[31]}}, fields[63:32], fields[69:64]};
+  // FP32 t with its sign folded, so that it compares as an unsigned number
+  function automatic logic [31:0] order_t(input logic [31:0] t);
+    order_t = {~t[31], t[30:0] ^ {31{t[31]}}};
+  endfunction
+
+  function automatic logic [31:0] unorder_t(input logic [31:0] folded);
+    unorder_t = {~folded[31], folded[30:0] ^ {31{~folded[31]}}};
+  endfunction
+
+  // Key (t, base_id, index) from the record's fields, which are contiguous
+  // from HIT_T with t lowest
+  function automatic logic [KEY_W-1:0] key_of(input logic [KEY_W-1:0] fields);
+    key_of = {fields[31:0], fields[63:32], fields[69:64]};
   endfunction
 
   logic [127:0]       record_valid;
   logic [6:0]         result_row;
   logic [6:0]         port_row;
   logic               port_enable;
+  logic               result_row_valid;
+  logic               read_row_valid;
   logic               port_record_valid;
+  logic [HIT_W-1:0]   folded_record;
 
   logic               compare_valid;
   logic               compare_same;
@@ -53,7 +59,12 @@ module dmm_commit_bank
   logic               compare_record_valid;
 
   logic [HIT_W-1:0]   stored_record;
+  logic [KEY_W-1:0]   file_key;
   logic [KEY_W-1:0]   stored_key;
+  logic               nearer_than_file;
+  logic               nearer_than_incoming;
+  logic               nearer_than_stored;
+  logic               nearer;
   logic               stored_valid;
   logic [KEY_W-1:0]   incoming_key;
   logic               win;
@@ -70,11 +81,21 @@ module dmm_commit_bank
   assign port_enable = result_valid | read_valid;
 
   // The valid bit of the previous winner is written one cycle late, so
-  // a read of that row two results later takes it from the bypass.
-  assign port_record_valid = record_valid[port_row] | (last_win && last_row == port_row);
+  // a read of that row two results later takes it from the bypass. Both
+  // rows are looked up before the select to keep the mux off result_valid.
+  assign result_row_valid = record_valid[result_row] | (last_win && last_row == result_row);
+  assign read_row_valid = record_valid[read_row] | (last_win && last_row == read_row);
+  assign port_record_valid = result_valid ? result_row_valid : read_row_valid;
+
+  // Records are held and stored with t already folded, which keeps the fold
+  // off the compare. East reads unfold it.
+  always_comb begin
+    folded_record = result_data;
+    folded_record[HIT_T +: 32] = order_t(result_data[HIT_T +: 32]);
+  end
 
   always_ff @(posedge clk) begin
-    compare_record <= result_data;
+    compare_record <= folded_record;
     compare_row <= port_row;
     compare_record_valid <= port_record_valid;
   end
@@ -113,21 +134,32 @@ module dmm_commit_bank
   );
 
   // Compare and replace
+  // The incoming key is compared with all three candidates at once, and
+  // the bypass picks one compare result, so that no key mux sits between
+  // the register-file read and the compare.
+  assign incoming_key = key_of(compare_record[HIT_T +: KEY_W]);
+  assign file_key = key_of(stored_record[HIT_T +: KEY_W]);
+  assign nearer_than_file = incoming_key < file_key;
+  assign nearer_than_incoming = incoming_key < last_incoming_key;
+  assign nearer_than_stored = incoming_key < last_stored_key;
+
   always_comb begin
     if (!compare_same) begin
-      stored_key = order_key(stored_record[HIT_T +: KEY_W]);
+      nearer = nearer_than_file;
       stored_valid = compare_record_valid;
+      stored_key = file_key;
     end else if (last_win) begin
-      stored_key = last_incoming_key;
+      nearer = nearer_than_incoming;
       stored_valid = 1'b1;
+      stored_key = last_incoming_key;
     end else begin
-      stored_key = last_stored_key;
+      nearer = nearer_than_stored;
       stored_valid = last_stored_valid;
+      stored_key = last_stored_key;
     end
   end
 
-  assign incoming_key = order_key(compare_record[HIT_T +: KEY_W]);
-  assign win = compare_valid && compare_record[HIT_FLAG] && (!stored_valid || incoming_key < stored_key);
+  assign win = compare_valid && compare_record[HIT_FLAG] && (!stored_valid || nearer);
 
   always_ff @(posedge clk) begin
     last_row <= compare_row;
@@ -145,6 +177,8 @@ module dmm_commit_bank
   end
 
   // Record-valid bits
+  // The east read clears the bit, since the finished ray gets no further
+  // result and its row is not used again before the ID is released.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= '0;
@@ -152,7 +186,7 @@ module dmm_commit_bank
       for (int r = 0; r < 128; r++) begin
         if (last_win && last_row == r[6:0]) begin
           record_valid[r] <= 1'b1;
-        end else if (clear_valid && clear_row == r[6:0]) begin
+        end else if (read_valid && read_row == r[6:0]) begin
           record_valid[r] <= 1'b0;
         end
       end
@@ -160,20 +194,24 @@ module dmm_commit_bank
   end
 
   // East read returns
-  assign read_data = stored_record;
+  always_comb begin
+    read_data = stored_record;
+    read_data[HIT_T +: 32] = unorder_t(stored_record[HIT_T +: 32]);
+  end
+
   assign read_record_valid = compare_record_valid;
 
   // Pending count
   assign decrement_valid = compare_valid;
   assign decrement_id = compare_record[HIT_RAY_ID +: 8];
 
-  // A finished ray gets no result, so its row is neither read for east while
-  // a result for it is in flight nor cleared while its valid bit is set.
+  // A finished ray gets no result, so its row is never read for east while
+  // a result for it is in the compare or its valid bit is being set.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       east_read_alone: assert (!(read_valid && result_valid));
       east_read_not_busy: assert (!(read_valid && compare_valid && read_row == compare_row));
-      clear_not_busy: assert (!(clear_valid && last_win && clear_row == last_row));
+      east_read_not_set: assert (!(read_valid && last_win && read_row == last_row));
     end
   end
 

@@ -33,7 +33,10 @@ module dmm_east
 
   logic [1:0][127:0]   finished;
   logic [1:0][127:0]   finish_set;
-  logic [1:0][127:0]   pick_lowest;
+  logic [1:0][7:0]     group_any;
+  logic [1:0][7:0]     group_lower;
+  logic [1:0][7:0]     group_first;
+  logic [1:0][7:0][3:0] row_in_group;
   logic [1:0][127:0]   pick_mask;
   logic [1:0]          pick_any;
   logic [1:0][6:0]     pick_row;
@@ -67,18 +70,39 @@ module dmm_east
   end
 
   // Lowest finished row of each bank
+  // The search runs in two levels, the lowest group of 16 rows with a row
+  // set and the lowest row within every group, to keep it short.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      pick_any[b] = |finished[b];
-      pick_lowest[b] = finished[b] & (~finished[b] + 128'd1);
-      pick_row[b] = '0;
-      for (int r = 0; r < 128; r++) begin
-        if (pick_lowest[b][r]) begin
-          pick_row[b] = pick_row[b] | r[6:0];
+      for (int g = 0; g < 8; g++) begin
+        group_any[b][g] = |finished[b][16*g +: 16];
+        group_lower[b][g] = 1'b0;
+        for (int h = 0; h < g; h++) begin
+          group_lower[b][g] = group_lower[b][g] | group_any[b][h];
+        end
+        row_in_group[b][g] = '0;
+        for (int i = 15; i >= 0; i--) begin
+          if (finished[b][16*g + i]) begin
+            row_in_group[b][g] = i[3:0];
+          end
         end
       end
+
+      pick_any[b] = |group_any[b];
+      pick_row[b] = '0;
+      for (int g = 0; g < 8; g++) begin
+        group_first[b][g] = group_any[b][g] && !group_lower[b][g];
+        if (group_first[b][g]) begin
+          pick_row[b] = pick_row[b] | {g[2:0], row_in_group[b][g]};
+        end
+      end
+
       take[b] = pick_any[b] && (!candidate_valid[b] || read_valid[b]);
-      pick_mask[b] = pick_lowest[b] & {128{take[b]}};
+      for (int g = 0; g < 8; g++) begin
+        for (int i = 0; i < 16; i++) begin
+          pick_mask[b][16*g + i] = take[b] && group_first[b][g] && row_in_group[b][g] == i[3:0];
+        end
+      end
     end
   end
 
@@ -155,13 +179,14 @@ module dmm_east
     end
   end
 
+  // A return is written into the spare whenever the head is full, which
+  // keeps e_hit_ready off the spare's enable. It is only marked valid when
+  // it stays there.
   always_ff @(posedge clk) begin
     if (pop || !head_valid) begin
       head_data <= spare_valid ? spare_data : returned;
-      if (spare_valid) begin
-        spare_data <= returned;
-      end
-    end else if (flight_valid) begin
+    end
+    if (flight_valid && head_valid) begin
       spare_data <= returned;
     end
   end
