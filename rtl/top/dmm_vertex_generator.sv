@@ -5,8 +5,8 @@
 // K = 2047 x bias + scale x code and Vint, Dint are the vertices and the
 // directions weighted in eighths. The 2^21 offset keeps N positive for the
 // divider. Stage 1 selects the code, 2 and 3 form K and weigh the directions,
-// 3 and 4 weigh the vertices, 4 and 5 form N, 6 to 8 divide, and the store
-// is written from stage 8. The request fields are read up to stage 3, so busy
+// 3 and 4 weigh the vertices, 4 to 6 form N, 7 to 9 divide, and the store is
+// written from stage 9. The request fields are read up to stage 3, so busy
 // holds off the next request while a point of this one is in stage 0 or 1.
 module dmm_vertex_generator (
   input  logic         clk,
@@ -31,7 +31,7 @@ module dmm_vertex_generator (
   output logic [47:0]  write_data
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 10;
   localparam int WEIGHED = 3;
 
   typedef struct packed {
@@ -76,6 +76,11 @@ module dmm_vertex_generator (
     add3[1] = {(x[17:0] & y[17:0]) | (x[17:0] & z[17:0]) | (y[17:0] & z[17:0]), 1'b0};
   endfunction
 
+  function automatic logic [1:0][46:0] add3_wide(input logic [46:0] x, input logic [46:0] y, input logic [46:0] z);
+    add3_wide[0] = x ^ y ^ z;
+    add3_wide[1] = {(x[45:0] & y[45:0]) | (x[45:0] & z[45:0]) | (y[45:0] & z[45:0]), 1'b0};
+  endfunction
+
   // w0 x v0 + w1 x v1 + w2 x v2 as two rows, from nine by four 3:2 levels
   function automatic logic [1:0][18:0] weigh(input logic [3:0] w0, input logic [3:0] w1, input logic [3:0] w2,
                                              input logic [15:0] v0, input logic [15:0] v1, input logic [15:0] v2);
@@ -110,7 +115,7 @@ module dmm_vertex_generator (
   assign busy = valid[0] | valid[1];
 
   // Stage 0 walks the level-3 grid, with the point's code index; stages 1
-  // to 8 carry the point
+  // to 9 carry the point
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -158,6 +163,17 @@ module dmm_vertex_generator (
     code <= codes[11*code_index +: 11];
   end
 
+  // 2047 x bias is registered a cycle behind the request register, and a new
+  // request's first point reads it in stage 3, two cycles after the start.
+  logic [27:0] bias_ext;
+  logic [27:0] bias_scaled;
+
+  assign bias_ext = {{12{bias[15]}}, bias};
+
+  always_ff @(posedge clk) begin
+    bias_scaled <= (bias_ext << 11) - bias_ext;
+  end
+
   // Stage 2: scale x code tree
   logic [27:0] lift_sum;
   logic [27:0] lift_carry;
@@ -188,15 +204,12 @@ module dmm_vertex_generator (
   end
 
   // Stage 3: K, the weighted directions, and the vertex weights as two rows
-  logic [27:0]           bias_ext;
   logic [27:0]           lift;
   logic [2:0][18:0]      dint;
   logic [2:0][1:0][18:0] s3_vint;
 
-  assign bias_ext = {{12{bias[15]}}, bias};
-
   always_ff @(posedge clk) begin
-    lift <= s2_lift_sum + s2_lift_carry + (bias_ext << 11) - bias_ext;
+    lift <= s2_lift_sum + s2_lift_carry + bias_scaled;
     for (int a = 0; a < 3; a++) begin
       dint[a] <= s2_dint[a][0] + s2_dint[a][1];
       s3_vint[a] <= weigh(grid[2].w, grid[2].i, grid[2].j,
@@ -204,51 +217,68 @@ module dmm_vertex_generator (
     end
   end
 
-  // Stage 4: K x Dint trees and the weighted vertices
-  logic [2:0][46:0] offset_sum;
-  logic [2:0][46:0] offset_carry;
-  logic [2:0][46:0] s4_sum;
-  logic [2:0][46:0] s4_carry;
-  logic [2:0][18:0] vint;
+  // Stage 4: K x Dint as four rows, and the weighted vertices
+  logic [2:0][3:0][46:0] s4_rows;
+  logic [2:0][18:0]      vint;
 
   for (genvar a = 0; a < 3; a++) begin : g_offset
-    dmm_mul_csa #(
-      .A_W    (28),
-      .B_W    (19),
-      .SIGNED (1'b1)
+    dmm_product_rows #(
+      .A_W      (28),
+      .B_W      (19),
+      .P_W      (47),
+      .OUT_ROWS (4)
     ) u_offset (
-      .a     (lift),
-      .b     (dint[a]),
-      .sum   (offset_sum[a]),
-      .carry (offset_carry[a])
+      .clk  (clk),
+      .a    (lift),
+      .b    (dint[a]),
+      .rows (s4_rows[a])
     );
   end
 
   always_ff @(posedge clk) begin
-    s4_sum <= offset_sum;
-    s4_carry <= offset_carry;
     for (int a = 0; a < 3; a++) begin
       vint[a] <= s3_vint[a][0] + s3_vint[a][1];
     end
   end
 
-  // Stage 5: N, exact modulo 2^47 because 0 < N < 2^47
-  logic [2:0][21:0] raised;
-  logic [2:0][46:0] numerator;
+  // Stage 5: N as two rows, exact modulo 2^47 because 0 < N < 2^47. The
+  // vertex term 2047 x 2^14 x raised enters as raised x 2^25 and the
+  // complement of raised x 2^14, whose +1 sits in bit 14 of the other row.
+  logic [2:0][21:0]      raised;
+  logic [2:0][46:0]      vertex_high;
+  logic [2:0][46:0]      vertex_low;
+  logic [2:0][1:0][46:0] first;
+  logic [2:0][1:0][46:0] second;
+  logic [2:0][1:0][46:0] third;
+  logic [2:0][1:0][46:0] s5_rows;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       raised[a] = {~vint[a][18], vint[a][18], vint[a][18], vint[a]};
+      vertex_high[a] = {raised[a], 10'd0, 1'b1, 14'd0};
+      vertex_low[a] = {11'h7ff, ~raised[a], 14'd0};
+      first[a] = add3_wide(s4_rows[a][0], s4_rows[a][1], s4_rows[a][2]);
+      second[a] = add3_wide(s4_rows[a][3], vertex_high[a], vertex_low[a]);
+      third[a] = add3_wide(first[a][0], first[a][1], second[a][0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      numerator[a] <= s4_sum[a] + s4_carry[a] + {raised[a], 25'd0} - {11'd0, raised[a], 14'd0};
+      s5_rows[a] <= add3_wide(third[a][0], third[a][1], second[a][1]);
     end
   end
 
-  // Stages 6 to 8: division
+  // Stage 6: N
+  logic [2:0][46:0] numerator;
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 3; a++) begin
+      numerator[a] <= s5_rows[a][0] + s5_rows[a][1];
+    end
+  end
+
+  // Stages 7 to 9: division
   for (genvar a = 0; a < 3; a++) begin : g_divide
     dmm_vertex_divide u_divide (
       .clk        (clk),
