@@ -1,10 +1,10 @@
 // Inside test, determinant and depth numerator
 //
-// Stage 6 adds U+V+W into the determinant, tests the edge signs and starts the
+// The first stage adds U+V+W into the determinant, tests the edge signs and starts the
 // numerator U*ZA + V*ZB + W*ZC: three radix-4 Booth trees over the Z digits,
-// reduced together to ten rows. Stage 7 reduces them to three rows and takes
+// reduced together to ten rows. The second reduces them to three rows and takes
 // the magnitudes of the determinant and of V and W, which share its sign for
-// every candidate. Stage 8 adds the numerator and counts the determinant's
+// every candidate. The third adds the numerator and counts the determinant's
 // leading zeros for the divider.
 module dmm_depth_stage
   import dmm_pkg::*;
@@ -26,7 +26,7 @@ module dmm_depth_stage
   localparam int WIDE_ROWS = 10;
   localparam int NARROW_ROWS = 3;
 
-  // Stage 6
+  // Determinant, signs, numerator rows
   logic [EDGE_W-1:0]                 u;
   logic [EDGE_W-1:0]                 v;
   logic [EDGE_W-1:0]                 w;
@@ -86,7 +86,7 @@ module dmm_depth_stage
     edge_vw_q <= {w, v};
   end
 
-  // Stage 7
+  // Numerator rows, magnitudes
   logic [NARROW_ROWS-1:0][NUM_W-1:0] narrow_rows;
   logic                              det_negative;
   logic [DET_W-2:0]                  det_abs;
@@ -121,7 +121,7 @@ module dmm_depth_stage
     bary_s7_q <= vw_abs;
   end
 
-  // Stage 8
+  // Numerator, determinant leading zeros
   logic [NUM_W-1:0] numerator;
   logic [5:0]       det_zeros;
 

@@ -1,10 +1,10 @@
 // Pipelined divider for q = fp32(numerator / determinant)
 //
-// Stage 9 takes the numerator's magnitude, counts its leading sign bits and
-// normalizes the determinant (and the barycentric operands with it). Stage 10
-// normalizes the numerator. Stages 11 to 23 run a radix-2 SRT recurrence with a
+// The first stage takes the numerator's magnitude, counts its leading sign bits and
+// normalizes the determinant (and the barycentric operands with it). The second
+// normalizes the numerator. The next thirteen run a radix-2 SRT recurrence with a
 // carry-save residual, two quotient digits per stage, for 26 digits in all;
-// the numerator bits below the divisor are shifted in one per digit. Stage 24
+// the numerator bits below the divisor are shifted in one per digit. The last
 // resolves the residual's sign and zero, corrects the quotient, and returns the
 // 24-bit mantissa with its round-up decision (nearest even) and exponent.
 module dmm_divider
@@ -37,7 +37,7 @@ module dmm_divider
   localparam int STAGES = DIGITS / STEPS;
   localparam int SHIFT = MAG_W - DIGITS - D_W + 1;
 
-  // Stage 9: magnitude, leading sign bits, divisor normalization
+  // Magnitude, leading sign bits, divisor normalization
   logic                 num_negative;
   logic [MAG_W-1:0]     num_abs;
   logic [6:0]           num_lead;
@@ -57,7 +57,7 @@ module dmm_divider
   );
 
   // A negative numerator of -2^k is the only case where the count is not one
-  // short; it is found here so that stage 10's fix-up select starts at a register
+  // short; it is found here so that the next stage's fix-up select starts at a register
   logic [MAG_W-1:0] num_inverse;
   logic             exact_count;
 
@@ -90,7 +90,7 @@ module dmm_divider
     bary_s9_q <= bary_norm;
   end
 
-  // Stage 10: numerator normalization and the exponent for a quotient in [2^25, 2^26)
+  // Numerator normalization and the exponent for a quotient in [2^25, 2^26)
   logic [MAG_W-1:0] shifted;
   logic [MAG_W-1:0] normalized;
   logic [6:0]       num_zeros;
@@ -158,7 +158,7 @@ module dmm_divider
     return {y_sum ^ y_carry ^ addend, majority, plus, estimate_next, plus, minus};
   endfunction
 
-  // Stages 11 to 23
+  // Recurrence stages
   for (genvar j = 0; j < STAGES; j++) begin : g_srt
     localparam int DONE = STEPS * (j + 1);
     localparam int LEFT = DIGITS - DONE;
@@ -252,7 +252,7 @@ module dmm_divider
     end
   end
 
-  // Stage 24: quotient correction and rounding
+  // Quotient correction and rounding
   localparam int LAST = STAGES - 1;
 
   logic [RES_W-1:0]  final_sum;

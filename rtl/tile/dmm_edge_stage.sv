@@ -1,9 +1,9 @@
 // Edge functions U, V and W from the sheared vertices
 //
-// Each edge function is the difference of two 22x22 products. Stage 4 builds
+// Each edge function is the difference of two 22x22 products. The first stage builds
 // them as radix-8 Booth trees over the Y digits (negated for the subtracted
-// product) into carry-save rows, and stage 5 adds the four rows of each edge
-// into the edge-function register. Stage 5 also forms the translated depth
+// product) into carry-save rows, and the second adds the four rows of each edge
+// into the edge-function register. The second stage also forms the translated depth
 // Z = 16*Pz - oz of every vertex and Booth codes it for the depth stage.
 module dmm_edge_stage
   import dmm_pkg::*;
@@ -22,7 +22,7 @@ module dmm_edge_stage
 
   localparam int VERTEX_W = 86;
 
-  // Stage 4: products. Edge e takes X of vertex (e+2)%3 times Y of vertex
+  // Products. Edge e takes X of vertex (e+2)%3 times Y of vertex
   // (e+1)%3, minus X of vertex (e+1)%3 times Y of vertex (e+2)%3.
   logic [2:0][1:0][1:0][EDGE_W-1:0] product_rows;
   logic [2:0][1:0][1:0][EDGE_W-1:0] product_rows_q;
@@ -77,7 +77,7 @@ module dmm_edge_stage
     depth_q <= depth;
   end
 
-  // Stage 5: edge sums and depth digits
+  // Edge sums and depth digits
   logic [28:0]                oz_q;
   logic [3*EDGE_W-1:0]        edge_sum;
   logic [2:0][14:0][2:1]      z_select;

@@ -1,9 +1,9 @@
 // Hit distance t = fp32(q * lz), rounded to nearest even
 //
-// Stage 25 multiplies q's mantissa by lz's mantissa: radix-4 Booth digits of
+// The first stage multiplies q's mantissa by lz's mantissa: radix-4 Booth digits of
 // lz (fixed for the pass) over q's mantissa, plus one more row of lz when q
-// rounds up, so q's rounding needs no adder of its own. Stage 26 adds the four
-// remaining rows. Stage 27 normalizes and rounds, flushes results below the
+// rounds up, so q's rounding needs no adder of its own. The second adds the four
+// remaining rows. The third normalizes and rounds, flushes results below the
 // normal range to +0, and marks infinities and NaNs as not finite. Payload is
 // carried alongside with the same latency.
 module dmm_fp_multiply #(
@@ -30,7 +30,7 @@ module dmm_fp_multiply #(
   localparam int P_W = 48;
   localparam int DIGITS = 13;
 
-  // Pass constants for stage 25
+  // Pass constants for the product
   logic [23:0]              lz_mantissa;
   logic [DIGITS-1:0][2:1]   lz_select;
   logic [DIGITS-1:0]        lz_negate;
@@ -63,7 +63,7 @@ module dmm_fp_multiply #(
     end
   end
 
-  // Stage 25: product rows
+  // Product rows
   logic [DIGITS:0][P_W-1:0] booth_rows;
   logic [DIGITS+1:0][P_W-1:0] all_rows;
   logic [3:0][P_W-1:0]      product_rows;
@@ -111,7 +111,7 @@ module dmm_fp_multiply #(
     payload_s25_q <= payload;
   end
 
-  // Stage 26: product
+  // Product
   logic [P_W-1:0]           product_q;
   logic [9:0]               exponent_sum_s26_q;
   logic                     t_negative_s26_q;
@@ -126,7 +126,7 @@ module dmm_fp_multiply #(
     payload_s26_q <= payload_s25_q;
   end
 
-  // Pass constants for stage 27
+  // Pass constants for rounding
   logic lz_zero_q;
   logic lz_special_q;
 
@@ -137,7 +137,7 @@ module dmm_fp_multiply #(
     end
   end
 
-  // Stage 27: normalize, round, flush
+  // Normalize, round, flush
   logic        high;
   logic [23:0] mantissa;
   logic        guard;

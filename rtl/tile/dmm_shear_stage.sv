@@ -2,9 +2,9 @@
 //
 // The vertices arrive already in (kx, ky, kz) order from the lane's stream
 // register, and the shear digits come in one copy per vertex to keep their
-// fanout low. Stage 1 forms -sx*Pz and -sy*Pz as carry-save rows, with sx and sy already
-// Booth coded in the active ray. Stage 2 adds Px*2^16, the rows' constant and
-// the rounding half, and rounds to nearest even at 2^13. Stage 3 subtracts the
+// fanout low. Its first stage forms -sx*Pz and -sy*Pz as carry-save rows, with sx and sy already
+// Booth coded in the active ray. The second adds Px*2^16, the rows' constant and
+// the rounding half, and rounds to nearest even at 2^13. The third subtracts the
 // sheared origin and holds each vertex in the form the edge trees take: X, 3X
 // and the radix-8 digits of Y. Pass constants are taken when the pass's first
 // word enters the stage that uses them (load_round, load_origin).
@@ -30,7 +30,7 @@ module dmm_shear_stage
   localparam int SUM_W = 35;
   localparam int VERTEX_W = 86;
 
-  // Stage 1: multiply
+  // Multiply
   logic [2:0][15:0]              px;
   logic [2:0][15:0]              py;
   logic [2:0][15:0]              pz;
@@ -100,7 +100,7 @@ module dmm_shear_stage
     pz_q <= pz;
   end
 
-  // Stage 2: add and round to nearest even
+  // Add and round to nearest even
   logic [1:0][SUM_W-1:0]           round_constant_q;
   logic [2:0][1:0][SHEAR_W-1:0]    rounded;
   logic [2:0][1:0][SHEAR_W-1:0]    rounded_q;
@@ -130,7 +130,7 @@ module dmm_shear_stage
     pz_round_q <= pz_q;
   end
 
-  // Stage 3: subtract the sheared origin
+  // Subtract the sheared origin
   logic [SHEAR_W-1:0] cx_q;
   logic [SHEAR_W-1:0] cy_q;
   logic [SHEAR_W+1:0] cx_triple_q;

@@ -49,11 +49,6 @@ module dmm_tile
 
   assign st_out = stream_q;
 
-  // The active ray is taken at the edge that brings the pass's first word in
-  logic pass_start;
-
-  assign pass_start = st_in[ST_VALID] & st_in[ST_FIRST];
-
   // Lanes
   logic [LANES-1:0]                 winner_valid;
   logic [LANES-1:0][7:0]            winner_ray_id;
@@ -69,7 +64,6 @@ module dmm_tile
       .clk(clk),
       .rst_n(rst_n),
       .st_in(st_in),
-      .pass_start(pass_start),
       .load_valid(ld_valid & (ld_lane == 1'(l))),
       .load_data(ld_data),
       .winner_valid(winner_valid[l]),
