@@ -1,12 +1,13 @@
-// FP32 subtraction a - b, round to nearest even, in two stages
+// FP32 subtraction a - b, round to nearest even, in three stages
 //
 // Denormal inputs are read as zero and a denormal result becomes zero of its
-// sign. Stage 1 orders the operands by exponent and aligns the smaller one
-// with guard, round and sticky bits; beside that it forms the exact
+// sign. Stage 1 orders the operands by exponent and forms the exact
 // difference for the near case, an effective subtraction with exponents at
-// most one apart. Stage 2 either normalizes the near difference, which needs
-// no rounding, or adds the aligned operands and rounds by picking the sum or
-// the sum plus one. A NaN result is the quiet NaN 0x7fc00000.
+// most one apart. Stage 2 aligns the smaller operand with guard, round and
+// sticky bits, and normalizes the near difference, which needs no rounding.
+// Stage 3 adds the aligned operands and rounds by picking the sum or the sum
+// plus one, or takes the near result. A NaN result is the quiet NaN
+// 0x7fc00000.
 module dmm_fp32_sub (
   input  logic        clk,
   input  logic [31:0] a,
@@ -74,19 +75,9 @@ module dmm_fp32_sub (
   assign big_sign = a_first ? a_sign : b_sign;
   assign subtract = a_sign ^ b_sign;
 
-  // Align the smaller operand: 24 bits, then guard and round by shifting;
-  // sticky from its trailing zeros, so that it does not wait for the shifter
   logic [4:0]  align_shift;
-  logic [25:0] upper;
-  logic        sticky;
-  logic [23:0] addend;
-  logic [2:0]  low;
 
   assign align_shift = gap > 8'd27 ? 5'd27 : gap[4:0];
-  assign upper = {small_mant, 2'b00} >> align_shift;
-  assign sticky = {1'b0, align_shift} >= {1'b0, small_zeros} + 6'd3;
-  assign addend = subtract ? ~upper[25:2] : upper[25:2];
-  assign low = {upper[1:0], sticky};
 
   // Near case: exact difference in units of half the big operand's lsb
   logic        a_below;
@@ -137,8 +128,9 @@ module dmm_fp32_sub (
   // Stage 1 register
   logic [7:0]  s1_exp;
   logic [23:0] s1_mant;
-  logic [23:0] s1_addend;
-  logic [2:0]  s1_low;
+  logic [23:0] s1_small_mant;
+  logic [4:0]  s1_small_zeros;
+  logic [4:0]  s1_align_shift;
   logic        s1_sign;
   logic        s1_subtract;
   logic [23:0] s1_near_diff;
@@ -151,8 +143,9 @@ module dmm_fp32_sub (
   always_ff @(posedge clk) begin
     s1_exp <= big_exp;
     s1_mant <= big_mant;
-    s1_addend <= addend;
-    s1_low <= low;
+    s1_small_mant <= small_mant;
+    s1_small_zeros <= small_zeros;
+    s1_align_shift <= align_shift;
     s1_sign <= big_sign;
     s1_subtract <= subtract;
     s1_near_diff <= near_diff;
@@ -163,95 +156,17 @@ module dmm_fp32_sub (
     s1_inf_sign <= inf_sign;
   end
 
-  // Far case: sum and sum plus one; for a subtraction the addend is
-  // inverted and the borrow of the guard bits comes in as a missing carry
-  logic        low_nonzero;
-  logic        carry_in;
-  logic [2:0]  low_neg;
-  logic [24:0] sum0;
-  logic [25:0] sum1;
+  // Align the smaller operand: 24 bits, then guard and round by shifting;
+  // sticky from its trailing zeros, so that it does not wait for the shifter
+  logic [25:0] upper;
+  logic        sticky;
+  logic [23:0] addend;
+  logic [2:0]  low;
 
-  assign low_nonzero = |s1_low;
-  assign carry_in = s1_subtract & ~low_nonzero;
-  assign low_neg = 3'd0 - s1_low;
-  assign sum0 = {1'b0, s1_mant} + {1'b0, s1_addend} + {24'd0, carry_in};
-  assign sum1 = {2'b00, s1_mant} + {2'b00, s1_addend} + {24'd0, carry_in, ~carry_in};
-
-  // Far case: round each normalization candidate, then pick by the sum's top bits
-  logic        up_add;
-  logic        up_add_carry;
-  logic        up_sub;
-  logic        up_sub_left;
-  logic        lift_sub_left;
-  logic [22:0] frac_add;
-  logic [22:0] frac_add_carry;
-  logic [22:0] frac_sub;
-  logic [22:0] frac_sub_left;
-
-  assign up_add = s1_low[2] & (s1_low[1] | s1_low[0] | sum0[0]);
-  assign up_add_carry = sum0[0] & (low_nonzero | sum0[1]);
-  assign up_sub = low_neg[2] & (low_neg[1] | low_neg[0] | sum0[0]);
-  assign up_sub_left = low_neg[1] & (low_neg[0] | low_neg[2]);
-  assign lift_sub_left = low_neg[2] & up_sub_left;
-
-  assign frac_add = up_add ? sum1[22:0] : sum0[22:0];
-  assign frac_add_carry = up_add_carry ? sum1[23:1] : sum0[23:1];
-  assign frac_sub = up_sub ? sum1[22:0] : sum0[22:0];
-  assign frac_sub_left = lift_sub_left ? {sum1[21:0], 1'b0} : {sum0[21:0], low_neg[2] | up_sub_left};
-
-  // Far case: exponent is big_exp - 1 + shift + carry, each candidate classed ahead
-  logic [9:0]  exp_less;
-  logic [9:0]  exp_same;
-  logic [9:0]  exp_more;
-  logic [9:0]  exp_most;
-  logic [1:0]  far_shift;
-  logic        far_carry;
-  logic [22:0] far_frac;
-  logic [9:0]  far_exp;
-  logic [31:0] far_result;
-
-  assign exp_less = {2'b00, s1_exp} - 10'd1;
-  assign exp_same = {2'b00, s1_exp};
-  assign exp_more = {2'b00, s1_exp} + 10'd1;
-  assign exp_most = {2'b00, s1_exp} + 10'd2;
-
-  always_comb begin
-    if (!s1_subtract && !sum0[24]) begin
-      far_shift = 2'd1;
-      far_carry = up_add & sum1[24];
-      far_frac = frac_add;
-    end else if (!s1_subtract) begin
-      far_shift = 2'd2;
-      far_carry = up_add_carry & sum1[25];
-      far_frac = frac_add_carry;
-    end else if (sum0[23]) begin
-      far_shift = 2'd1;
-      far_carry = up_sub & sum1[25];
-      far_frac = frac_sub;
-    end else begin
-      far_shift = 2'd0;
-      far_carry = lift_sub_left & sum1[23];
-      far_frac = frac_sub_left;
-    end
-  end
-
-  always_comb begin
-    case ({far_shift, far_carry})
-      3'b000: far_exp = exp_less;
-      3'b001: far_exp = exp_same;
-      3'b010: far_exp = exp_same;
-      3'b011: far_exp = exp_more;
-      3'b100: far_exp = exp_more;
-      default: far_exp = exp_most;
-    endcase
-    if (far_exp == 10'd0) begin
-      far_result = {s1_sign, 31'd0};
-    end else if (far_exp >= 10'd255) begin
-      far_result = {s1_sign, 8'hff, 23'd0};
-    end else begin
-      far_result = {s1_sign, far_exp[7:0], far_frac};
-    end
-  end
+  assign upper = {s1_small_mant, 2'b00} >> s1_align_shift;
+  assign sticky = {1'b0, s1_align_shift} >= {1'b0, s1_small_zeros} + 6'd3;
+  assign addend = s1_subtract ? ~upper[25:2] : upper[25:2];
+  assign low = {upper[1:0], sticky};
 
   // Near case: normalize, no rounding
   logic [4:0]  lead;
@@ -276,13 +191,134 @@ module dmm_fp32_sub (
   end
 
   // Stage 2 register
+  logic [7:0]  s2_exp;
+  logic [23:0] s2_mant;
+  logic [23:0] s2_addend;
+  logic [2:0]  s2_low;
+  logic        s2_sign;
+  logic        s2_subtract;
+  logic [31:0] s2_near_result;
+  logic        s2_near;
+  logic        s2_nan;
+  logic        s2_infinite;
+  logic        s2_inf_sign;
+
   always_ff @(posedge clk) begin
-    if (s1_nan) begin
+    s2_exp <= s1_exp;
+    s2_mant <= s1_mant;
+    s2_addend <= addend;
+    s2_low <= low;
+    s2_sign <= s1_sign;
+    s2_subtract <= s1_subtract;
+    s2_near_result <= near_result;
+    s2_near <= s1_near;
+    s2_nan <= s1_nan;
+    s2_infinite <= s1_infinite;
+    s2_inf_sign <= s1_inf_sign;
+  end
+
+  // Far case: sum and sum plus one; for a subtraction the addend is
+  // inverted and the borrow of the guard bits comes in as a missing carry
+  logic        low_nonzero;
+  logic        carry_in;
+  logic [2:0]  low_neg;
+  logic [24:0] sum0;
+  logic [25:0] sum1;
+
+  assign low_nonzero = |s2_low;
+  assign carry_in = s2_subtract & ~low_nonzero;
+  assign low_neg = 3'd0 - s2_low;
+  assign sum0 = {1'b0, s2_mant} + {1'b0, s2_addend} + {24'd0, carry_in};
+  assign sum1 = {2'b00, s2_mant} + {2'b00, s2_addend} + {24'd0, carry_in, ~carry_in};
+
+  // Far case: round each normalization candidate, then pick by the sum's top bits
+  logic        up_add;
+  logic        up_add_carry;
+  logic        up_sub;
+  logic        up_sub_left;
+  logic        lift_sub_left;
+  logic [22:0] frac_add;
+  logic [22:0] frac_add_carry;
+  logic [22:0] frac_sub;
+  logic [22:0] frac_sub_left;
+
+  assign up_add = s2_low[2] & (s2_low[1] | s2_low[0] | sum0[0]);
+  assign up_add_carry = sum0[0] & (low_nonzero | sum0[1]);
+  assign up_sub = low_neg[2] & (low_neg[1] | low_neg[0] | sum0[0]);
+  assign up_sub_left = low_neg[1] & (low_neg[0] | low_neg[2]);
+  assign lift_sub_left = low_neg[2] & up_sub_left;
+
+  assign frac_add = up_add ? sum1[22:0] : sum0[22:0];
+  assign frac_add_carry = up_add_carry ? sum1[23:1] : sum0[23:1];
+  assign frac_sub = up_sub ? sum1[22:0] : sum0[22:0];
+  assign frac_sub_left = lift_sub_left ? {sum1[21:0], 1'b0} : {sum0[21:0], low_neg[2] | up_sub_left};
+
+  // Far case: exponent is big_exp - 1 + shift + carry. The four candidates
+  // are formed and classed beside the sum, and the pick comes last.
+  logic [3:0][9:0] far_exps;
+  logic [3:0]      far_zero;
+  logic [3:0]      far_huge;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      far_exps[k] = {2'b00, s2_exp} + 10'(k) - 10'd1;
+      far_zero[k] = far_exps[k] == 10'd0;
+      far_huge[k] = far_exps[k] >= 10'd255;
+    end
+  end
+
+  logic [1:0]  far_shift;
+  logic        far_carry;
+  logic [22:0] far_frac;
+  logic [1:0]  far_pick;
+  logic [31:0] far_result;
+
+  always_comb begin
+    if (!s2_subtract && !sum0[24]) begin
+      far_shift = 2'd1;
+      far_carry = up_add & sum1[24];
+      far_frac = frac_add;
+    end else if (!s2_subtract) begin
+      far_shift = 2'd2;
+      far_carry = up_add_carry & sum1[25];
+      far_frac = frac_add_carry;
+    end else if (sum0[23]) begin
+      far_shift = 2'd1;
+      far_carry = up_sub & sum1[25];
+      far_frac = frac_sub;
+    end else begin
+      far_shift = 2'd0;
+      far_carry = lift_sub_left & sum1[23];
+      far_frac = frac_sub_left;
+    end
+  end
+
+  always_comb begin
+    case ({far_shift, far_carry})
+      3'b000: far_pick = 2'd0;
+      3'b001: far_pick = 2'd1;
+      3'b010: far_pick = 2'd1;
+      3'b011: far_pick = 2'd2;
+      3'b100: far_pick = 2'd2;
+      default: far_pick = 2'd3;
+    endcase
+    if (far_zero[far_pick]) begin
+      far_result = {s2_sign, 31'd0};
+    end else if (far_huge[far_pick]) begin
+      far_result = {s2_sign, 8'hff, 23'd0};
+    end else begin
+      far_result = {s2_sign, far_exps[far_pick][7:0], far_frac};
+    end
+  end
+
+  // Stage 3 register
+  always_ff @(posedge clk) begin
+    if (s2_nan) begin
       difference <= 32'h7fc0_0000;
-    end else if (s1_infinite) begin
-      difference <= {s1_inf_sign, 8'hff, 23'd0};
-    end else if (s1_near) begin
-      difference <= near_result;
+    end else if (s2_infinite) begin
+      difference <= {s2_inf_sign, 8'hff, 23'd0};
+    end else if (s2_near) begin
+      difference <= s2_near_result;
     end else begin
       difference <= far_result;
     end

@@ -1,4 +1,8 @@
 // Sheared origin: round((axis x 2^16 - shear x depth) / 2^17) to nearest even, saturated to 21 bits
+//
+// Half a unit of the result (2^16) is added with the product, so the sum
+// shifted right by 17 is rounded half up; a sum whose low 17 bits are zero
+// was a tie, and clearing the lsb then rounds it to even.
 module dmm_origin_shear (
   input  logic               clk,
   input  logic signed [28:0] axis,
@@ -7,54 +11,64 @@ module dmm_origin_shear (
   output logic signed [20:0] sheared
 );
 
-  // Product tree, the shorter operand Booth-recoded
-  logic [46:0] product_sum;
-  logic [46:0] product_carry;
+  function automatic logic [1:0][46:0] add3(input logic [46:0] x, input logic [46:0] y, input logic [46:0] z);
+    add3[0] = x ^ y ^ z;
+    add3[1] = {(x[45:0] & y[45:0]) | (x[45:0] & z[45:0]) | (y[45:0] & z[45:0]), 1'b0};
+  endfunction
 
-  dmm_mul_csa #(
-    .A_W    (29),
-    .B_W    (18),
-    .SIGNED (1'b1)
+  // Stage 1: 2^16 - shear x depth as four rows
+  logic [3:0][46:0] s1_rows;
+  logic [28:0]      s1_axis;
+
+  dmm_product_rows #(
+    .A_W      (29),
+    .B_W      (18),
+    .P_W      (47),
+    .NEGATE   (1'b1),
+    .CONSTANT (47'h1_0000),
+    .OUT_ROWS (4)
   ) u_product (
-    .a     (depth),
-    .b     (shear),
-    .sum   (product_sum),
-    .carry (product_carry)
+    .clk  (clk),
+    .a    (depth),
+    .b    (shear),
+    .rows (s1_rows)
   );
 
-  logic [46:0] s1_sum;
-  logic [46:0] s1_carry;
-  logic [28:0] s1_axis;
-
   always_ff @(posedge clk) begin
-    s1_sum <= product_sum;
-    s1_carry <= product_carry;
     s1_axis <= axis;
   end
 
-  // Difference, exact in 47 bits because |axis x 2^16 - shear x depth| < 2^46
-  logic [46:0] s2_difference;
+  // Stage 2: with axis x 2^16, two rows; exact in 47 bits because
+  // |axis x 2^16 - shear x depth| < 2^46
+  logic [46:0]      axis_row;
+  logic [1:0][46:0] first;
+  logic [1:0][46:0] second;
+  logic [1:0][46:0] s2_rows;
+
+  assign axis_row = {{2{s1_axis[28]}}, s1_axis, 16'd0};
+  assign first = add3(s1_rows[0], s1_rows[1], s1_rows[2]);
+  assign second = add3(first[0], first[1], s1_rows[3]);
 
   always_ff @(posedge clk) begin
-    s2_difference <= {{2{s1_axis[28]}}, s1_axis, 16'd0} - s1_sum - s1_carry;
+    s2_rows <= add3(second[0], second[1], axis_row);
   end
 
-  // Round off 17 bits and saturate
-  logic [29:0] truncated;
-  logic        round_up;
-  logic [30:0] rounded;
+  // Stage 3: sum, tie to even and saturation
+  logic [46:0] total;
+  logic [29:0] rounded;
+  logic        tie;
 
-  assign truncated = s2_difference[46:17];
-  assign round_up = s2_difference[16] & ((|s2_difference[15:0]) | truncated[0]);
-  assign rounded = {truncated[29], truncated} + {30'd0, round_up};
+  assign total = s2_rows[0] + s2_rows[1];
+  assign rounded = total[46:17];
+  assign tie = total[16:0] == 17'd0;
 
   always_ff @(posedge clk) begin
-    if (!rounded[30] && rounded[29:20] != 10'd0) begin
+    if (!rounded[29] && rounded[28:20] != 9'd0) begin
       sheared <= 21'h0f_ffff;
-    end else if (rounded[30] && rounded[29:20] != 10'h3ff) begin
+    end else if (rounded[29] && rounded[28:20] != 9'h1ff) begin
       sheared <= 21'h10_0000;
     end else begin
-      sheared <= rounded[20:0];
+      sheared <= {rounded[20:1], rounded[0] & ~tie};
     end
   end
 

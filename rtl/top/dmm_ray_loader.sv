@@ -2,7 +2,7 @@
 //
 // For each pass the loader reads the pass's rays from the ray intake, one per
 // granted cycle, moves each into the base triangle's box frame, converts it to
-// the lane format and drives it on the tiles' load bus ten cycles after the
+// the lane format and drives it on the tiles' load bus eleven cycles after the
 // read. Reads for a pass begin only after the previous pass's first word has
 // left the feeder, so with that latency its loads reach the tiles more than
 // ten cycles after that word and no shadow register is overwritten before its
@@ -45,7 +45,11 @@ module dmm_ray_loader
 
   localparam int PASS_SLOTS = TILES * LANES;
   localparam int SLOT_W = LANES > 1 ? 4 : 3;
-  localparam int LAST = 8;
+  // Stages of the box-frame origin, the fixed origin, the picked axes and the load bus
+  localparam int BOXED = 3;
+  localparam int FIXED = BOXED + 2;
+  localparam int PICKED = FIXED + 1;
+  localparam int LAST = PICKED + 3;
 
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
@@ -168,7 +172,7 @@ module dmm_ray_loader
   assign rd_valid = read_valid;
   assign rd_id = read_id;
 
-  // Stage valids: granted read, capture, then stages 1 to 8 (8 is the load bus)
+  // Stage valids: granted read, capture, then stages 1 to LAST (the load bus)
   logic              granted;
   logic [SLOT_W-1:0] granted_slot;
   logic [LAST-1:0]   valid;
@@ -228,7 +232,8 @@ module dmm_ray_loader
     end
   end
 
-  // Stages 1 and 2: box-frame origin difference; shear constants to Q1.16
+  // Stages 1 to 3: box-frame origin difference; stages 1 and 2: shear
+  // constants to Q1.16
   logic [2:0][31:0]         box;
   logic signed [17:0]       sx;
   logic signed [17:0]       sy;
@@ -260,7 +265,7 @@ module dmm_ray_loader
     .fixed (sy)
   );
 
-  // Stages 3 and 4: origin to Q24.4, the box exponent folded into the shift
+  // Stages 4 and 5: origin to Q24.4, the box exponent folded into the shift
   logic [2:0][28:0] fixed_origin;
 
   for (genvar a = 0; a < 3; a++) begin : g_fixed
@@ -286,10 +291,10 @@ module dmm_ray_loader
     end
   end
 
-  // Stage 5: axis permutation, code 3 reads as x
+  // Stage 6: axis permutation, code 3 reads as x
   logic [28:0] along_x;
   logic [28:0] along_y;
-  logic [28:0] oz [5:LAST-1];
+  logic [28:0] oz [PICKED:LAST-1];
 
   function automatic logic [28:0] pick(input logic [1:0] code, input logic [2:0][28:0] values);
     case (code)
@@ -300,35 +305,35 @@ module dmm_ray_loader
   endfunction
 
   always_ff @(posedge clk) begin
-    along_x <= pick(side[4].axes[1:0], fixed_origin);
-    along_y <= pick(side[4].axes[3:2], fixed_origin);
-    oz[5] <= pick(side[4].axes[5:4], fixed_origin);
-    for (int k = 6; k < LAST; k++) begin
+    along_x <= pick(side[FIXED].axes[1:0], fixed_origin);
+    along_y <= pick(side[FIXED].axes[3:2], fixed_origin);
+    oz[PICKED] <= pick(side[FIXED].axes[5:4], fixed_origin);
+    for (int k = PICKED + 1; k < LAST; k++) begin
       oz[k] <= oz[k-1];
     end
   end
 
-  // Stages 6 to 8: sheared origin
+  // Stages 7 to 9: sheared origin
   logic signed [20:0] cx;
   logic signed [20:0] cy;
 
   dmm_origin_shear u_cx (
     .clk     (clk),
     .axis    (along_x),
-    .depth   (oz[5]),
-    .shear   (sx_delay[5]),
+    .depth   (oz[PICKED]),
+    .shear   (sx_delay[PICKED]),
     .sheared (cx)
   );
 
   dmm_origin_shear u_cy (
     .clk     (clk),
     .axis    (along_y),
-    .depth   (oz[5]),
-    .shear   (sy_delay[5]),
+    .depth   (oz[PICKED]),
+    .shear   (sy_delay[PICKED]),
     .sheared (cy)
   );
 
-  // Stage 8: load bus register
+  // Stage 9: load bus register
   logic [7:0]  out_id;
   logic [5:0]  out_axes;
   logic [31:0] out_tmin;
