@@ -163,7 +163,10 @@ module dmm_east
   end
 
   // Output queue
-  assign pop = head_valid && e_hit_ready;
+  // The synchronized reset gates valid, because the queue flops clear only
+  // at the first edge of the reset.
+  assign e_hit_valid = head_valid && rst_n;
+  assign pop = e_hit_valid && e_hit_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +194,6 @@ module dmm_east
     end
   end
 
-  assign e_hit_valid = head_valid;
   assign e_hit_data = head_data;
 
   // Release of the ray that leaves
