@@ -4,8 +4,10 @@
 // north unit for its displacement read, and walks its slots one per cycle so
 // that each ray is counted once against its pending count and last flag. The
 // walk merges a repeated ray ID into its first slot and drops slots whose ray
-// has already seen its last request. The request and the mask of counted
-// slots are then written at the tag into three 64x256 SRAMs. Because the
+// has already seen its last request, in three stages: the slot's ray ID, then
+// its compare with every slot and the ray's last flag, then the count. The
+// request and the mask of counted slots are then written at the tag into
+// three 64x256 SRAMs. Because the
 // scheduler retires requests in acceptance order, the free list is a ring.
 module dmm_request_table
   import dmm_pkg::*;
@@ -77,6 +79,10 @@ module dmm_request_table
   logic [SLOTS-1:0]        slot_before;
   logic [3:0]              slot_index;
 
+  logic                    pick_valid;
+  logic [3:0]              pick_slot;
+  logic [7:0]              pick_id;
+
   logic                    check_valid;
   logic [3:0]              check_slot;
   logic [7:0]              check_id;
@@ -105,15 +111,15 @@ module dmm_request_table
       slot_id[k] = request[REQ_RAY_ID + 8*k +: 8];
       slot_last[k] = request[REQ_LAST + k];
       slot_used[k] = k[3:0] <= request[REQ_COUNT_M1 +: 4];
-      slot_match[k] = slot_used[k] && slot_id[k] == slot_id[slot_index];
-      slot_before[k] = k[3:0] < slot_index;
+      slot_match[k] = slot_used[k] && slot_id[k] == pick_id;
+      slot_before[k] = k[3:0] < pick_slot;
     end
   end
 
   // Holding register
   assign push = s_req_valid && s_req_ready;
   assign walk_more = held && slot <= {1'b0, request[REQ_COUNT_M1 +: 4]};
-  assign walk_done = held && !walk_more && !check_valid && !count_valid;
+  assign walk_done = held && !walk_more && !pick_valid && !check_valid && !count_valid;
   assign store = walk_done && issued && !row_read_valid;
   assign held_next = held_count + {6'd0, push} - {6'd0, free_valid};
 
@@ -164,24 +170,35 @@ module dmm_request_table
   assign issue_tag = tag;
   assign issue_block = request[REQ_BLOCK +: 33];
 
-  // Walk, first stage: repeats within the request
+  // Walk, first stage: the slot's ray ID
   always_ff @(posedge clk) begin
-    check_slot <= slot_index;
-    check_id <= slot_id[slot_index];
+    pick_slot <= slot_index;
+    pick_id <= slot_id[slot_index];
+  end
+
+  // Walk, second stage: repeats within the request, and rays already finished.
+  // A ray's last_seen bit is read a stage ahead of its count. In between only
+  // the count of an earlier slot of this request can set a last_seen bit, and
+  // that slot names another ray or makes this slot a repeat.
+  always_ff @(posedge clk) begin
+    check_slot <= pick_slot;
+    check_id <= pick_id;
     check_repeat <= |(slot_match & slot_before);
     check_last <= |(slot_match & slot_last);
+    check_finished <= last_seen[pick_id];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
       check_valid <= 1'b0;
     end else begin
-      check_valid <= walk_more;
+      pick_valid <= walk_more;
+      check_valid <= pick_valid;
     end
   end
 
-  // Walk, second stage: rays already finished
-  assign check_finished = last_seen[check_id];
+  // Walk, third stage: count
   assign check_count = check_valid && !check_repeat && !check_finished;
 
   always_ff @(posedge clk) begin
