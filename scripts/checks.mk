@@ -1,0 +1,51 @@
+# Project checks outside sign-off, included by the top-level Makefile after
+# its own variables. check-faults runs each check on its deliberate bad input
+# from tests/cases/ and fails if a check passes there.
+
+include tools/xprop.mk
+
+TILE ?= build/dmm_tile
+TOP ?= build/gorgonea_dmm
+CHECKS := build/checks
+FAULTS := $(CHECKS)/faults
+
+.PHONY: checks check-faults
+checks: check-xprop
+check-faults: fault-xprop
+
+# Four-state reset
+# Both levels at both lane counts, each from a copy of the package with the
+# lane count replaced.
+.PHONY: check-xprop fault-xprop
+XPROP_LANES := 1 2
+
+$(CHECKS)/xprop/lanes%/dmm_pkg.sv: rtl/dmm_pkg.sv
+	@mkdir -p $(@D)
+	@sed -E 's/(LANES_PER_TILE *= *)[0-9]+/\1$*/' $< > $@
+
+check-xprop: $(foreach lanes,$(XPROP_LANES),$(CHECKS)/xprop/lanes$(lanes)/dmm_pkg.sv)
+	@status=0; \
+	for lanes in $(XPROP_LANES); do \
+	  for design in gorgonea_dmm dmm_tile; do \
+	    scripts/xprop.sh $$design $(CHECKS)/xprop/lanes$$lanes/dmm_pkg.sv rtl $(CHECKS)/xprop/lanes$$lanes/$$design \
+	      -- $(XPROP_SIMULATE) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Each case is a patch on a copy of rtl/, for the level named after it
+XPROP_FAULTS := north_read_valid:gorgonea_dmm tile_result_valid:dmm_tile
+
+fault-xprop:
+	@status=0; \
+	for fault in $(XPROP_FAULTS); do \
+	  name=xprop_$${fault%%:*}; design=$${fault#*:}; copy=$(FAULTS)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	  if patch -s -p1 -d $$copy < tests/cases/$$name.patch > $$copy/patch.log 2>&1; then \
+	    scripts/expect_failure.sh $$name "is unknown" -- \
+	      scripts/xprop.sh $$design $$copy/rtl/dmm_pkg.sv $$copy/rtl $$copy -- $(XPROP_SIMULATE) || status=1; \
+	  else \
+	    echo "fault $$name: FAIL the patch no longer applies ($$copy/patch.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
