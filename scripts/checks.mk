@@ -49,3 +49,15 @@ fault-xprop:
 	  fi; \
 	done; \
 	exit $$status
+
+# SLVT share
+# Each placed level alone, and the top with its eight tiles
+.PHONY: check-vt fault-vt
+checks: check-vt
+check-faults: fault-vt
+
+check-vt: $(TILE)/place.odb $(TOP)/place.odb
+	@scripts/vt_share.py $(TILE)/place.def $(TOP)/place.def
+
+fault-vt:
+	@scripts/expect_failure.sh vt_share_slvt_heavy "SLVT 3 \(30\.0%\)" -- scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v
