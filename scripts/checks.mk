@@ -61,3 +61,29 @@ check-vt: $(TILE)/place.odb $(TOP)/place.odb
 
 fault-vt:
 	@scripts/expect_failure.sh vt_share_slvt_heavy "SLVT 3 \(30\.0%\)" -- scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v
+
+# Tile slices
+# The routed tile. SLICE_DB=$(TILE)/place.odb SLICE_DEF=$(TILE)/place.def
+# checks the placed one; the bad input is made from SLICE_DEF.
+.PHONY: check-slices fault-slices
+checks: check-slices
+check-faults: fault-slices
+SLICE_DB ?= $(TILE)/route.odb
+SLICE_DEF ?= $(TILE)/final.def
+
+check-slices: LOG = $(CHECKS)/slices/check.log
+check-slices: $(SLICE_DB) scripts/check_slices.tcl flow/dmm_tile/slice.tcl
+	@mkdir -p $(CHECKS)/slices
+	@rm -f $(CHECKS)/slices/result.txt
+	@SLICE_LAYOUT=$(SLICE_DB) SLICE_OUT=$(CHECKS)/slices $(ROUTER) scripts/check_slices.tcl > /dev/null; \
+	status=$$?; \
+	[ -s $(CHECKS)/slices/result.txt ] && cat $(CHECKS)/slices/result.txt \
+	  || { echo "slices: FAIL the router stopped before a result ($(LOG))"; status=1; }; \
+	exit $$status
+
+fault-slices: LOG = $(FAULTS)/slices/check.log
+fault-slices: $(SLICE_DB) scripts/check_slices.tcl flow/dmm_tile/slice.tcl
+	@mkdir -p $(FAULTS)/slices
+	@tests/cases/slice_moved_register.py $(SLICE_DEF) $(FAULTS)/slices/moved.def > /dev/null
+	@scripts/expect_failure.sh slice_moved_register "1 of [0-9]+ registers more than 2 rows" -- \
+	  env SLICE_LAYOUT=$(FAULTS)/slices/moved.def SLICE_OUT=$(FAULTS)/slices $(ROUTER) scripts/check_slices.tcl
