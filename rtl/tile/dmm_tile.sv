@@ -1,11 +1,11 @@
 // Intersection tile: stream register, ray lanes and the result unit
 //
 // The stream word is registered once per cycle and forwarded unchanged on
-// st_out. Each lane registers its own copy of the word in the same cycle, which
-// keeps the fanout of any one copy to a single lane. A lane's ray arrives on the load
-// port into its shadow register; the lanes' winners go to the shared result
-// unit, which returns one 128-bit record per lane and pass on the hit-return
-// port.
+// st_out. Each lane registers its own copy of the word in the same cycle, so
+// st_in drives only registers and no copy fans out to more than one lane. A
+// lane's ray arrives on the load port into its shadow register; the lanes'
+// winners go to the shared result unit, which returns one 128-bit record per
+// lane and pass on the hit-return port.
 module dmm_tile
   import dmm_pkg::*;
 (
