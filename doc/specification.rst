@@ -47,7 +47,27 @@ Levels and clocks
 
 Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks in both
 modes. In mode ``func`` ``scan_en`` is 0; in mode ``shift`` it is 1 and both
-clocks run at 100 MHz. Capture at speed is not signed off.
+clocks run at 100 MHz. Capture at speed is not signed off. Clocks, resets,
+scan and the timing budgets are planned in the Gorgonea-DMM clocking page, the
+outline, pins, layers and power grid in the Gorgonea-DMM floorplan page, and
+what the chip receives in the Gorgonea-DMM integration notes.
+
+Size
+----
+
+The first synthesis of both lane counts gave 48,860 cells a tile at one lane
+and 99,078 at two. One lane is the count nearest the planned 38,000, so
+``LANES_PER_TILE`` is 1 and a 16-ray request streams as two passes. The top's
+own cells, without the tiles, were 73,538 in the netlist of the first top
+placement (Top placement, first runs). The design was neither padded nor cut
+to reach the planned figures. The measured counts replace the planned 38,000
+cells a tile and 31,000 at the top, which makes 464,418 synthesized cells
+(8 x 48,860 + 73,538) against the planned 335,000. One lane takes 51% off the
+tile, where the requirements expected about 40%.
+
+The die-area goal is derived from these measured areas in the Gorgonea-DMM
+floorplan (Die and channels). At the first top placement the die was
+520.6 x 298.4 um.
 
 Data flow
 ---------

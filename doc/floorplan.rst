@@ -1,0 +1,423 @@
+Gorgonea-DMM floorplan
+======================
+
+The block has two columns of four tiles, one on each side of a central spine.
+The spine holds the request table, the ray intake, the feeder, the ray loader,
+the commit and all twelve SRAMs. The stream enters tile 0 at the south end of
+the west column and runs north through tiles 0 to 3. It then crosses to the
+east column through the turn register in the spine's north strip and runs
+south through tiles 4 to 7. Every tile turns its short east edge, which holds
+its load, hit-return, clock, reset and scan pins, towards the spine. The east
+column is rotated by 180 degrees to achieve this.
+
+Figures on this page come from the first top placements (Top placement, first
+runs). Run C used the views of the placed one-lane tile and gave a die of
+520.6 x 298.4 um. The floorplan scripts compute all sizes from the netlist
+and the tile's views, so the figures follow the RTL until it is frozen.
+
+.. figure:: figures/gorgonea_dmm_placed.png
+   :width: 100%
+
+   The placed top with its four SRAM rows, drawn from its DEF.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The tile's floorplan stage sizes the core from the synthesized netlist. Every
+flop is counted at the area of its scan twin, because the scan swap comes
+after the floorplan. The cell area is divided by the 68% utilization target,
+and the core is made three times as wide as it is tall, in whole rows
+(0.27 um) and sites. A margin of 1.08 um goes on each side. Width and height
+are then rounded up to an odd number of half M5 pitches so that a copy turned
+by 180 degrees keeps its M4 and M5 pins on the top's tracks.
+
+The plan assumed 38,000 cells of about 0.1 um2, which gives a core of
+5,590 um2 and an outline of about 130 x 43 um. At one lane, the first synthesis
+gave 48,860 cells (Gorgonea-DMM specification, Size). The placed one-lane tile
+of run C is 196.4 x 67.0 um. Its core is 240 rows (64.8 um) tall and about
+194.2 um wide, or 12,590 um2, which at 68% holds about 8,560 um2 of cells.
+That is 2.25 times the planned core area. The tile has 29% more cells than
+planned, and with their scan flops they average about 0.17 um2 each, so each
+side of the outline grew by a factor of 1.5. The CI floorplan check holds the
+placed tile's utilization to at most 76%.
+
+Reserved M6 tracks
+~~~~~~~~~~~~~~~~~~
+
+A third of the tile's M6 tracks are left for the top, which uses them to take
+the east and west buses across the tile columns. A 67.0 um tile has about
+1,047 horizontal M6 tracks at the 64 nm pitch. A third of that, rounded up, is
+349. The floorplan spreads this share over round(67.0 / 6.1) = 11 equal bands
+of 32 tracks each, 352 tracks in all (33.6%). Each band is about 2.0 um tall,
+and the bands are centred at equal steps over the height. A tile turned by
+180 degrees therefore offers the same bands.
+
+During the tile's layout, each band is a routing obstruction on M6 across
+the whole width, so the tile's router and its power grid stay out of the bands.
+The abstract step removes these obstructions before it writes the LEF, and the
+top's router then sees the bands as free M6 tracks over the tile.
+
+.. figure:: figures/dmm_tile_placed.png
+   :width: 100%
+
+   The placed tile. The eleven horizontal stripes are the reserved M6 bands.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - South (long)
+     - M5
+     - ``st_in[184:0]``, in bit order, centred on the middle of the edge
+   * - North (long)
+     - M5
+     - ``st_out[184:0]``, bit k at the same x as ``st_in[k]``
+   * - East (short, faces the spine)
+     - M4
+     - from south to north: ``hr_data``, ``hr_valid``, ``hr_ready``,
+       ``scan_out``, ``scan_in``, ``scan_en``, ``rst_n``, ``clk`` at the
+       middle of the edge, ``ld_valid``, ``ld_lane``, ``ld_data``
+   * - West
+     -
+     - none
+
+Pins are placed two tracks apart (96 nm on M4 and on M5). The 185 stream pins
+use 17.8 um in the middle of each long edge. Because ``st_out[k]`` of one tile
+faces ``st_in[k]`` of the next, each stream hop is a straight M5 wire across
+the channel. The 354 pins on the east edge use 34.0 um of its 67.0 um.
+
+Top
+---
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The die is as tall as a tile column. Two end channels of 8.64 um, four tiles
+of 67.0 um and three channels of 4.32 um between tiles add up to 298.24 um.
+Rounded up to whole rows, that is 298.4 um. The die is as wide as two tiles,
+the spine and two channels of 5.4 um:
+196.4 + 5.4 + 116.2 + 5.4 + 196.4 = 519.8 um. The spine's edges and the die
+are snapped to a 0.432 um grid, which gives 520.6 um and channels of 5.8 and
+5.6 um beside the spine. Every channel is therefore at most 10 um wide. At RTL
+freeze, the die derived in this way from the measured areas becomes the
+die-area goal. In run C it is 520.6 x 298.4 um, or about 155,300 um2.
+
+The end channels (DR-13) take the stream to and from the columns:
+
+* 185 wires run west under tile 0, about 100 um from the feeder output
+  register in the spine's south-west corner to the middle of tile 0's south
+  edge.
+* About 160 um of wire runs from the middle of tile 3's north edge to the turn
+  register in the middle of the north strip. Another 160 um runs from there to
+  the middle of tile 4's north edge, where its ``st_in`` lies after the
+  rotation.
+
+An 8.64 um channel (32 rows) has 180 horizontal M4 tracks and 135 on M6. That
+is 315 tracks for the 185 wires, or 252 once the router derates capacity by
+20%. Runs A to C had no global-route overflow at the column ends. Tile 7's
+``st_out`` drives nothing, so the channel below the east column carries no
+stream. It is as wide as the others so that the two columns match.
+
+Spine width
+~~~~~~~~~~~
+
+The spine must hold its SRAM rows, and its standard cells must fill no more
+than 62% of the area that the SRAMs leave free (DR-8). The floorplan takes the
+larger of two widths:
+
+* The widest SRAM row is the ray intake row, which holds three 256x128 SRAMs
+  and one 64x256 SRAM (3 x 16.72 + 33.25 um). It also needs a 7.56 um lane and
+  a 10.8 um lane between facing pin edges, keep-outs of 1.08 um outside the
+  outer SRAMs and a 5.4 um logic lane along each spine edge. This gives
+  114.7 um.
+* The cell area divided by 0.62, plus the SRAMs with their 1.08 um keep-outs
+  (15,050 um2), divided by the die height. Every flop is counted at its scan
+  twin's area.
+
+In run C the top's netlist had 73,538 cells, 17,302 of them flops. As SDFHx1
+cells the flops alone take about 6,300 um2 (about 0.36 um2 each), roughly half
+of the spine's cell area. The spine came out 116.2 um wide, which is more than
+the SRAM row needs, so the cells set the width. An area of 116.2 x 298.4 um
+less the SRAMs leaves about 19,600 um2 of rows. The cells, about 12,100 um2,
+filled 61.8% of them at the floorplan. Placement and repair raised this to
+69.2%. The CI check accepts that figure (its ceiling is 70%), but it is above
+the 62% target, so DR-8 stays open.
+
+The first arrangement (run A) had all three request-table SRAMs in one row.
+That row held the spine to 140.8 um and left its cells at 48%. With the third
+request-table SRAM moved beside the third ray-intake SRAM, the cells set the
+width again.
+
+Tile positions
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Column (x of the west edge)
+     - Orientation
+     - South edge (um)
+     - Stream
+   * - 0
+     - west (0)
+     - R0
+     - 8.6
+     - from the feeder output register
+   * - 1
+     - west
+     - R0
+     - 80.0
+     - from tile 0
+   * - 2
+     - west
+     - R0
+     - 151.3
+     - from tile 1
+   * - 3
+     - west
+     - R0
+     - 222.6
+     - from tile 2, on to the turn register
+   * - 4
+     - east (324.0)
+     - R180
+     - 222.6
+     - from the turn register
+   * - 5
+     - east
+     - R180
+     - 151.3
+     - from tile 4
+   * - 6
+     - east
+     - R180
+     - 80.0
+     - from tile 5
+   * - 7
+     - east
+     - R180
+     - 8.6
+     - from tile 6
+
+The tiles are spaced 71.32 um apart (67.0 + 4.32). After placement, each tile
+is moved by less than one track pitch so that its ``clk`` pin lies on an M4
+track and ``st_in[0]`` on an M5 track. The tile columns and channels are
+placement blockages, and the top has rows only in the spine.
+
+SRAM rows
+~~~~~~~~~
+
+Each SRAM has all its pins on its west edge on M4. For all three macros this is
+the long edge (84.0, 46.8 and 33.6 um). The SRAMs are placed in facing pairs,
+one in MY and one in R0, so that both pin edges face a lane of logic that holds
+their registers and hold buffers. No pin edge faces another SRAM's back, and
+no SRAM touches a spine edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, south to north
+     - SRAMs, west to east
+     - Lane between the pins
+   * - Request table, on the south strip
+     - two 64x256 (MY, R0) in the middle
+     - 10.8 um
+   * - Ray intake
+     - two 256x128 (MY, R0) at the west end, and the third 256x128 (MY) and the
+       third request-table 64x256 (R0) at the east end
+     - 7.56 um (west pair), 10.8 um (east pair)
+   * - Commit
+     - four 128x64 register files as two facing pairs in the middle, one pair
+       per bank
+     - 7.56 um
+   * - Displacement buffer, under the north strip
+     - two 64x256 (MY, R0) in the middle
+     - 10.8 um
+
+The south strip (8.64 um) holds the South port registers. At its west end,
+beside tile 0's south edge, it also holds the feeder output register. The
+north strip (8.64 um, 9.6 in run C after rounding) holds the North port
+registers and, in its middle, the turn register. The placement stage keeps
+both stream registers in their boxes, and it finds them by the tile pins that
+they drive. The ray intake and commit rows divide the height between the
+request-table row and the displacement-buffer row evenly, so about 22 um of
+logic lies between any two rows in run C. A 5.4 um lane of logic runs along
+each spine edge for the tiles' load and hit-return ports. On an interim
+netlist these lanes cut the global-route overflow from 802 tracks to 90.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+   * - South
+     - ``s_req_*``, ``s_ray_*``
+     - south, over the spine
+     - M5
+     - 1,028
+   * - North
+     - ``n_rd_*``, ``n_ret_*``
+     - north, over the spine
+     - M5
+     - 316
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - north, within 4 um of the spine's middle
+     - M5
+     - 2
+   * - Scan
+     - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - north, over the spine
+     - M5
+     - 23
+   * - East
+     - ``e_hit_*``
+     - east die edge, at the height of tiles 5 and 6
+     - M6
+     - 130
+   * - West
+     - ``w_*``, ``cfg_clk``, ``cfg_rst_n``
+     - west die edge, at the height of tiles 1 and 2
+     - M6
+     - 81
+
+Pins on the south and north edges are placed at least two tracks apart and
+ordered by the cells that they connect to. The South pins are the tightest
+fit: 1,028 pins at 96 nm need 98.7 um of the spine's 116.2 um. The east and
+west buses leave the spine over the tile columns on the reserved M6 tracks.
+Their pins use every second track of each band, which is 16 a band and 176 a
+tile, so the two tiles of each bus offer 352 tracks. The tracks nearest the
+die's middle height, where the commit and the register port sit, are taken
+first.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clock
+     - Power
+   * - Tile
+     - M2 to M6, without the reserved M6 bands
+     - M4 to M6
+     - M1 and M2 rails, M5 and M6 straps
+   * - Top
+     - M2 to M7
+     - M4 to M7
+     - M1 and M2 rails in the spine, M5 to M9 straps
+
+The top's router can cross a tile column only on the reserved M6 bands. M8
+and M9 carry no signals. The CI check reads the placed top and tile to confirm
+the highest signal layer of each level and that M8 and M9 hold power only.
+
+Power grid
+----------
+
+The tile's grid has M1 and M2 rails (18 nm), M5 straps (0.12 um wide, 72 nm
+apart, every 5.4 um) and one VDD and VSS pair of M6 straps (0.288 um wide, 96
+nm apart) halfway between two neighbouring reserved bands. That makes ten
+pairs in a tile with eleven bands, and these M6 straps are the tile's supply
+pins. Vias join M1 to M2, M2 to M5 and M5 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layer
+     - Width, spacing (um)
+     - Pitch (um)
+     - Covers
+   * - M1, M2
+     - 0.018 rails
+     - 0.54
+     - spine rows
+   * - M5
+     - 0.12, 0.072
+     - 2.7
+     - spine
+   * - M6
+     - 0.288, 0.096
+     - 5.4
+     - spine
+   * - M7
+     - 0.544, 0.544
+     - 5.4
+     - die, joins the tiles' M6 straps
+   * - M8
+     - 1.6, 1.6
+     - 10.8
+     - die
+   * - M9
+     - 1.6, 1.6
+     - 10.8
+     - die, the block's supply pins
+
+A halo around each tile reaches across the channels. It keeps the spine's M5
+and M6 straps out of the channels and off the reserved M6 tracks. The SRAMs'
+M4 supply pins join the M5 straps that cross them. The spine's M5 pitch is
+half the tile's because, at 5.4 um, the rails between straps set the spine's
+drop (below).
+
+Static drop
+~~~~~~~~~~~
+
+The block's limit is 2% of 0.63 V, 12.6 mV per rail. The drop inside a tile
+adds to the top's drop at the tile's supply straps, so the limit is split
+between the levels: 0.5% (3.2 mV) inside the tile and 1.5% (9.5 mV) in the
+top's grid, measured from the M9 straps. Every SRAM is assumed to draw 1.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Grid and load
+     - Budget
+     - Estimate at placement
+   * - Inside the tile
+     - tile grid
+     - 0.5%
+     - not yet measured
+   * - Top, at the tiles' supply straps
+     - M7 every 10.8 um
+     - 1.5%
+     - 2.2%
+   * - Top, at the tiles' supply straps
+     - M7 every 5.4 um, 236 mW a tile
+     - 1.5%
+     - 0.8%
+   * - Spine cells, run A
+     - M5 every 5.4 um
+     - 1.5%
+     - 4.2%
+   * - Spine cells, run A
+     - M5 every 2.7 um
+     - 1.5%
+     - 2.6%
+   * - Spine cells, run C
+     - M5 every 2.7 um
+     - 1.5%
+     - 6.4%
+
+The estimate draws 236 mW per tile, which is the placed tile's figure at
+SS with the timer's default activity. In run C the worst spine cells sit in
+the narrow rows of the east edge lane beside the third request-table SRAM,
+where the drivers of the load bus and the east port gather. The grid there is
+complete, so the figure follows their estimated activity. The sign-off drop at
+the workload's activity has not been run, and the spine's 1.5% is not met.
