@@ -101,9 +101,12 @@ active ray sends exactly one result for the pass, a hit or a miss, to its
 tile's result unit, which adds the barycentrics and returns it to the spine's
 collector. The commit merges it into the ray's record.
 
-The 64-cycle pass spacing bounds the result rate: each tile produces at most
-``LANES_PER_TILE`` results per 64 cycles, so the result unit (one result per
-26 cycles) and the collector never overflow, and no credit is needed. Level-3
+The 64-cycle pass spacing bounds the result rate. It spaces pass starts, not
+pass ends, so a one-word pass can end one cycle after a 64-word pass and a lane
+can deliver two winners back to back, but never a third within the next 64
+cycles. Each lane therefore has two holding registers in front of the result
+unit (one result per 26 cycles), which drains both long before the next pair
+can arrive, and no credit is needed. Level-3
 passes are 64 micro-triangles long, so at two lanes a 16-ray level-3 request
 completes every 64 cycles and at one lane every 128, and the throughput goal
 ``l3_batch_cycles x lanes_per_tile <= 128`` is met either way. Shorter levels
