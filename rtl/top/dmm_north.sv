@@ -87,12 +87,11 @@ module dmm_north
     end
   end
 
+  // The beat is taken every cycle, so that the port's valid reaches one flop
   always_ff @(posedge clk) begin
-    if (n_ret_valid) begin
-      return_tag <= n_ret_data[RET_TAG +: 6];
-      return_beat <= n_ret_data[RET_BEAT];
-      return_data <= n_ret_data[RET_DATA +: 256];
-    end
+    return_tag <= n_ret_data[RET_TAG +: 6];
+    return_beat <= n_ret_data[RET_BEAT];
+    return_data <= n_ret_data[RET_DATA +: 256];
   end
 
   // Expected beats only

@@ -62,8 +62,10 @@ module dmm_ray_intake
   assign pop = head_valid && (head_stored || !loader_read);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
+  // The entry at the write pointer is free whenever the port is ready, so it
+  // loads on ready and the port's valid reaches only the queue's counters.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready_hold) begin
       entry[write_pointer] <= s_ray_data;
     end
   end

@@ -283,17 +283,46 @@ module dmm_reg_port
     end
   end
 
+  // Events from the units, registered before the error capture and the
+  // counters so that no unit's logic runs on into them
+  logic [3:0]      error_new;
+  logic [3:0][7:0] error_new_id;
+  logic            ray_event;
+  logic            request_event;
+  logic            hit_event;
+  logic            drop_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_new <= '0;
+      ray_event <= 1'b0;
+      request_event <= 1'b0;
+      hit_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      error_new <= error_event;
+      ray_event <= ray_accepted;
+      request_event <= request_accepted;
+      hit_event <= hit_sent;
+      drop_event <= beat_dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_new_id <= error_id;
+  end
+
   // Error capture: the lowest new error is recorded when ERROR is left at zero
   assign error_clear = write && link_addr == REG_ERROR ? link_wdata[3:0] : 4'd0;
   assign error_left = error & ~error_clear;
 
   always_comb begin
     error_number = 4'd0;
-    error_ray = error_id[0];
+    error_ray = error_new_id[0];
     for (int e = 3; e >= 0; e--) begin
-      if (error_event[e]) begin
+      if (error_new[e]) begin
         error_number = 4'(e);
-        error_ray = error_id[e];
+        error_ray = error_new_id[e];
       end
     end
   end
@@ -303,8 +332,8 @@ module dmm_reg_port
       error <= '0;
       error_info <= '0;
     end else begin
-      error <= error_left | error_event;
-      if (error_left == 4'd0 && error_event != 4'd0) begin
+      error <= error_left | error_new;
+      if (error_left == 4'd0 && error_new != 4'd0) begin
         error_info <= {error_ray, 4'd0, error_number};
       end
     end
@@ -318,10 +347,10 @@ module dmm_reg_port
       hits_out <= '0;
       returns_dropped <= '0;
     end else begin
-      rays_in <= rays_in + {31'd0, ray_accepted};
-      requests_in <= requests_in + {31'd0, request_accepted};
-      hits_out <= hits_out + {31'd0, hit_sent};
-      returns_dropped <= returns_dropped + {31'd0, beat_dropped};
+      rays_in <= rays_in + {31'd0, ray_event};
+      requests_in <= requests_in + {31'd0, request_event};
+      hits_out <= hits_out + {31'd0, hit_event};
+      returns_dropped <= returns_dropped + {31'd0, drop_event};
     end
   end
 

@@ -58,6 +58,7 @@ module dmm_request_table
   logic [RAYS-1:0][6:0]    pending;
   logic [RAYS-1:0]         last_seen;
 
+  logic                    pushed;
   logic                    held;
   logic [REQ_W-1:0]        request;
   logic [5:0]              tag;
@@ -117,21 +118,28 @@ module dmm_request_table
   end
 
   // Holding register
+  // The port's valid reaches only the pushed flop and ready's own gate. The
+  // holding register loads whenever the port is ready, so it holds the
+  // request from the edge that takes it, and the table starts on it a cycle
+  // later.
   assign push = s_req_valid && s_req_ready;
   assign walk_more = held && slot <= {1'b0, request[REQ_COUNT_M1 +: 4]};
   assign walk_done = held && !walk_more && !pick_valid && !check_valid && !count_valid;
   assign store = walk_done && issued && !row_read_valid;
-  assign held_next = held_count + {6'd0, push} - {6'd0, free_valid};
+  assign held_next = held_count + {6'd0, pushed} - {6'd0, free_valid};
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready_hold) begin
       request <= s_req_data;
+    end
+    if (pushed) begin
       tag <= allocate_pointer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pushed <= 1'b0;
       held <= 1'b0;
       issued <= 1'b0;
       slot <= '0;
@@ -139,9 +147,10 @@ module dmm_request_table
       held_count <= '0;
       ready_hold <= 1'b1;
     end else begin
-      if (push) begin
+      pushed <= push;
+      if (pushed) begin
         held <= 1'b1;
-        issued <= s_req_data[REQ_FLUSH];
+        issued <= request[REQ_FLUSH];
         allocate_pointer <= allocate_pointer + 6'd1;
       end else if (store) begin
         held <= 1'b0;
@@ -149,21 +158,21 @@ module dmm_request_table
       if (issue_valid && issue_ready) begin
         issued <= 1'b1;
       end
-      if (push) begin
+      if (pushed) begin
         slot <= '0;
       end else if (walk_more) begin
         slot <= slot + 5'd1;
       end
       held_count <= held_next;
-      ready_hold <= accept && (held ? store : !push) && held_next != 7'd64;
+      ready_hold <= accept && !push && (held || pushed ? store : 1'b1) && held_next != 7'd64;
     end
   end
 
   // Ready is held through reset by a flop and gated by rst_n, which opens
   // the port in the first cycle after reset.
   assign s_req_ready = ready_hold && rst_n;
-  assign busy = held;
-  assign request_accepted = push;
+  assign busy = held || pushed;
+  assign request_accepted = pushed;
 
   // Displacement read
   assign issue_valid = held && !issued;
@@ -202,7 +211,7 @@ module dmm_request_table
   assign check_count = check_valid && !check_repeat && !check_finished;
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (pushed) begin
       counted <= '0;
     end else if (check_count) begin
       counted[check_slot] <= 1'b1;
@@ -294,10 +303,10 @@ module dmm_request_table
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      tag_not_reused: assert (!push || held_count != 7'd64);
+      tag_not_reused: assert (!pushed || held_count != 7'd64);
       tag_freed_in_order: assert (!free_valid || (held_count != 7'd0 && free_tag == allocate_pointer - held_count[5:0]));
       freed_tag_not_held: assert (!(free_valid && held && free_tag == tag));
-      one_walk_at_a_time: assert (!(push && held));
+      one_walk_at_a_time: assert (!(pushed && held));
       count_ids_differ: assert (!(check_valid && !check_repeat && count_valid && check_id == count_id));
     end
   end
