@@ -80,9 +80,10 @@ module dmm_commit_bank
   assign port_row = result_valid ? result_row : read_row;
   assign port_enable = result_valid | read_valid;
 
-  // The valid bit of the previous winner is written one cycle late, so
-  // a read of that row two results later takes it from the bypass. Both
-  // rows are looked up before the select to keep the mux off result_valid.
+  // A winner's valid bit is written a cycle after its compare, which keeps
+  // the compare off 128 flop enables. A read of that row in that cycle takes
+  // the bit from the last-result registers instead. Both rows are looked up
+  // before the select to keep the mux off result_valid.
   assign result_row_valid = record_valid[result_row] | (last_win && last_row == result_row);
   assign read_row_valid = record_valid[read_row] | (last_win && last_row == read_row);
   assign port_record_valid = result_valid ? result_row_valid : read_row_valid;

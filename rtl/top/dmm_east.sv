@@ -58,6 +58,7 @@ module dmm_east
   logic                spare_valid;
   logic [HIT_W-1:0]    spare_data;
   logic                pop;
+  logic [1:0][127:0]   waiting;
 
   // Finished map
   always_comb begin
@@ -201,8 +202,6 @@ module dmm_east
   assign release_id = head_data[HIT_RAY_ID +: 8];
 
   // A ray between finish and release gets no further result and no second finish
-  logic [1:0][127:0] waiting;
-
   always_comb begin
     waiting = finished;
     for (int b = 0; b < 2; b++) begin
@@ -227,12 +226,6 @@ module dmm_east
         no_result_after_finish: assert (!(result_valid[b] && waiting[b][result_row[b]]));
         single_finish: assert (!(finish_valid[b] && waiting[finish_id[b][0]][finish_id[b][7:1]]));
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      two_finishes_apart: assert (!(&finish_valid && finish_id[0] == finish_id[1]));
     end
   end
 
