@@ -7,8 +7,11 @@ THREADS := 8
 # Synthesis: gatesyn running tools/synth.tcl, NAME=VALUE words follow
 SYNTHESIZE = gatesyn tools/synth.tcl threads=$(THREADS)
 
-# Router: laypnr running one stage script; LOG names its log
+# Router: laypnr running one stage script; LOG names its log. The stages call
+# laypnr's own settings from the hook file.
 ROUTER = laypnr -exit -no_splash -threads $(THREADS) -log $(LOG)
+export FLOW_HOOKS := tools/router_hooks.tcl
+ROUTER_FILES := tools/router_hooks.tcl
 
 # Simulator and equivalence checker
 SIMULATE = poppy sim
