@@ -11,21 +11,23 @@ RTL_PACKAGE := rtl/dmm_pkg.sv
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_TILE := $(sort $(wildcard rtl/tile/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv)) rtl/gorgonea_dmm.sv
-COMMON_FLOW := flow/common/platform.tcl flow/common/setup.tcl
+COMMON_FLOW := flow/common/platform.tcl flow/common/setup.tcl $(ROUTER_FILES)
 
 TILE := build/dmm_tile
 TOP := build/gorgonea_dmm
 TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 
 .PHONY: all synth tile top views sizing early check clean
-.PHONY: tile-synth tile-floorplan tile-place top-synth top-floorplan top-place
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place
 all: tile top
 synth: tile-synth top-synth
-tile: tile-place views
+tile: tile-route views
 top: top-place
 tile-synth: $(TILE)/synth/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
+tile-clock: $(TILE)/clock.odb
+tile-route: $(TILE)/route.odb
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
@@ -114,11 +116,32 @@ $(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE_FLOW) flow/common/scan.tcl flow/
 	$(ROUTER) flow/dmm_tile/place.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TILE)/place_timing.txt $(TILE)/place_cells.txt $(TILE)/place_area.txt
 
+$(TILE)/clock.odb: LOG = $(TILE)/clock.log
+$(TILE)/clock.odb: $(TILE)/place.odb $(TILE_FLOW) flow/dmm_tile/clock.tcl
+	$(ROUTER) flow/dmm_tile/clock.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TILE)/clock_timing.txt $(TILE)/clock_area.txt
+
+$(TILE)/route.odb: LOG = $(TILE)/route.log
+$(TILE)/route.odb: $(TILE)/clock.odb $(TILE_FLOW) flow/dmm_tile/route.tcl
+	$(ROUTER) flow/dmm_tile/route.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TILE)/route_timing.txt $(TILE)/route_area.txt
+
+# Timing of a stage at one corner a session, as sign-off reads it
+$(TILE)/%_slow_timing.txt $(TILE)/%_fast_timing.txt: LOG = $(TILE)/$*_$$corner.log
+$(TILE)/%_slow_timing.txt $(TILE)/%_fast_timing.txt: $(TILE)/%.odb $(TILE_FLOW) flow/dmm_tile/report.tcl
+	@for corner in slow fast; do \
+	  STAGE=$* FLOW_CORNER=$$corner $(ROUTER) flow/dmm_tile/report.tcl > /dev/null || exit 1; \
+	  echo "$* $$corner: $$(paste -sd' ' $(TILE)/$*_$${corner}_timing.txt)"; \
+	done
+
+.PHONY: tile-timing
+tile-timing: $(TILE)/route_slow_timing.txt
+
 # Tile views for the top: a LEF and one Liberty file a corner, each corner in
-# a session of its own
+# a session of its own, from the routed tile
 views: $(TILE_VIEWS)
 $(TILE)/views/dmm_tile_%.lib: LOG = $(TILE)/views/abstract_$*.log
-$(TILE)/views/dmm_tile_%.lib: $(TILE)/place.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl
+$(TILE)/views/dmm_tile_%.lib: $(TILE)/route.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl
 	@mkdir -p $(@D)
 	FLOW_CORNER=$* $(ROUTER) flow/dmm_tile/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
 $(TILE)/views/dmm_tile.lef: $(TILE)/views/dmm_tile_slow.lib

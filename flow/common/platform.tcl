@@ -67,11 +67,19 @@ set row_height 0.270
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
-set fill_cells {
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Fill of every flavour: a gap beside a cell takes the fill of that cell's
+# implant
+set fill_cells {}
+foreach vt $vt_list {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
 }
 set rc_script $platform_dir/setRC.tcl
+
+# Clock tree cells, RVT like the flops
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root BUFx16f_ASAP7_75t_R
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Scan flops that layout may size between; synthesis uses none of them

@@ -26,7 +26,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
-repair_timing -setup
+flow_hook before_repair
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement

@@ -58,4 +58,20 @@ set column_gap 0.216
 set scan_strip 10.0
 
 # Placement
+# Setup repair before routing aims 20 ps beyond the clock, for what the
+# routed wires take.
 set place_density 0.74
+set setup_margin 20
+
+# Clock tree and repair
+# The tree is estimated on M5, whose resistance is a third of the platform's
+# clock wire figure. Hold is repaired at the slow and the fast corner.
+set clock_wire_layer M5
+set repair_corners {slow fast}
+set hold_margin 20
+
+# Routing
+# Global routing keeps a quarter of every layer's tracks in hand for the
+# detailed router. Fill goes in before detailed routing, so that no filler or
+# decap lands against a wire.
+set route_adjustment 0.25
