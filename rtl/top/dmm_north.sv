@@ -11,6 +11,7 @@ module dmm_north
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
   input  logic [41:0]                base,
 
   // Reads from the request table
@@ -77,13 +78,15 @@ module dmm_north
   end
 
   // Return register
-  assign n_ret_ready = rst_n;
+  // Ready is the reset's port copy, which opens a cycle after the core leaves
+  // reset.
+  assign n_ret_ready = port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
     end else begin
-      return_valid <= n_ret_valid;
+      return_valid <= n_ret_valid && n_ret_ready;
     end
   end
 

@@ -9,6 +9,7 @@ module dmm_ray_intake
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             accept,
 
   // South rays
@@ -86,8 +87,9 @@ module dmm_ray_intake
     end
   end
 
-  // Ready is held by a flop that is 1 through reset and gated by rst_n, so
-  // that the port is closed in reset and open in the first cycle after it.
+  // Ready is held by a flop that is 1 through reset and gated by the reset's
+  // port copy, so that the port is closed in reset and opens in the second
+  // cycle after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_hold <= 1'b1;
@@ -96,7 +98,7 @@ module dmm_ray_intake
     end
   end
 
-  assign s_ray_ready = ready_hold && rst_n;
+  assign s_ray_ready = ready_hold && port_rst_n;
   assign rd_grant = rst_n;
   assign empty = !head_valid;
 

@@ -14,6 +14,7 @@ module dmm_request_table
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 accept,
 
   // South requests
@@ -168,9 +169,9 @@ module dmm_request_table
     end
   end
 
-  // Ready is held through reset by a flop and gated by rst_n, which opens
-  // the port in the first cycle after reset.
-  assign s_req_ready = ready_hold && rst_n;
+  // Ready is held through reset by a flop and gated by the reset's port copy,
+  // which opens the port in the second cycle after the core leaves reset.
+  assign s_req_ready = ready_hold && port_rst_n;
   assign busy = held || pushed;
   assign request_accepted = pushed;
 
