@@ -18,7 +18,7 @@ TOP := build/gorgonea_dmm
 TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 
 .PHONY: all synth tile top views sizing early check clean
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place top-clock
 all: tile top
 synth: tile-synth top-synth
 tile: tile-route views
@@ -31,6 +31,7 @@ tile-route: $(TILE)/route.odb
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-clock: $(TOP)/clock.odb
 
 # Reads the sources in this order: package, shared wrappers, level
 define source_list
@@ -157,6 +158,10 @@ $(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TILE_VIEWS) constraints/gorgonea_dm
 $(TOP)/place.odb: LOG = $(TOP)/place.log
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/common/scan.tcl $(wildcard flow/gorgonea_dmm/*.tcl)
 	$(ROUTER) flow/gorgonea_dmm/place.tcl > /dev/null || { tail -20 $(LOG); false; }
+
+$(TOP)/clock.odb: LOG = $(TOP)/clock.log
+$(TOP)/clock.odb: $(TOP)/place.odb $(wildcard flow/gorgonea_dmm/*.tcl)
+	$(ROUTER) flow/gorgonea_dmm/clock.tcl > /dev/null || { tail -20 $(LOG); false; }
 
 # Floorplan and scan targets of the placed top and tile
 .PHONY: check-floorplan
