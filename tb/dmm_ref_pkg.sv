@@ -9,6 +9,9 @@ package dmm_ref_pkg;
   typedef logic [RAY_W-1:0] ray_t;
   typedef stream_word_t stream_t[$];
 
+  // Every function is kept out of line: inlined into each caller, the model
+  // made a bench take twenty minutes to build.
+
   localparam logic [31:0] FP32_QNAN = 32'h7fc0_0000;
 
   // Unsigned magnitudes wide enough for an aligned FP32 sum and the divider
@@ -19,22 +22,27 @@ package dmm_ref_pkg;
   // FP32 classes
 
   function automatic logic fp_is_nan(logic [31:0] x);
+    /* verilator no_inline_task */
     return x[30:23] == 8'hff && x[22:0] != 0;
   endfunction
 
   function automatic logic fp_is_inf(logic [31:0] x);
+    /* verilator no_inline_task */
     return x[30:23] == 8'hff && x[22:0] == 0;
   endfunction
 
   function automatic logic fp_is_zero(logic [31:0] x);
+    /* verilator no_inline_task */
     return x[30:0] == 0;
   endfunction
 
   function automatic logic fp_is_finite(logic [31:0] x);
+    /* verilator no_inline_task */
     return x[30:23] != 8'hff;
   endfunction
 
   function automatic logic [31:0] fp_flush(logic [31:0] x);
+    /* verilator no_inline_task */
     if (x[30:23] == 0) begin
       return {x[31], 31'b0};
     end
@@ -44,6 +52,7 @@ package dmm_ref_pkg;
   // Integer helpers
 
   function automatic int leading_one(wide_t x);
+    /* verilator no_inline_task */
     for (int i = WIDE - 1; i >= 0; i--) begin
       if (x[i]) begin
         return i;
@@ -54,6 +63,7 @@ package dmm_ref_pkg;
 
   // Shift right by shift bits, rounding to nearest even
   function automatic wide_t rne_shift(wide_t mag, int shift);
+    /* verilator no_inline_task */
     wide_t kept;
     wide_t rest;
     wide_t half;
@@ -75,6 +85,7 @@ package dmm_ref_pkg;
   // Restoring long division of unsigned magnitudes
   function automatic void long_divide(input wide_t dividend, input wide_t divisor,
                                       output wide_t quotient, output wide_t remainder);
+    /* verilator no_inline_task */
     int top;
     quotient = '0;
     remainder = '0;
@@ -89,12 +100,14 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic wide_t magnitude(int128_t v);
+    /* verilator no_inline_task */
     int128_t m;
     m = v < 0 ? -v : v;
     return wide_t'(unsigned'(m));
   endfunction
 
   function automatic int128_t apply_sign(logic negative, wide_t mag);
+    /* verilator no_inline_task */
     int128_t v;
     v = int128_t'(mag[127:0]);
     return negative ? -v : v;
@@ -102,11 +115,13 @@ package dmm_ref_pkg;
 
   // Round v / 2^shift to nearest even, symmetric about zero
   function automatic int128_t round_shift_signed(int128_t v, int shift);
+    /* verilator no_inline_task */
     return apply_sign(v < 0, rne_shift(magnitude(v), shift));
   endfunction
 
   // Round num / den (den > 0) to nearest even
   function automatic int128_t round_divide_signed(int128_t num, int128_t den);
+    /* verilator no_inline_task */
     wide_t q;
     wide_t r;
     wide_t d;
@@ -119,6 +134,7 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic int128_t saturate(int128_t v, int width);
+    /* verilator no_inline_task */
     int128_t high;
     int128_t low;
     high = (int128_t'(1) <<< (width - 1)) - 1;
@@ -138,6 +154,7 @@ package dmm_ref_pkg;
   // normal range is rounded at the denormal step and then flushed, so only a
   // value that rounds up to 2^-126 survives.
   function automatic logic [31:0] fp_from_fixed(logic sign, wide_t mag, int scale);
+    /* verilator no_inline_task */
     int top;
     int exponent;
     wide_t m;
@@ -169,14 +186,17 @@ package dmm_ref_pkg;
 
   // Significand with hidden bit, and the weight of its lsb
   function automatic wide_t fp_significand(logic [31:0] x);
+    /* verilator no_inline_task */
     return wide_t'({1'b1, x[22:0]});
   endfunction
 
   function automatic int fp_lsb_exponent(logic [31:0] x);
+    /* verilator no_inline_task */
     return int'(x[30:23]) - 150;
   endfunction
 
   function automatic logic [31:0] fp_add(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     wide_t ma;
     wide_t mb;
     wide_t sum;
@@ -231,11 +251,13 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic logic [31:0] fp_sub(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     b = fp_flush(b);
     return fp_add(a, {~b[31], b[30:0]});
   endfunction
 
   function automatic logic [31:0] fp_mul(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     logic sign;
     a = fp_flush(a);
     b = fp_flush(b);
@@ -258,6 +280,7 @@ package dmm_ref_pkg;
 
   // Exact x * 2^k; overflow gives infinity, a denormal result gives zero
   function automatic logic [31:0] fp_scale(logic [31:0] x, int k);
+    /* verilator no_inline_task */
     int exponent;
     x = fp_flush(x);
     if (fp_is_zero(x) || !fp_is_finite(x)) begin
@@ -275,6 +298,7 @@ package dmm_ref_pkg;
 
   // Exact num / den rounded onto FP32 (den not zero), +0 when num is 0
   function automatic logic [31:0] fp_quotient(int128_t num, int128_t den);
+    /* verilator no_inline_task */
     wide_t q;
     wide_t r;
     if (num == 0) begin
@@ -286,6 +310,7 @@ package dmm_ref_pkg;
 
   // round(x * 2^frac_bits) to nearest even, saturated to signed width bits
   function automatic int128_t fp_to_fixed(logic [31:0] x, int frac_bits, int width);
+    /* verilator no_inline_task */
     int shift;
     wide_t mag;
     int128_t limit;
@@ -308,6 +333,7 @@ package dmm_ref_pkg;
   // FP32 order: +0 equals -0, a NaN compares false
 
   function automatic logic fp_eq(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     if (fp_is_nan(a) || fp_is_nan(b)) begin
       return 1'b0;
     end
@@ -315,6 +341,7 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic logic fp_lt(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     if (fp_is_nan(a) || fp_is_nan(b)) begin
       return 1'b0;
     end
@@ -331,64 +358,78 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic logic fp_le(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     return fp_lt(a, b) || fp_eq(a, b);
   endfunction
 
   // Request and ray fields
 
   function automatic logic signed [15:0] req_vertex(request_t req, int k, int axis);
+    /* verilator no_inline_task */
     return req[REQ_VERTEX + 16 * (3 * k + axis) +: 16];
   endfunction
 
   function automatic logic signed [15:0] req_direction(request_t req, int k, int axis);
+    /* verilator no_inline_task */
     return req[REQ_DIRECTION + 16 * (3 * k + axis) +: 16];
   endfunction
 
   function automatic int req_rays(request_t req);
+    /* verilator no_inline_task */
     return int'(req[REQ_COUNT_M1 +: 4]) + 1;
   endfunction
 
   function automatic logic [7:0] req_ray_id(request_t req, int slot);
+    /* verilator no_inline_task */
     return req[REQ_RAY_ID + 8 * slot +: 8];
   endfunction
 
   function automatic int req_level(request_t req);
+    /* verilator no_inline_task */
     return int'(req[REQ_LEVEL +: 2]);
   endfunction
 
   function automatic logic [41:0] block_address(logic [41:0] base, logic [32:0] block);
+    /* verilator no_inline_task */
     return base + 42'(block);
   endfunction
 
   // Passes and slot placement
 
   function automatic int pass_slots();
+    /* verilator no_inline_task */
     return TILES * LANES_PER_TILE;
   endfunction
 
   function automatic int request_passes(request_t req);
+    /* verilator no_inline_task */
     return (req_rays(req) + pass_slots() - 1) / pass_slots();
   endfunction
 
   function automatic int slot_pass(int slot);
+    /* verilator no_inline_task */
     return slot / pass_slots();
   endfunction
 
   function automatic int slot_tile(int slot);
+    /* verilator no_inline_task */
     return (slot % pass_slots()) % TILES;
   endfunction
 
   function automatic int slot_lane(int slot);
+    /* verilator no_inline_task */
     return (slot % pass_slots()) / TILES;
   endfunction
 
   // Micro-vertices
 
   function automatic int displacement_index(int i3, int j3);
+    /* verilator no_inline_task */
     return 9 * j3 - (j3 * (j3 - 1)) / 2 + i3;
   endfunction
 
   function automatic logic [10:0] displacement_code(logic [255:0] beat0, logic [255:0] beat1, int k);
+    /* verilator no_inline_task */
     if (k < BEAT0_VALUES) begin
       return beat0[11 * k +: 11];
     end
@@ -397,6 +438,7 @@ package dmm_ref_pkg;
 
   // Level-3 grid point (i3, j3) with displacement code c, three 16-bit axes
   function automatic logic [47:0] micro_vertex(request_t req, int i3, int j3, logic [10:0] code);
+    /* verilator no_inline_task */
     logic [47:0] p;
     int128_t w;
     int128_t base;
@@ -421,6 +463,7 @@ package dmm_ref_pkg;
   // Grid points (i, j) of micro-triangle index at level, vertices A, B, C
   function automatic void micro_triangle(input int level, input int index,
                                          output int i[3], output int j[3]);
+    /* verilator no_inline_task */
     int n;
     int count;
     n = 1 << level;
@@ -448,11 +491,13 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic int micro_triangles(int level);
+    /* verilator no_inline_task */
     return 1 << (2 * level);
   endfunction
 
   // The feeder's stream for one request, one word per micro-triangle
   function automatic stream_t request_stream(request_t req, logic [255:0] beat0, logic [255:0] beat1);
+    /* verilator no_inline_task */
     stream_t words;
     stream_word_t word;
     int level;
@@ -487,6 +532,7 @@ package dmm_ref_pkg;
   // Ray loader
 
   function automatic lane_ray_t lane_ray(ray_t ray, request_t req);
+    /* verilator no_inline_task */
     lane_ray_t lane;
     int s;
     logic [31:0] box;
@@ -542,10 +588,12 @@ package dmm_ref_pkg;
 
   // Sheared X or Y of one vertex, units of 1/8
   function automatic int128_t sheared(int128_t p, int128_t pz, int128_t shear, int128_t origin);
+    /* verilator no_inline_task */
     return round_shift_signed((p <<< 16) - shear * pz, 13) - origin;
   endfunction
 
   function automatic lane_test_t lane_test(lane_ray_t ray, logic [143:0] vertices);
+    /* verilator no_inline_task */
     lane_test_t r;
     int kx;
     int ky;
@@ -622,6 +670,7 @@ package dmm_ref_pkg;
 
   // min(2^24 - 1, floor(|edge| * 2^24 / |det|))
   function automatic logic [23:0] barycentric(int128_t edge_value, int128_t det);
+    /* verilator no_inline_task */
     wide_t q;
     wide_t r;
     long_divide(magnitude(edge_value) << 24, magnitude(det), q, r);
@@ -635,6 +684,7 @@ package dmm_ref_pkg;
 
   function automatic record_t make_record(logic [7:0] id, logic hit, logic [31:0] t, logic [31:0] base_id,
                                           logic [5:0] index, logic [23:0] u, logic [23:0] v);
+    /* verilator no_inline_task */
     record_t rec;
     rec = '0;
     rec[HIT_RAY_ID +: 8] = id;
@@ -648,11 +698,13 @@ package dmm_ref_pkg;
   endfunction
 
   function automatic record_t miss_record(logic [7:0] id);
+    /* verilator no_inline_task */
     return make_record(id, 1'b0, FP32_INF, 32'h0, 6'h0, 24'h0, 24'h0);
   endfunction
 
   // Key (t, base_id, index); a miss has t = +inf
   function automatic logic key_less(record_t a, record_t b);
+    /* verilator no_inline_task */
     logic [31:0] ta;
     logic [31:0] tb;
     ta = a[HIT_FLAG] ? a[HIT_T +: 32] : FP32_INF;
@@ -671,6 +723,7 @@ package dmm_ref_pkg;
 
   // Compare-and-replace: a hit replaces the stored record when strictly nearer
   function automatic void commit_merge(inout logic valid, inout record_t stored, input record_t incoming);
+    /* verilator no_inline_task */
     if (incoming[HIT_FLAG] && (!valid || key_less(incoming, stored))) begin
       valid = 1'b1;
       stored = incoming;
@@ -679,6 +732,7 @@ package dmm_ref_pkg;
 
   // One lane over one pass: the least (t, index) hit, barycentrics added
   function automatic record_t lane_pass(lane_ray_t ray, stream_t words);
+    /* verilator no_inline_task */
     lane_test_t test;
     lane_test_t best;
     logic found;
