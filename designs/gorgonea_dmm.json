@@ -8,6 +8,7 @@
     "rtl/common/dmm_fp32_to_fixed.sv",
     "rtl/common/dmm_mul_csa.sv",
     "rtl/common/dmm_regfile_128x64.sv",
+    "rtl/common/dmm_reset_copy.sv",
     "rtl/common/dmm_reset_sync.sv",
     "rtl/common/dmm_sram_256x128.sv",
     "rtl/common/dmm_sram_64x256.sv",
@@ -27,6 +28,7 @@
     "rtl/tile/dmm_result_unit.sv",
     "rtl/tile/dmm_shear_stage.sv",
     "rtl/tile/dmm_tile.sv",
+    "rtl/top/dmm_booth_digits.sv",
     "rtl/top/dmm_collector.sv",
     "rtl/top/dmm_commit.sv",
     "rtl/top/dmm_commit_bank.sv",
@@ -34,6 +36,7 @@
     "rtl/top/dmm_feeder.sv",
     "rtl/top/dmm_north.sv",
     "rtl/top/dmm_origin_shear.sv",
+    "rtl/top/dmm_product_rows.sv",
     "rtl/top/dmm_ray_intake.sv",
     "rtl/top/dmm_ray_loader.sv",
     "rtl/top/dmm_reg_port.sv",
@@ -78,13 +81,25 @@
       "tb/models/fakeram7_64x256.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeregfile_128x64.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "tb/gorgonea_dmm_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 60,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=east_stall",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=reg_in_reset",
+      "+test=ray_late",
+      "+test=reuse",
+      "+test=flush",
+      "+test=short_batches",
+      "+test=many_requests"
     ]
   },
   "spec": "doc/specification.rst",
