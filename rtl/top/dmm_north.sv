@@ -104,6 +104,8 @@ module dmm_north
   assign unexpected_beat = return_valid && !expected;
   assign unexpected_tag = return_tag;
 
+  // Each tag decides from its own bits whether the beat is for it, so the
+  // tag's select of expected stays off these flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
@@ -113,7 +115,7 @@ module dmm_north
         if (issue && issue_tag == t[5:0]) begin
           outstanding[t] <= 1'b1;
           beat_in[t] <= 2'b00;
-        end else if (|write && return_tag == t[5:0]) begin
+        end else if (return_valid && return_tag == t[5:0] && outstanding[t] && !beat_in[t][return_beat]) begin
           beat_in[t][return_beat] <= 1'b1;
           if (beat_in[t][!return_beat]) begin
             outstanding[t] <= 1'b0;
@@ -129,7 +131,8 @@ module dmm_north
     end
   end
 
-  // Displacement buffer, one SRAM per beat
+  // Displacement buffer, one SRAM per beat. A read waits while a beat is in
+  // the return register, so the address follows return_valid alone.
   assign buffer_read_ready = !return_valid && rst_n;
   assign buffer_read = buffer_read_valid && buffer_read_ready;
 
@@ -138,7 +141,7 @@ module dmm_north
       .clk   (clk),
       .en    (write[b] || buffer_read),
       .we    (write[b]),
-      .addr  (write[b] ? return_tag : buffer_read_tag),
+      .addr  (return_valid ? return_tag : buffer_read_tag),
       .wdata (return_data),
       .rdata (beat_data[b])
     );

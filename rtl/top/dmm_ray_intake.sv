@@ -39,8 +39,10 @@ module dmm_ray_intake
   logic [1:0][RAY_W-1:0] entry;
   logic                  write_pointer;
   logic                  read_pointer;
+  logic                  pushed;
   logic [1:0]            count;
   logic [1:0]            count_next;
+  logic [1:0]            kept;
   logic                  ready_hold;
 
   logic                  push;
@@ -52,16 +54,25 @@ module dmm_ray_intake
   logic                  loader_read;
   logic                  write;
 
+  logic [1:0]            entry_stored;
+  logic [1:0]            entry_now;
+  logic                  wrote;
+  logic [7:0]            wrote_id;
+  logic                  released;
+  logic [7:0]            released_id;
+
   // Queue
+  // A taken ray becomes the head a cycle after the edge that takes it, once
+  // its stored bit has been looked up.
   assign push = s_ray_valid && s_ray_ready;
   assign head_valid = count != 2'd0;
   assign head = entry[read_pointer];
   assign head_id = head[RAY_ID +: 8];
-  assign head_stored = stored[head_id];
   assign loader_read = rd_valid && rd_grant;
   assign write = head_valid && !head_stored && !loader_read;
   assign pop = head_valid && (head_stored || !loader_read);
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign count_next = count + {1'b0, pushed} - {1'b0, pop};
+  assign kept = count_next + {1'b0, push};
 
   // The entry at the write pointer is free whenever the port is ready, so it
   // loads on ready and the port's valid reaches only the queue's counters.
@@ -75,6 +86,7 @@ module dmm_ray_intake
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      pushed <= 1'b0;
       count <= '0;
     end else begin
       if (push) begin
@@ -83,6 +95,7 @@ module dmm_ray_intake
       if (pop) begin
         read_pointer <= !read_pointer;
       end
+      pushed <= push;
       count <= count_next;
     end
   end
@@ -94,13 +107,51 @@ module dmm_ray_intake
     if (!rst_n) begin
       ready_hold <= 1'b1;
     end else begin
-      ready_hold <= accept && count_next != 2'd2;
+      ready_hold <= accept && kept < 2'd2;
     end
   end
 
   assign s_ray_ready = ready_hold && port_rst_n;
   assign rd_grant = rst_n;
-  assign empty = !head_valid;
+  assign empty = !head_valid && !pushed;
+
+  // Stored bit of each entry's ray, looked up a cycle ahead so that the
+  // 256-way select stays off the write decision. The write and the release
+  // of the last edge are applied to it here.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      entry_stored[e] <= stored[entry[e][RAY_ID +: 8]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wrote <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      wrote <= write;
+      released <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wrote_id <= head_id;
+    released_id <= release_id;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_now[e] = entry_stored[e];
+      if (released && released_id == entry[e][RAY_ID +: 8]) begin
+        entry_now[e] = 1'b0;
+      end
+      if (wrote && wrote_id == entry[e][RAY_ID +: 8]) begin
+        entry_now[e] = 1'b1;
+      end
+    end
+  end
+
+  assign head_stored = entry_now[read_pointer];
 
   // Ray storage
   for (genvar s = 0; s < 3; s++) begin : g_third
@@ -114,7 +165,7 @@ module dmm_ray_intake
     );
   end
 
-  // Stored bits and their count
+  // Stored bits and their count, which takes releases a cycle late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= '0;
@@ -127,7 +178,7 @@ module dmm_ray_intake
           stored[r] <= 1'b0;
         end
       end
-      stored_count <= stored_count + {8'd0, write} - {8'd0, release_valid};
+      stored_count <= stored_count + {8'd0, write} - {8'd0, released};
     end
   end
 
@@ -139,7 +190,7 @@ module dmm_ray_intake
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      queue_no_overflow: assert (!(push && count == 2'd2));
+      queue_no_overflow: assert (!(push && (count == 2'd2 || (count == 2'd1 && pushed))));
       release_of_stored: assert (!release_valid || stored[release_id]);
       read_of_stored: assert (!loader_read || stored[rd_id]);
       count_in_range: assert (stored_count <= 9'd256);

@@ -298,8 +298,18 @@ module dmm_request_table
     );
   end
 
-  assign accepted_valid = store;
-  assign accepted_tag = tag;
+  // The scheduler hears of a stored request a cycle later, from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_valid <= 1'b0;
+    end else begin
+      accepted_valid <= store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_tag <= tag;
+  end
 
   // Checks
   always_ff @(posedge clk) begin

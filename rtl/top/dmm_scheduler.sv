@@ -74,6 +74,7 @@ module dmm_scheduler
 
   logic                   advance;
   logic                   head_stored;
+  logic                   head_beats;
   logic                   retire;
   logic [PASSES-1:0]      pass_needed;
   logic                   more_passes;
@@ -123,6 +124,12 @@ module dmm_scheduler
     end else begin
       head_stored <= stored[ring_id[0]];
     end
+  end
+
+  // The head's beats are looked up a cycle ahead as well. The head holds
+  // its tag from IDLE on, so the bit is current by the time BEATS reads it.
+  always_ff @(posedge clk) begin
+    head_beats <= beats_done[head];
   end
 
   assign flush_valid = state == FLUSH && ring_counted[0];
@@ -183,7 +190,7 @@ module dmm_scheduler
           end
         end
         BEATS: begin
-          if (beats_done[head]) begin
+          if (head_beats) begin
             state <= PASS;
             pass <= 1'b0;
           end
