@@ -1,13 +1,15 @@
 // Sheared origin: round((axis x 2^16 - shear x depth) / 2^17) to nearest even, saturated to 21 bits
 //
-// Half a unit of the result (2^16) is added with the product, so the sum
+// The shear comes as its registered radix-4 Booth digits. Half a unit of the result (2^16) is added with the product, so the sum
 // shifted right by 17 is rounded half up; a sum whose low 17 bits are zero
 // was a tie, and clearing the lsb then rounds it to even.
 module dmm_origin_shear (
   input  logic               clk,
   input  logic signed [28:0] axis,
   input  logic signed [28:0] depth,
-  input  logic signed [17:0] shear,
+  input  logic [8:0]         shear_one,
+  input  logic [8:0]         shear_two,
+  input  logic [8:0]         shear_negate,
   output logic signed [20:0] sheared
 );
 
@@ -28,10 +30,12 @@ module dmm_origin_shear (
     .CONSTANT (47'h1_0000),
     .OUT_ROWS (4)
   ) u_product (
-    .clk  (clk),
-    .a    (depth),
-    .b    (shear),
-    .rows (s1_rows)
+    .clk    (clk),
+    .a      (depth),
+    .one    (shear_one),
+    .two    (shear_two),
+    .negate (shear_negate),
+    .rows   (s1_rows)
   );
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,10 @@
 // Registered product in carry-save form, left as OUT_ROWS rows for later stages to finish
 //
-// The radix-4 Booth rows of a x b (or of -a x b with NEGATE, by flipping every
-// digit's sign), their negation carries and one constant row are reduced by
-// 3:2 counters until OUT_ROWS rows are left, and those rows are registered.
+// The multiplier b comes as its radix-4 Booth digits (dmm_booth_digits),
+// registered by the caller, so that the rows start from flops. The Booth rows
+// of a x b (or of -a x b with NEGATE, by flipping every digit's sign), their
+// negation carries and one constant row are reduced by 3:2 counters until
+// OUT_ROWS rows are left, and those rows are registered.
 // They add up to the product plus CONSTANT modulo 2^P_W. Each Booth row has
 // its sign bit inverted, and the matching correction is part of the constant
 // row, so no row needs sign extension. Bits of the result rows that are
@@ -13,15 +15,17 @@ module dmm_product_rows #(
   parameter int P_W = 32,
   parameter bit NEGATE = 1'b0,
   parameter logic [P_W-1:0] CONSTANT = '0,
-  parameter int OUT_ROWS = 4
+  parameter int OUT_ROWS = 4,
+  localparam int DIGITS = (B_W + 1) / 2
 ) (
   input  logic                         clk,
   input  logic [A_W-1:0]               a,
-  input  logic [B_W-1:0]               b,
+  input  logic [DIGITS-1:0]            one,
+  input  logic [DIGITS-1:0]            two,
+  input  logic [DIGITS-1:0]            negate,
   output logic [OUT_ROWS-1:0][P_W-1:0] rows
 );
 
-  localparam int DIGITS = (B_W + 1) / 2;
   localparam int ROW_W = A_W + 2;
   localparam int ROWS = DIGITS + 2;
 
@@ -137,36 +141,23 @@ module dmm_product_rows #(
   localparam row_set_t VARIABLE = result_bits(1'b0);
   localparam row_set_t VALUE = result_bits(1'b1);
 
-  // Booth digits of b
-  logic [ROW_W-1:0]  a_ext;
-  logic [2*DIGITS:0] b_ext;
+  logic [ROW_W-1:0] a_ext;
 
   assign a_ext = {{2{a[A_W-1]}}, a};
-
-  always_comb begin
-    b_ext = '0;
-    for (int k = 0; k < 2 * DIGITS; k++) begin
-      b_ext[k+1] = (k < B_W) ? b[k] : b[B_W-1];
-    end
-  end
 
   // Booth rows, negation carries and the constant row
   logic [ROWS-1:0][P_W-1:0] booth_rows;
   logic [P_W-1:0]           carry_row;
 
   for (genvar i = 0; i < DIGITS; i++) begin : g_digit
-    logic             one;
-    logic             two;
-    logic             negate;
+    logic             flip;
     logic [ROW_W-1:0] magnitude;
     logic [ROW_W-1:0] partial;
     logic [P_W-1:0]   placed;
 
-    assign one = b_ext[2*i+1] ^ b_ext[2*i];
-    assign two = (b_ext[2*i+2] & ~b_ext[2*i+1] & ~b_ext[2*i]) | (~b_ext[2*i+2] & b_ext[2*i+1] & b_ext[2*i]);
-    assign negate = b_ext[2*i+2] ^ NEGATE;
-    assign magnitude = ({ROW_W{one}} & a_ext) | ({ROW_W{two}} & {a_ext[ROW_W-2:0], 1'b0});
-    assign partial = magnitude ^ {~negate, {(ROW_W - 1){negate}}};
+    assign flip = negate[i] ^ NEGATE;
+    assign magnitude = ({ROW_W{one[i]}} & a_ext) | ({ROW_W{two[i]}} & {a_ext[ROW_W-2:0], 1'b0});
+    assign partial = magnitude ^ {~flip, {(ROW_W - 1){flip}}};
 
     always_comb begin
       placed = '0;
@@ -184,7 +175,7 @@ module dmm_product_rows #(
     carry_row = '0;
     for (int i = 0; i < DIGITS; i++) begin
       if (2 * i < P_W) begin
-        carry_row[2*i] = b_ext[2*i+2] ^ NEGATE;
+        carry_row[2*i] = negate[i] ^ NEGATE;
       end
     end
   end

@@ -313,24 +313,60 @@ module dmm_ray_loader
     end
   end
 
+  // Stage 6: Booth digits of the shear constants
+  logic [1:0][8:0] shear_one;
+  logic [1:0][8:0] shear_two;
+  logic [1:0][8:0] shear_negate;
+  logic [1:0][8:0] digit_one;
+  logic [1:0][8:0] digit_two;
+  logic [1:0][8:0] digit_negate;
+
+  dmm_booth_digits #(
+    .B_W (18)
+  ) u_sx_digits (
+    .b      (sx_delay[PICKED-1]),
+    .one    (shear_one[0]),
+    .two    (shear_two[0]),
+    .negate (shear_negate[0])
+  );
+
+  dmm_booth_digits #(
+    .B_W (18)
+  ) u_sy_digits (
+    .b      (sy_delay[PICKED-1]),
+    .one    (shear_one[1]),
+    .two    (shear_two[1]),
+    .negate (shear_negate[1])
+  );
+
+  always_ff @(posedge clk) begin
+    digit_one <= shear_one;
+    digit_two <= shear_two;
+    digit_negate <= shear_negate;
+  end
+
   // Stages 7 to 9: sheared origin
   logic signed [20:0] cx;
   logic signed [20:0] cy;
 
   dmm_origin_shear u_cx (
-    .clk     (clk),
-    .axis    (along_x),
-    .depth   (oz[PICKED]),
-    .shear   (sx_delay[PICKED]),
-    .sheared (cx)
+    .clk          (clk),
+    .axis         (along_x),
+    .depth        (oz[PICKED]),
+    .shear_one    (digit_one[0]),
+    .shear_two    (digit_two[0]),
+    .shear_negate (digit_negate[0]),
+    .sheared      (cx)
   );
 
   dmm_origin_shear u_cy (
-    .clk     (clk),
-    .axis    (along_y),
-    .depth   (oz[PICKED]),
-    .shear   (sy_delay[PICKED]),
-    .sheared (cy)
+    .clk          (clk),
+    .axis         (along_y),
+    .depth        (oz[PICKED]),
+    .shear_one    (digit_one[1]),
+    .shear_two    (digit_two[1]),
+    .shear_negate (digit_negate[1]),
+    .sheared      (cy)
   );
 
   // Stage 9: load bus register

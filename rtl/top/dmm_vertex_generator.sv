@@ -203,15 +203,40 @@ module dmm_vertex_generator (
     end
   end
 
-  // Stage 3: K, the weighted directions, and the vertex weights as two rows
+  // Stage 3: K, the weighted directions as Booth digits, and the vertex
+  // weights as two rows
   logic [27:0]           lift;
   logic [2:0][18:0]      dint;
+  logic [2:0][9:0]       dint_one;
+  // The top digit of a 19-bit weight is never two, so it gets no flop.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0][9:0]       dint_two;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0][9:0]       dint_negate;
+  logic [2:0][9:0]       s3_one;
+  logic [2:0][8:0]       s3_two;
+  logic [2:0][9:0]       s3_negate;
   logic [2:0][1:0][18:0] s3_vint;
+
+  for (genvar a = 0; a < 3; a++) begin : g_dint
+    assign dint[a] = s2_dint[a][0] + s2_dint[a][1];
+
+    dmm_booth_digits #(
+      .B_W (19)
+    ) u_digits (
+      .b      (dint[a]),
+      .one    (dint_one[a]),
+      .two    (dint_two[a]),
+      .negate (dint_negate[a])
+    );
+  end
 
   always_ff @(posedge clk) begin
     lift <= s2_lift_sum + s2_lift_carry + bias_scaled;
+    s3_one <= dint_one;
+    s3_negate <= dint_negate;
     for (int a = 0; a < 3; a++) begin
-      dint[a] <= s2_dint[a][0] + s2_dint[a][1];
+      s3_two[a] <= dint_two[a][8:0];
       s3_vint[a] <= weigh(grid[2].w, grid[2].i, grid[2].j,
                           vertex[16*a +: 16], vertex[48 + 16*a +: 16], vertex[96 + 16*a +: 16]);
     end
@@ -228,10 +253,12 @@ module dmm_vertex_generator (
       .P_W      (47),
       .OUT_ROWS (4)
     ) u_offset (
-      .clk  (clk),
-      .a    (lift),
-      .b    (dint[a]),
-      .rows (s4_rows[a])
+      .clk    (clk),
+      .a      (lift),
+      .one    (s3_one[a]),
+      .two    ({1'b0, s3_two[a]}),
+      .negate (s3_negate[a]),
+      .rows   (s4_rows[a])
     );
   end
 
