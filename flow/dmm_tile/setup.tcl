@@ -2,6 +2,9 @@
 
 set design dmm_tile
 set build build/dmm_tile
+if {[info exists ::env(TILE_BUILD)]} {
+  set build $::env(TILE_BUILD)
+}
 set netlist $build/synth/synth.v
 set sdc constraints/dmm_tile.sdc
 
