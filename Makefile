@@ -172,7 +172,7 @@ check-floorplan: $(TOP)/place.odb $(TILE)/place.odb
 # Sign-off
 # early: constraints and taps on the placed tile and the top's netlist.
 # check: the sources and benches of both levels.
-early:
+early: $(TILE)/place.odb $(TOP)/synth/synth.v
 	signoff run signoff/dmm_tile.toml --early $(TILE)/place.def --out build/signoff/early_dmm_tile
 	signoff run signoff/gorgonea_dmm.toml --early $(TOP)/synth/synth.v --out build/signoff/early_gorgonea_dmm
 
