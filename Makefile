@@ -127,6 +127,12 @@ $(TILE)/route.odb: $(TILE)/clock.odb $(TILE_FLOW) flow/dmm_tile/route.tcl
 	$(ROUTER) flow/dmm_tile/route.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TILE)/route_timing.txt $(TILE)/route_area.txt
 
+# GDS of the routed tile
+.PHONY: tile-gds
+tile-gds: $(TILE)/final.gds
+$(TILE)/final.gds: $(TILE)/route.odb flow/common/gds.tcl flow/common/platform.tcl
+	tclsh flow/common/gds.tcl dmm_tile $(TILE)/final.def $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
+
 # Timing of a stage at one corner a session, as sign-off reads it
 $(TILE)/%_slow_timing.txt $(TILE)/%_fast_timing.txt: LOG = $(TILE)/$*_$$corner.log
 $(TILE)/%_slow_timing.txt $(TILE)/%_fast_timing.txt: $(TILE)/%.odb $(TILE_FLOW) flow/dmm_tile/report.tcl

@@ -37,6 +37,9 @@ foreach vt $vt_list {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
+# Cell layouts
+set cell_gds [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+
 # SRAM macros
 # The kit gives one typical view of each, so every corner reads the same file
 # and the constraints derate them by 10%.
