@@ -81,6 +81,7 @@ module dmm_feeder
   logic [5:0]       write_addr;
   logic [47:0]      write_data;
   logic             active;
+  logic             continuing;
   logic             closing;
   logic             closing_bank;
   logic             closing_final;
@@ -135,8 +136,10 @@ module dmm_feeder
   end
 
   // A go is taken in the cycle that loads the last word of a pass, because
-  // its start reaches the emitter one cycle later.
-  assign stream_busy = pending | (active & ~closing);
+  // its start reaches the emitter one cycle later. Busy is set anyway while a
+  // start is pending, so it reads only the walk's own closing, which keeps
+  // the start's bank and level lookup off the go.
+  assign stream_busy = pending | continuing;
   assign stream_done = pass_end;
 
   // Generator, store and emitter
@@ -198,6 +201,7 @@ module dmm_feeder
     .read_addr     (read_addr),
     .read_data     (read_data),
     .active        (active),
+    .continuing    (continuing),
     .closing       (closing),
     .closing_bank  (closing_bank),
     .closing_final (closing_final),

@@ -31,6 +31,7 @@ module dmm_triangle_emitter
 
   // The last word of a pass goes into the output register at this edge
   output logic                active,
+  output logic                continuing,
   output logic                closing,
   output logic                closing_bank,
   output logic                closing_final,
@@ -65,6 +66,7 @@ module dmm_triangle_emitter
 
   assign read_bank = pass_bank;
   assign walk_closing = active & (remaining == 6'd1);
+  assign continuing = active & ~walk_closing;
   assign closing = start ? start_level == 2'd0 : walk_closing;
   assign closing_bank = start ? start_bank : pass_bank;
   assign closing_final = start ? start_final : pass_final;
