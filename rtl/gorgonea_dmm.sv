@@ -46,6 +46,7 @@ module gorgonea_dmm
 );
 
   logic                               core_rst_n;
+  logic                               port_rst_n;
 
   // Registers
   logic                               accept;
@@ -142,11 +143,18 @@ module gorgonea_dmm
   logic [STREAM_W-1:0]                stream_end;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Core reset
+  // Core reset, and its copy for the gates on the port handshakes
   dmm_reset_sync u_core_reset (
     .clk       (clk),
     .rst_pin_n (rst_n),
     .rst_n     (core_rst_n)
+  );
+
+  dmm_reset_copy u_port_reset (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .rst_n      (core_rst_n),
+    .rst_copy_n (port_rst_n)
   );
 
   // West register port
@@ -188,6 +196,7 @@ module gorgonea_dmm
   dmm_ray_intake u_ray_intake (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .accept        (accept),
     .s_ray_valid   (s_ray_valid),
     .s_ray_ready   (s_ray_ready),
@@ -209,6 +218,7 @@ module gorgonea_dmm
   dmm_request_table u_request_table (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .accept           (accept),
     .s_req_valid      (s_req_valid),
     .s_req_ready      (s_req_ready),
@@ -242,6 +252,7 @@ module gorgonea_dmm
   dmm_north u_north (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .base              (base),
     .issue_valid       (issue_valid),
     .issue_ready       (issue_ready),
@@ -509,6 +520,7 @@ module gorgonea_dmm
   dmm_commit u_commit (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .result_valid    (result_valid),
     .result_data     (result_data),
     .decrement_valid (decrement_valid),

@@ -4,6 +4,7 @@ module dmm_commit
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   input  logic [1:0]            result_valid,
   input  logic [1:0][HIT_W-1:0] result_data,
@@ -53,6 +54,7 @@ module dmm_commit
   dmm_east u_east (
     .clk               (clk),
     .rst_n             (rst_n),
+    .port_rst_n        (port_rst_n),
     .finish_valid      (finish_valid),
     .finish_id         (finish_id),
     .result_valid      (result_valid),

@@ -11,6 +11,7 @@ module dmm_east
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   input  logic [1:0]            finish_valid,
   input  logic [1:0][7:0]       finish_id,
@@ -164,9 +165,9 @@ module dmm_east
   end
 
   // Output queue
-  // The synchronized reset gates valid, because the queue flops clear only
-  // at the first edge of the reset.
-  assign e_hit_valid = head_valid && rst_n;
+  // The reset's port copy gates valid, because the queue flops clear only at
+  // the first edge of the reset and the copy has a short tree.
+  assign e_hit_valid = head_valid && port_rst_n;
   assign pop = e_hit_valid && e_hit_ready;
 
   always_ff @(posedge clk) begin
