@@ -85,6 +85,11 @@ module dmm_tile_tb;
   stream_word_t stream_at[longint];
   logic [LOAD_W:0] load_at[longint];
   record_t expected[$];
+  record_t expected_after_reset[$];
+  logic after_reset = 1'b0;
+  longint reset_at = -1;
+  longint reset_end = -1;
+  int records_lost = 0;
   longint schedule_end = 0;
   longint last_start = -1000;
   int next_ray_id = 0;
@@ -172,7 +177,11 @@ module dmm_tile_tb;
       end while (load_at.exists(load_cycle));
       load_at[load_cycle] = {1'(lane_of[n]), rays[n]};
       result = lane_pass(rays[n], words);
-      expected.push_back(result);
+      if (after_reset) begin
+        expected_after_reset.push_back(result);
+      end else begin
+        expected.push_back(result);
+      end
       if (result[HIT_FLAG]) begin
         hits_seen++;
       end
@@ -489,6 +498,17 @@ module dmm_tile_tb;
     last = schedule_end + 400;
     for (longint n = 0; n <= last; n++) begin
       @(negedge clk);
+
+      // a reset in mid-pass loses every result not yet returned
+      if (n == reset_at) begin
+        rst_n <= 1'b0;
+        records_lost = expected.size();
+        expected = expected_after_reset;
+        expected_after_reset.delete();
+      end
+      if (n == reset_end) begin
+        rst_n <= 1'b1;
+      end
       st_in <= stream_at.exists(n) ? stream_at[n] : STREAM_W'(0);
       if (load_at.exists(n)) begin
         ld_valid <= 1'b1;
@@ -520,19 +540,19 @@ module dmm_tile_tb;
       reset_cycles <= reset_cycles + 1;
     end
 
-    if (rst_n && reset_cycles >= 2) begin
-      if (st_out !== st_in_before) begin
-        fail($sformatf("st_out %h, expected the previous st_in %h", st_out, st_in_before));
-      end
+    if (rst_n && reset_cycles >= 2 && st_out !== st_in_before) begin
+      fail($sformatf("st_out %h, expected the previous st_in %h", st_out, st_in_before));
+    end
+    if (rst_n) begin
       if (hr_held && (!hr_valid || hr_data !== hr_held_data)) begin
         fail("hit return dropped or changed while hr_ready was low");
       end
       if (hr_valid && hr_ready) begin
         check_record(hr_data);
       end
-      hr_held <= hr_valid && !hr_ready;
-      hr_held_data <= hr_data;
     end
+    hr_held <= rst_n && hr_valid && !hr_ready;
+    hr_held_data <= hr_data;
     st_in_before <= st_in;
   end
 
@@ -575,7 +595,7 @@ module dmm_tile_tb;
 
     case (test_name)
       "random": begin
-        passes = 24;
+        passes = 48;
         for (int n = 0; n < passes; n++) begin
           random_pass(range(0, 3), chance(80) ? (1 << LANES) - 1 : range(0, (1 << LANES) - 1),
                       chance(60) ? 0 : range(0, 80));
@@ -593,6 +613,19 @@ module dmm_tile_tb;
       "directed": begin
         directed_cases();
       end
+      "reset": begin
+        for (int n = 0; n < 6; n++) begin
+          random_pass(range(1, 3), (1 << LANES) - 1, 0);
+        end
+        reset_at = last_start + longint'(range(0, 70));
+        reset_end = reset_at + longint'(range(1, 8));
+        after_reset = 1'b1;
+        last_start = reset_end;
+        schedule_end = reset_end;
+        for (int n = 0; n < 8; n++) begin
+          random_pass(range(0, 3), chance(80) ? (1 << LANES) - 1 : range(1, (1 << LANES) - 1), 0);
+        end
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -608,7 +641,7 @@ module dmm_tile_tb;
       fail($sformatf("%0d records never returned, first for ray %0d", expected.size(),
                      expected[0][HIT_RAY_ID +: 8]));
     end
-    $display("%0d records checked", checked);
+    $display("%0d records checked, %0d lost in the reset", checked, records_lost);
     if (errors == 0 && checked > 0) begin
       $display("BENCH PASS");
     end else begin
