@@ -742,8 +742,12 @@ module gorgonea_dmm_tb;
 
     // rare inputs: denormals, huge or infinite origins, NaN tmax
     if (extreme) begin
-      case (range(0, 5))
+      case (range(0, 6))
         0: ray[RAY_ORIGIN + 32 * range(0, 2) +: 32] = {random32() & 32'h807f_ffff};
+        6: begin
+          ray[RAY_TMIN +: 32] = fp32(distance * 1.5);
+          ray[RAY_TMAX +: 32] = fp32(distance * 0.5);
+        end
         1: ray[RAY_ORIGIN + 32 * range(0, 2) +: 32] = fp32(random_real(-1.0, 1.0) * 1.0e30);
         2: ray[RAY_ORIGIN + 32 * kz +: 32] = chance(50) ? 32'h7f80_0000 : 32'hff80_0000;
         3: ray[RAY_SX +: 32] = {random32() & 32'h807f_ffff};
@@ -842,8 +846,13 @@ module gorgonea_dmm_tb;
     foreach (ids[n]) begin
       ray_queue.push_back(new_ray(ids[n], chance(extreme_percent)));
     end
+    // a box exponent far out of range saturates the origin or flushes lz
     foreach (reqs[r]) begin
-      request_queue.push_back(reqs[r]);
+      req = reqs[r];
+      if (chance(extreme_percent)) begin
+        req[REQ_EXPONENT +: 8] = 8'(random32());
+      end
+      request_queue.push_back(req);
     end
   endtask
 
@@ -1092,6 +1101,7 @@ module gorgonea_dmm_tb;
 
   // East port held not ready for long stretches
   task automatic run_east_stall();
+    logic [31:0] status;
     l1_max_delay = 60;
     fork
       begin
@@ -1108,6 +1118,20 @@ module gorgonea_dmm_tb;
         end
       end
     join
+    drain(8000);
+
+    // all 256 IDs stored, their records held back
+    hit_hold = 1'b1;
+    for (int c = 0; c < 16; c++) begin
+      traffic(16, 1, 0, 1, 16, 16, 0, 0);
+    end
+    wait_sent(3000);
+    wait_cycles(600);
+    reg_read(REG_STATUS, status);
+    if (status[8:0] != 9'd256 || model.rays_stored() != 256) begin
+      fail($sformatf("STATUS %h with every ID stored", status));
+    end
+    hit_hold = 1'b0;
   endtask
 
   // One ray and one request naming it alone, drawn until the model's result
@@ -1283,7 +1307,14 @@ module gorgonea_dmm_tb;
     tag = range(0, TAGS - 1);
     push_beat(6'(tag), 1'b1, '0, 0);
     wait_cycles(40);
-    check_errors(4'b0011, ERR_DUPLICATE_RAY, 8'(id));
+
+    // writing zeros clears nothing, one bit clears only itself
+    reg_write(REG_ERROR, 32'h0);
+    reg_write(REG_ERROR, 32'h1);
+    model.clear_errors(4'b0001);
+    reg_expect(REG_ERROR, 32'h2, "ERROR after clearing bit 0");
+    reg_expect(REG_ERROR_INFO, {16'h0, model.error_info}, "ERROR_INFO after clearing bit 0");
+    check_errors(4'b0010, ERR_DUPLICATE_RAY, 8'(id));
     check_counters();
 
     // CONTROL.accept low closes both south ports
@@ -1665,10 +1696,29 @@ module gorgonea_dmm_tb;
 
   // One ray named in many requests
   task automatic run_many_requests();
+    logic [31:0] status;
+    int queued;
     l1_min_delay = 0;
     l1_max_delay = 300;
-    traffic(1, 36, 0, 2, 1, 1, 0, 0);
-    traffic(16, 10, 0, 1, 16, 16, 0, 0);
+    traffic(1, 24, 0, 2, 1, 1, 0, 0);
+    traffic(16, 8, 0, 1, 16, 16, 0, 0);
+    drain(12000);
+
+    // more requests than tags while no data returns: the table fills
+    l1_hold = 1'b1;
+    l1_min_delay = 0;
+    l1_max_delay = 10;
+    traffic(3, TAGS + 6, 0, 0, 1, 3, 0, 0);
+    queued = -1;
+    for (int waited = 0; waited < 40 && queued != request_queue.size(); waited++) begin
+      queued = request_queue.size();
+      wait_cycles(100);
+    end
+    reg_read(REG_STATUS, status);
+    if (request_queue.size() != 6 || status[22:16] != 7'(TAGS)) begin
+      fail($sformatf("request table full: %0d requests still queued, STATUS %h", request_queue.size(), status));
+    end
+    l1_hold = 1'b0;
   endtask
 
 endmodule
