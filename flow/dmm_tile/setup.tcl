@@ -54,7 +54,6 @@ set slice_groups {
   edge_q    0.46
 }
 set lane_pattern {g_lane\\?\[([0-9]+)\\?\]\.}
-set lane_arrays {stream_q_lane 185}
 set column_gap 0.216
 
 # Scan

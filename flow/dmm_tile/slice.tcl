@@ -12,10 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Registers of a group: {lane register bit instance}, lane -1 when shared.
-# The lane comes from the lane's scope in the name, or for a register that
-# holds one word a lane from the bit's word.
+# The lane comes from the lane's scope in the name.
 proc slice_registers {group} {
-  global lane_pattern lane_arrays
+  global lane_pattern
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential]} {
@@ -29,12 +28,6 @@ proc slice_registers {group} {
     }
     set lane -1
     regexp $lane_pattern $name -> lane
-    if {[dict exists $lane_arrays $register]} {
-      set word [dict get $lane_arrays $register]
-      set lane [expr {$bit / $word}]
-      set register "$register\[$lane\]"
-      set bit [expr {$bit % $word}]
-    }
     lappend found [list $lane [join [lreplace $path end end $register] .] $bit $inst]
   }
   return $found
@@ -46,7 +39,6 @@ foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient] $row]
 }
 set rows [lsort -integer -index 0 $rows]
-set row_pitch [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
 set site_step [[[lindex $rows 0 2] getSite] getWidth]
 set taken {}
 foreach inst [$block getInsts] {
@@ -80,7 +72,7 @@ proc free_x {y x width} {
 # Places one register in columns whose inner edge is at x, growing in dir
 # (-1 west, 1 east). Returns the x of the next column out.
 proc place_register {entries x dir} {
-  global rows row_pitch taken site_step column_gap dbu slots core
+  global rows taken site_step column_gap dbu slots core
   set width 0
   foreach entry $entries {
     set width [expr {max($width, [[[lindex $entry 3] getMaster] getWidth])}]
