@@ -388,9 +388,10 @@ Resets
      - as above
 
 An access to a core register in the first ``cfg_clk`` cycle after
-``cfg_rst_n`` rises completes normally. A transfer on any core port in the
-first ``clk`` cycle after ``rst_n``'s synchronized release is accepted
-normally. Core registers take their reset values at every core reset,
+``cfg_rst_n`` rises completes normally. The core ports' readies come from a copy of the synchronized core reset one
+flop later, which keeps the heavily loaded reset net off the port paths, so
+they open in the second ``clk`` cycle after ``rst_n``'s synchronized release.
+A transfer offered from the first cycle is accepted then and is not lost. Core registers take their reset values at every core reset,
 including CONTROL and BASE.
 
 Where requests meet
