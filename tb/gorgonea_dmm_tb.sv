@@ -133,7 +133,6 @@ module gorgonea_dmm_tb;
   logic id_busy [RAYS];
   int free_ids[$];
   int id_pool_limit = RAYS;
-  longint returned_at [RAYS];
   int records_seen = 0;
   int hit_records = 0;
 
@@ -154,7 +153,6 @@ module gorgonea_dmm_tb;
   initial begin
     for (int id = 0; id < RAYS; id++) begin
       id_busy[id] = 1'b0;
-      returned_at[id] = -1;
       ray_request[id] = -1;
     end
   end
@@ -281,7 +279,6 @@ module gorgonea_dmm_tb;
   logic [HIT_W-1:0] e_hit_before = '0;
   logic n_rd_waiting = 1'b0;
   logic [RD_W-1:0] n_rd_before = '0;
-  logic ready_seen_low = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -421,7 +418,6 @@ module gorgonea_dmm_tb;
       fail($sformatf("record for ray %0d, which the bench has not sent", id));
     end else begin
       id_busy[id] = 1'b0;
-      returned_at[id] = cycle;
       if (id < id_pool_limit) begin
         free_ids.push_back(id);
       end
@@ -566,7 +562,7 @@ module gorgonea_dmm_tb;
   int cluster_exponent = 0;
   logic [31:0] cluster_offset [3];
 
-  // Real to FP32 and back, to nearest even; the simulator has no true shortreal
+  // Real to FP32 and back, to nearest even, since the simulator has no true shortreal
   function automatic logic [31:0] fp32(real value);
     logic [63:0] bits;
     logic [52:0] significand;
@@ -610,7 +606,7 @@ module gorgonea_dmm_tb;
     return real_of(cluster_offset[axis]) + box * (2.0 ** (-cluster_exponent));
   endfunction
 
-  // Anchor triangle of the cluster, box units; requests jitter it, rays aim into it
+  // Anchor triangle of the cluster in box units, which requests jitter and rays aim into
   int anchor [3][3];
   request_t twin = '0;
 
@@ -768,8 +764,8 @@ module gorgonea_dmm_tb;
     id_busy[id] = 1'b1;
   endtask
 
-  // One cluster: rays, requests naming random subsets, last on each ray's final
-  // request; some rays finish through a flush request instead
+  // One cluster of rays and requests naming random subsets of them. Each ray's
+  // final request carries its last flag, or a flush request after it does.
   task automatic cluster_traffic(input int rays, input int requests, input int min_level, input int max_level,
                                  input int min_count, input int max_count, input int flush_percent,
                                  input int extreme_percent);
@@ -956,12 +952,6 @@ module gorgonea_dmm_tb;
   endtask
 
   // While the core is in reset no port may take or offer a transfer
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      ready_seen_low <= 1'b1;
-    end
-  end
-
   int reset_age = 0;
   always @(posedge clk) begin
     reset_age <= rst_n ? 0 : reset_age + 1;
@@ -1276,7 +1266,7 @@ module gorgonea_dmm_tb;
     drain(5000);
     check_errors(4'b0100, ERR_RAY_IN_USE, 8'(id));
 
-    // a request naming a ray whose last request was seen: that slot is dropped
+    // a slot naming a ray whose last request was seen is dropped
     l1_hold = 1'b1;
     allocate_id(id);
     ids.delete();
@@ -1295,7 +1285,7 @@ module gorgonea_dmm_tb;
     drain(5000);
     check_errors(4'b1000, ERR_RAY_FINISHED, 8'(id));
 
-    // two errors: the information is the first one's
+    // two errors keep the first one's information
     new_cluster();
     ids.delete();
     allocate_id(id);
