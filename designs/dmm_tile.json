@@ -44,7 +44,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=back_to_back +seed=3",
-      "+test=directed"
+      "+test=directed",
+      "+test=reset +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
