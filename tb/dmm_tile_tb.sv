@@ -161,9 +161,11 @@ module dmm_tile_tb;
     longint load_cycle;
     longint earliest;
     record_t result;
+    // a pass may start right after the previous one's last word, as level-3
+    // passes do at the feeder
     start = last_start + PASS_SPACING + gap;
-    if (start < schedule_end + 4) begin
-      start = schedule_end + 4;
+    if (start < schedule_end) begin
+      start = schedule_end;
     end
     if (start < 24) begin
       start = 24;
@@ -491,6 +493,84 @@ module dmm_tile_tb;
     directed_pass("t overflows", tris, ray, 1'b0, 0, 0);
   endtask
 
+  // Arithmetic corners: rounding ties, tiny determinants, the least normal t
+  task automatic corner_cases();
+    logic [143:0] tris[$];
+    lane_ray_t ray;
+
+    // q = 2^25 - 3 exactly, halfway between two FP32 values; the quotient's
+    // top bit is clear because det is not a power of two
+    tris = '{triangle(point(-40, -40, 0), point(40, -40, 0), point(0, 40, 0))};
+    ray = straight_ray(0, 0, -33554429, 32'h3f80_0000, 32'h0, FP32_INF);
+    directed_pass("quotient tie to even, far origin", tris, ray, 1'b1, 0, 32'h4bff_fffe);
+    ray = straight_ray(0, 0, -33554431, 32'h3f80_0000, 32'h0, FP32_INF);
+    directed_pass("quotient tie up to even, far origin", tris, ray, 1'b1, 0, 32'h4c00_0000);
+
+    // q = 3/4 and lz = (4/3) 2^-126 give 2^-126 - 2^-150, which rounds up to
+    // the least normal
+    tris = '{triangle(point(0, 0, 1), point(8, 0, 0), point(0, 8, 0))};
+    ray = straight_ray(30, 31, 0, 32'h00aa_aaaa, 32'h0, FP32_INF);
+    directed_pass("t rounds up to the least normal", tris, ray, 1'b1, 0, 32'h0080_0000);
+    ray = straight_ray(30, 31, 0, 32'h00aa_aaa9, 32'h0, FP32_INF);
+    directed_pass("t just below the least normal", tris, ray, 1'b1, 0, 32'h0);
+
+    // shear of 1/16 on odd depths: every sheared X and Y is a rounding tie
+    tris = '{triangle(point(-5, -5, 3), point(5, -5, -1), point(0, 5, 7))};
+    ray = make_lane_ray(0, 1, 2, 4096, 4096, 0, 0, -160, 32'h3d80_0000, 32'h0, FP32_INF);
+    directed_pass("sheared ties", tris, ray, 1'b1, 0, 32'h4161_033e);
+
+    // determinants of 7 and 5, which leave the divisor to be shifted by 42 and 43
+    tris = '{triangle(point(-1, 2, -1), point(0, 1, 4), point(0, 1, 3))};
+    ray = make_lane_ray(0, 1, 2, 19247, -11241, -7, 14, -200, 32'h3d80_0000, 32'h0, FP32_INF);
+    directed_pass("determinant 7", tris, ray, 1'b1, 0, 32'h4158_0000);
+    tris = '{triangle(point(1, 1, -5), point(1, 1, 6), point(1, 1, 2))};
+    ray = make_lane_ray(0, 1, 2, 43061, -2088, -4, 9, -200, 32'h3d80_0000, 32'h0, FP32_INF);
+    directed_pass("determinant 5", tris, ray, 1'b1, 0, 32'h416b_3333);
+
+    // |V| 2^24 / |det| within 2^-9 below an integer, so u depends on the
+    // divider's low bits
+    tris = '{triangle(point(29, 47, 37), point(-58, 58, 28), point(-3, -45, 10))};
+    ray = straight_ray(113, 199, -16, 32'h3d80_0000, 32'h0, FP32_INF);
+    directed_pass("u just below an integer", tris, ray, 1'b1, 0, 32'h41f4_525a);
+    tris = '{triangle(point(8, 31, 22), point(-6, 0, 11), point(11, -45, 13))};
+    ray = straight_ray(-4, -46, -16, 32'h3d80_0000, 32'h0, FP32_INF);
+    directed_pass("u just below an integer, second", tris, ray, 1'b1, 0, 32'h415d_b8c1);
+
+    back_to_back_winners();
+  endtask
+
+  // A 64-word pass won by its last word and a one-word miss right behind it.
+  // The miss reaches the result unit while the hit is still in its dividers,
+  // and the next ray's depth origin arrives while the last words are in flight.
+  task automatic back_to_back_winners();
+    logic [143:0] tris[$];
+    stream_t words;
+    lane_ray_t rays[$];
+    int lane_of[$];
+    lane_ray_t ray;
+    record_t result;
+
+    for (int n = 0; n < 63; n++) begin
+      tris.push_back(triangle(point(100, 100, n), point(140, 100, n), point(100, 140, n)));
+    end
+    tris.push_back(triangle(point(-30, -30, 20), point(30, -30, 20), point(0, 30, 20)));
+    words = make_stream(tris, 0, 32'(range(0, 1000)));
+    ray = straight_ray(0, 0, 0, 32'h3d80_0000, 32'h0, FP32_INF);
+    result = lane_pass(ray, words);
+    if (!result[HIT_FLAG] || result[HIT_INDEX +: 6] != 6'd63 || result[HIT_T +: 32] != 32'h41a0_0000) begin
+      fail($sformatf("case long pass won by its last word is not set up as meant: model gives %h", result));
+    end
+    rays.push_back(ray);
+    lane_of.push_back(range(0, LANES - 1));
+    schedule_pass(words, rays, lane_of, 0);
+
+    tris = '{triangle(point(100, 100, 0), point(140, 100, 0), point(100, 140, 0))};
+    words = make_stream(tris, 0, 32'(range(0, 1000)));
+    ray = straight_ray(0, 0, -800, 32'h3d80_0000, 32'h0, FP32_INF);
+    rays = '{ray};
+    schedule_pass(words, rays, lane_of, 0);
+  endtask
+
   // Drivers
 
   task automatic drive_schedule();
@@ -612,6 +692,7 @@ module dmm_tile_tb;
       end
       "directed": begin
         directed_cases();
+        corner_cases();
       end
       "reset": begin
         for (int n = 0; n < 6; n++) begin
