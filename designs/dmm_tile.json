@@ -44,6 +44,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=back_to_back +seed=3",
+      "+test=wide_rays +seed=5",
       "+test=directed",
       "+test=reset +seed=4"
     ]

@@ -95,6 +95,9 @@ module dmm_tile_tb;
   int next_ray_id = 0;
   int hr_stall_percent = 25;
 
+  // Far origins and shears on multiples of 1/16, which make rounding ties
+  logic wide_rays = 1'b0;
+
   // Lane ray fields
 
   function automatic lane_ray_t make_lane_ray(int kx, int ky, int kz, int sx, int sy, int cx, int cy,
@@ -231,13 +234,22 @@ module dmm_tile_tb;
     logic [31:0] lz;
     logic [31:0] tmin;
     logic [31:0] tmax;
-    sx = range(-65536, 65536);
-    sy = range(-65536, 65536);
+    if (wide_rays && chance(30)) begin
+      sx = 4096 * range(-16, 16);
+      sy = 4096 * range(-16, 16);
+    end else begin
+      sx = range(-65536, 65536);
+      sy = range(-65536, 65536);
+    end
     cx = int'($rtoi(((p[kx] * 65536.0 - real'(sx) * p[kz]) / 8192.0)));
     cy = int'($rtoi(((p[ky] * 65536.0 - real'(sy) * p[kz]) / 8192.0)));
     cx += range(-2, 2);
     cy += range(-2, 2);
-    distance = real'(range(1, 4000)) / 4.0;
+    if (wide_rays && chance(40)) begin
+      distance = real'(range(1 << 12, 1 << 22));
+    end else begin
+      distance = real'(range(1, 4000)) / 4.0;
+    end
     oz = int'($rtoi((p[kz] + (toward_minus ? distance : -distance)) * 16.0));
     lz = random_fp(-12, 3, toward_minus);
     tmin = chance(80) ? 32'h0 : (chance(50) ? 32'hff80_0000 : random_fp(-8, 0, chance(30)));
@@ -679,6 +691,12 @@ module dmm_tile_tb;
         for (int n = 0; n < passes; n++) begin
           random_pass(range(0, 3), chance(80) ? (1 << LANES) - 1 : range(0, (1 << LANES) - 1),
                       chance(60) ? 0 : range(0, 80));
+        end
+      end
+      "wide_rays": begin
+        wide_rays = 1'b1;
+        for (int n = 0; n < 64; n++) begin
+          random_pass(range(0, 3), (1 << LANES) - 1, chance(70) ? 0 : range(0, 40));
         end
       end
       "back_to_back": begin
