@@ -33,12 +33,12 @@ set_load 4 [all_outputs]
 # Delays are shares of the period outside the tile, counted from the mean
 # clock arrival at the tile's registers. They are split so that the two hops
 # that cross a tile edge close in one cycle in flat timing:
-#   tile to tile: st_out leaves the stream register with 30% inside (its
+#   tile to tile: st_out leaves the stream register with 35% inside (its
 #   clock-to-output and the wire to the north edge), st_in reaches the stream
 #   register and the lanes' pass-start enables with 40% inside, and the
-#   remaining 30% (214 ps) covers the channel and the skew between tiles.
+#   remaining 25% (178 ps) covers the channel and the skew between tiles.
 #   spine to tile: the feeder and turn registers drive st_in under the same
-#   30% as st_out. The loader's ld_* cross most of the tile to the lane's
+#   35% as st_out. The loader's ld_* cross most of the tile to the lane's
 #   shadow register, so they get 55% inside and the spine 45%. Results and the
 #   synchronous reset are split evenly.
 source /opt/signoff/sdc.tcl
@@ -47,7 +47,7 @@ set outside [at_mean_arrival clk]
 # Stream
 set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports st_in*]
 set_input_delay {*}$outside -min 0 [get_ports st_in*]
-set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports st_out*]
+set_output_delay {*}$outside -max [expr {0.65 * $period}] [get_ports st_out*]
 set_output_delay {*}$outside -min 0 [get_ports st_out*]
 
 # Ray load

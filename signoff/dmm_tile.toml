@@ -31,7 +31,7 @@ input_pct = [0, 60]
 
 [[timing.port]]
 name = ["st_out*"]
-output_pct = [0, 70]
+output_pct = [0, 65]
 
 [[timing.port]]
 name = ["hr_ready", "rst_n", "scan_en", "scan_in"]

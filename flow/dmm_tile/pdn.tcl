@@ -12,10 +12,15 @@ define_pdn_grid -name tile -voltage_domains CORE -pins $reserved_layer
 add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
 
-# M5 straps
+# M5 straps, centred on the core
+set core_box [$block getCoreArea]
+set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
+set m5_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set m5_pitch [dict get $m5_strap pitch]
+set m5_count [expr {int(($core_width - $m5_pair) / $m5_pitch) + 1}]
+set m5_offset [expr {($core_width - ($m5_count - 1) * $m5_pitch - $m5_pair) / 2}]
 add_pdn_stripe -grid tile -layer M5 -width [dict get $m5_strap width] \
-  -spacing [dict get $m5_strap spacing] -pitch [dict get $m5_strap pitch] \
-  -offset [dict get $m5_strap offset]
+  -spacing [dict get $m5_strap spacing] -pitch $m5_pitch -offset [format %.3f $m5_offset]
 
 # M6 straps
 # One VDD and VSS pair halfway between each two reserved bands, so the pair

@@ -1,21 +1,23 @@
 # dmm_tile timing of one stage at one corner (STAGE, FLOW_CORNER), as
-# sign-off times it: one corner a session, extracted wires once routed
+# sign-off times it: one corner a session, the constraints read once the
+# wires are in, extracted wires once routed
 
 source flow/dmm_tile/setup.tcl
 source flow/common/setup.tcl
 
 set stage $::env(STAGE)
 read_db $build/$stage.odb
-if {$stage ne "place"} {
-  set ::clock_tree_built 1
-}
-read_sdc $sdc
 source $rc_script
 if {$stage eq "route"} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/${stage}_$corner.spef
   read_spef $build/${stage}_$corner.spef
-} else {
+}
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {$stage ne "route"} {
   estimate_parasitics -placement
 }
 
