@@ -21,7 +21,7 @@ TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TI
 .PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place top-clock
 all: tile top
 synth: tile-synth top-synth
-tile: tile-route views
+tile: tile-route views tile-gds
 top: top-place
 tile-synth: $(TILE)/synth/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
