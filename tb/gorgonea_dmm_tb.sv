@@ -610,13 +610,15 @@ module gorgonea_dmm_tb;
   int anchor [3][3];
   request_t twin = '0;
 
+  real cluster_extent_max = 6000.0;
+
   function automatic void new_cluster();
     real extent;
     for (int axis = 0; axis < 3; axis++) begin
       cluster_center[axis] = random_real(-500.0, 500.0);
     end
     cluster_radius = random_real(1.0, 2.0) * (2.0 ** range(-3, 6));
-    extent = random_real(40.0, 6000.0);
+    extent = random_real(40.0, cluster_extent_max);
     cluster_exponent = $rtoi($floor($ln(extent / cluster_radius) / $ln(2.0)));
     for (int axis = 0; axis < 3; axis++) begin
       cluster_offset[axis] = fp32(cluster_center[axis] + random_real(-0.2, 0.2) * cluster_radius);
@@ -1087,6 +1089,150 @@ module gorgonea_dmm_tb;
     for (int c = 0; c < 14; c++) begin
       traffic(range(1, 24), range(1, 5), 0, 3, 1, 16, 10, 6);
     end
+    drain(8000);
+    corner_traffic();
+  endtask
+
+  // The model's record for one ray named alone in a request
+  function automatic record_t model_result(ray_t ray, request_t req);
+    request_entry entry;
+    logic [41:0] address;
+    address = block_address(base_address, req[REQ_BLOCK +: 33]);
+    entry = new(req, address, l1_beat(address, 1'b0), l1_beat(address, 1'b1));
+    return entry.result(ray);
+  endfunction
+
+  // A ray along -y through the anchor triangle, its origin far up the y axis
+  function automatic ray_t ray_down_y(int id, logic [31:0] origin_y);
+    ray_t ray;
+    real weight[3];
+    real target;
+    ray = '0;
+    for (int k = 0; k < 3; k++) begin
+      weight[k] = random_real(0.2, 1.0);
+    end
+    for (int axis = 0; axis < 3; axis += 2) begin
+      target = (weight[0] * anchor[0][axis] + weight[1] * anchor[1][axis] + weight[2] * anchor[2][axis]) /
+               (weight[0] + weight[1] + weight[2]);
+      ray[RAY_ORIGIN + 32 * axis +: 32] = fp32(world_of(target, axis));
+    end
+    ray[RAY_ID +: 8] = 8'(id);
+    ray[RAY_ORIGIN + 32 +: 32] = origin_y;
+    ray[RAY_DIRECTION + 32 +: 32] = 32'hbf80_0000;
+    ray[RAY_TMIN +: 32] = 32'h0;
+    ray[RAY_TMAX +: 32] = FP32_INF;
+    ray[RAY_KX +: 2] = 2'd0;
+    ray[RAY_KY +: 2] = 2'd2;
+    ray[RAY_KZ +: 2] = 2'd1;
+    ray[RAY_SX +: 32] = 32'h0;
+    ray[RAY_SY +: 32] = 32'h0;
+    ray[RAY_SZ +: 32] = 32'hbf80_0000;
+    return ray;
+  endfunction
+
+  // Rare arithmetic, each case drawn until the model shows what it is about
+  task automatic corner_traffic();
+    int ids[$];
+    int id;
+    int hits;
+    ray_t rays[$];
+    ray_t ray;
+    request_t req;
+    record_t result;
+    logic found;
+
+    // a displaced vertex on a rounding tie: bias 1 and D0 = (1/2, 0, 0) put
+    // V0 half a unit along x, and V0x even keeps it there
+    found = 1'b0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      new_cluster();
+      ids.delete();
+      rays.delete();
+      for (int n = 0; n < 8; n++) begin
+        ids.push_back(n);
+        rays.push_back(new_ray(n, 1'b0));
+      end
+      req = request_for(ids, 0);
+      req[REQ_SCALE +: 16] = 16'h0;
+      req[REQ_BIAS +: 16] = 16'h1;
+      req[REQ_DIRECTION +: 144] = '0;
+      req[REQ_DIRECTION +: 16] = 16'd8192;
+      req[REQ_VERTEX] = 1'b0;
+      hits = 0;
+      foreach (rays[n]) begin
+        hits += int'(model_result(rays[n], req)[HIT_FLAG]);
+      end
+      found = hits >= 3;
+    end
+    if (!found) begin
+      fail("no triangle found for the displaced vertex tie");
+    end
+    ids.delete();
+    for (int n = 0; n < 8; n++) begin
+      allocate_id(id);
+      ids.push_back(id);
+      rays[n][RAY_ID +: 8] = 8'(id);
+      ray_queue.push_back(rays[n]);
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      req[REQ_RAY_ID + 8 * slot +: 8] = 8'(ids[slot]);
+    end
+    request_queue.push_back(req);
+    drain(5000);
+
+    // origins past 2^24 box units up the y axis, finite and infinite, which
+    // saturate the depth origin; the hit is the saturated one
+    for (int n = 0; n < 2; n++) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        new_cluster();
+        ray = ray_down_y(0, n == 0 ? fp32(world_of(random_real(1.05, 3.0) * 16777216.0, 1)) : 32'h7f80_0000);
+        ids = '{0};
+        req = request_for(ids, range(0, 3));
+        found = model_result(ray, req)[HIT_FLAG];
+      end
+      if (!found) begin
+        fail("no triangle found under the far origin");
+      end
+      allocate_id(id);
+      ray[RAY_ID +: 8] = 8'(id);
+      req[REQ_RAY_ID +: 8] = 8'(id);
+      ray_queue.push_back(ray);
+      request_queue.push_back(req);
+    end
+    drain(5000);
+
+    // a huge depth scale overflows t on tile 0, where the same ray with its
+    // own scale hits
+    found = 1'b0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      new_cluster();
+      ray = new_ray(0, 1'b0);
+      ray[RAY_TMIN +: 32] = 32'h0;
+      ray[RAY_TMAX +: 32] = FP32_INF;
+      ids = '{0};
+      req = request_for(ids, range(0, 3));
+      result = model_result(ray, req);
+      ray[RAY_SZ + 23 +: 8] = 8'hfe;
+      found = cluster_exponent > -5 && result[HIT_FLAG] && !model_result(ray, req)[HIT_FLAG];
+    end
+    if (!found) begin
+      fail("no ray found whose t overflows");
+    end
+    allocate_id(id);
+    ray[RAY_ID +: 8] = 8'(id);
+    req[REQ_RAY_ID +: 8] = 8'(id);
+    ray_queue.push_back(ray);
+    request_queue.push_back(req);
+    drain(5000);
+
+    // triangles wider than 2^14 box units, so that sheared Y reaches its
+    // high Booth digits
+    cluster_extent_max = 30000.0;
+    for (int c = 0; c < 4; c++) begin
+      traffic(16, 2, 0, 1, 16, 16, 0, 0);
+    end
+    cluster_extent_max = 6000.0;
   endtask
 
   // East port held not ready for long stretches
