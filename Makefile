@@ -193,3 +193,6 @@ model:
 
 clean:
 	rm -rf $(TILE) $(TOP) $(SIZING)
+
+# Own checks outside sign-off
+include scripts/checks.mk
