@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at SS
+with 5% derate and 20 ps setup uncertainty, hold at FF; "placed" figures use
+ideal clocks and the placement's wire estimate. Overflow counts global-route
+edges over capacity. The commit is the one the run was built from; the
+records beside this table give the paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cells / area
+     - Record
+   * - First synthesis, one lane
+     - 968dca2 (parent)
+     - tile
+     - synthesis
+     - -200 (estimate)
+     - -65.9
+     - 
+     - 
+     - 
+     - 48,860 / 7,528 um2
+     - DR-10 in the design review table
+   * - First synthesis, two lanes
+     - 968dca2 (parent)
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 99,078 / 15,055 um2
+     - DR-10 in the design review table
+   * - Top placement A
+     - c3a0eb7
+     - top
+     - placement
+     - -162.8
+     - -133.8
+     - 
+     - 19
+     - 
+     - spine 48% at floorplan
+     - Top placement, first runs
+   * - Top placement B
+     - c3a0eb7
+     - top
+     - placement
+     - -136.7
+     - -127.7
+     - 
+     - 35
+     - 
+     - spine 61.9% at floorplan
+     - Top placement, first runs
+   * - Top placement C
+     - c3a0eb7
+     - top
+     - placement
+     - -332.3
+     - -421.1
+     - 
+     - 17 (0 at the column ends)
+     - 
+     - 73,538 cells
+     - Top placement, first runs
+   * - Tile route, first
+     - 8b33cfc
+     - tile
+     - detailed route
+     - -26.7
+     - -0.62
+     - 13.3
+     - 
+     - 0
+     - 79% utilization
+     - Tile layout
+   * - Tile route
+     - 7b251ca
+     - tile
+     - detailed route, GDS
+     - 4.9
+     - 0
+     - 7.0
+     - 
+     - 0
+     - 62,241 placed cells, 75% utilization
+     - Tile layout
+   * - Top placement, clean clone
+     - 657a0ec
+     - top
+     - placement
+     - -141.5
+     - -104.2
+     - 
+     - 39 (0 at the column ends)
+     - 
+     - 75,394 cells synthesized
+     - Top placement, second run
