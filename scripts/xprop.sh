@@ -50,8 +50,9 @@ done
 command -v "${command[0]}" > /dev/null || fail "the simulator (${command[0]}) is not installed"
 
 # Run
-timeout "$limit" "${command[@]}" > "$log" 2>&1
-status=$?
+# The log is cut at 20 MB: one stuck run once printed 58 GB and filled the disk.
+timeout "$limit" "${command[@]}" 2>&1 | head -c 20000000 > "$log"
+status=${PIPESTATUS[0]}
 [ $status -eq 124 ] && fail "no result within $limit s ($log)"
 passed=$(grep -m1 '^XPROP PASS' "$log")
 if [ $status -eq 0 ] && [ -n "$passed" ]; then
