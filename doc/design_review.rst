@@ -12,7 +12,8 @@ SR-4.
 
 Each row gives the failing case, its severity, the fix as the specification and
 the interface now have it, and the test or run that covers it. A testbench test
-is named by its ``+test`` name. Model runs are those of the Gorgonea-DMM model
+is named by its ``+test`` name; "passing" means it passed in the sign-off
+command's bench check at commit ba17b26. Model runs are those of the Gorgonea-DMM model
 checking page.
 
 .. list-table::
@@ -32,7 +33,8 @@ checking page.
      - Each lane rounds t to FP32 before its depth test and keeps the least
        (t, index) (specification, Lane arithmetic).
      - Tile testbench ``+test=directed`` (two depths that round to one t, t
-       equal to tmax and one step over it). Top testbench: not yet run.
+       equal to tmax and one step over it), passing. Top testbench ``mixed``
+       (ties broken by base ID), passing.
    * - DR-2
      - Ray 37 finishes with a hit at t = 2.0. Its ID is reused and the new
        ray's only hit is at t = 5.0, but the compare reads the old record and
@@ -43,8 +45,9 @@ checking page.
        record leaves. An invalid record, also from the bypass, compares as a
        miss (specification, Hit order and commit).
      - Commit model (switch ``NO_RECORD_VALID`` fails on a reused ID). Top
-       testbench, ID reuse with a farther hit and after a mid-traffic core
-       reset: not yet run. Gate-level runs from random starts: not yet run.
+       testbench ``reuse``, ``ray_late`` and ``core_reset`` (ID reuse with a
+       farther hit or a miss, also after a mid-traffic core reset), passing.
+       Gate-level runs from random starts: not yet run.
    * - DR-3
      - A new ray waits for the intake SRAM while a request naming it is
        accepted, gets its beats and is loaded before the ray is written. A
@@ -53,8 +56,8 @@ checking page.
      - A stored bit per ray. A request is started only when all its rays are
        stored (specification, Data flow; interface, Where requests meet).
      - North model (a pass waits for its rays; ray write timing left out).
-       Top testbench, request ahead of its ray and ID reuse while the loader
-       is busy: not yet run.
+       Top testbench ``ray_late`` (request ahead of its ray, then 20 IDs
+       reused at once with zero-latency returns), passing.
    * - DR-4
      - Credits taken at hand-off are held for at least 130 cycles, so a pool
        of 32 allows one 64-cycle batch per 65 cycles or more.
@@ -65,7 +68,8 @@ checking page.
        (specification, Data flow and Hit order and commit).
      - Commit model (east port held not ready for any number of cycles,
        results never wait). Tile testbench ``+test=back_to_back``. Top
-       testbench workload (``l3_batch_cycles``): not yet run.
+       testbench ``workload`` (``l3_batch_cycles`` 128 at one lane, so 128
+       lane-cycles) and ``east_stall``, passing.
    * - DR-5
      - A read on tag 0 is outstanding when the core is reset. After the reset
        a new request takes tag 0 and accepts the old read's beat, so it
@@ -76,8 +80,9 @@ checking page.
        logged, and L1 is reset with the core (interface, Displacement read
        and return).
      - North model (switches ``L1_KEEPS_READS_OVER_RESET`` and
-       ``L1_LATE_COPIES`` fail). Top testbench, duplicated beat, beat for an
-       idle tag and core reset in mid-traffic: not yet run.
+       ``L1_LATE_COPIES`` fail). Top testbench ``errors`` (a beat repeated
+       before and after its twin, a beat for an idle tag) and ``core_reset``
+       (a stale beat after the reset is dropped and counted), passing.
    * - DR-6
      - A request names ray 9 in slots 3 and 11 with last set. The count goes
        to 1, the first result frees the ray, the second wraps the count, and
@@ -85,8 +90,9 @@ checking page.
      - serious
      - A repeated ray ID is counted once, in its first slot, and logged as
        ``duplicate_ray`` (interface, Request).
-     - North model (switch ``DUPLICATE_KEEPS_LANE`` fails). Top testbench:
-       not yet run.
+     - North model (switch ``DUPLICATE_KEEPS_LANE`` fails). Top testbench
+       ``errors`` (one record, ``duplicate_ray`` logged, the ID then reused),
+       passing.
    * - DR-7
      - A write to a core register during a core reset is acknowledged and
        lost, and a read whose acknowledge is cleared by the core reset
@@ -95,8 +101,9 @@ checking page.
      - The core end of the crossing is reset from ``cfg_rst_n``, holds
        acknowledge and data until the request falls, and waits while the core
        is in reset. CFG_STATUS shows the core's reset (interface, Resets).
-     - Top testbench, each reset alone in mid-access and an access in the
-       first cycle after each reset: not yet run.
+     - Top testbench ``core_reset``, ``cfg_reset`` and ``reg_in_reset``
+       (each reset alone in mid-access, an access in the first cycle after
+       each, an access held through a core reset), passing.
    * - DR-8
      - A 95 um spine less its SRAMs leaves 5,883 um2, and its flops and
        logic need 65% of it before hold buffers.
@@ -109,8 +116,9 @@ checking page.
        adder takes about 800 ps in RVT.
      - serious
      - Every multiplier takes two cycles, about 14 lane stages.
-     - Top placement, first runs: SLVT 18.7%, WNS -332 ps (run C) on paths
-       outside the lanes. Placed tile timing: not yet run.
+     - Tile layout: the routed tile meets 714 ps at SS (+4.9 ps) with 20.8%
+       SLVT. Top placement, second run: -141.5 ps on spine paths, not met
+       yet.
    * - DR-10
      - The lane's partial products alone need 12,000 to 15,000 cells, so a
        two-lane tile is 52,000 to 64,000 cells, not 38,000.
@@ -145,12 +153,13 @@ checking page.
        result unit, which takes 26 cycles a result, got two lanes' results
        every few cycles and lost them.
      - serious
-     - Pass starts are at least 64 cycles apart and the credit pool is gone,
-       so a tile produces at most ``LANES_PER_TILE`` results per 64 cycles
-       (specification, Data flow).
-     - Tile testbench ``+test=back_to_back`` (levels 0 to 2 at the pass
-       spacing, hit-return port ready half the time). Top testbench: not yet
-       run.
+     - Pass starts are at least 64 cycles apart and the credit pool is gone.
+       A lane can still end two passes back to back, so each lane has two
+       holding registers in front of the result unit, and an assertion
+       shows that none is overwritten (specification, Data flow).
+     - Tile testbench ``+test=back_to_back`` (passes back to back with no
+       gap, hit-return port ready half the time), passing. Top testbench
+       ``short_batches`` (60 two-ray level-0 requests back to back), passing.
    * - SR-2
      - Traversal sends a request for ray 9 without last, then finds no further
        triangle for it. Ray 9's count reaches zero with no last flag, so the
@@ -159,16 +168,17 @@ checking page.
      - The flush request: no triangle, counted against its rays like any
        request, no read and no stream, one miss for each named ray
        (interface, Request).
-     - North model (flush requests with and without last). Top testbench:
-       not yet run.
+     - North model (flush requests with and without last). Top testbench
+       ``flush``, passing.
    * - SR-3
      - A request names ray 9 in slots 3 and 11 with last only in slot 11.
        Dropping slot 11 drops the flag, and ray 9 is never returned.
      - serious
      - The last flags of all slots of a repeated ray go into its first slot
        (interface, Request).
-     - North model (switch ``DUPLICATE_DROPS_LAST`` fails). Top testbench:
-       not yet run.
+     - North model (switch ``DUPLICATE_DROPS_LAST`` fails). Top testbench
+       ``errors`` (ray in slots 3 and 11, last only in 11, returns once),
+       passing.
    * - SR-4
      - A North read carries a 42-bit block address, but no unit made one and
        the request had 33 bits left, not 42.
@@ -176,5 +186,5 @@ checking page.
      - The request carries a 33-bit block index, and the address is
        BASE_HI:BASE_LO plus the index modulo 2^42 (interface, Request and
        Register port).
-     - Top testbench, nonzero BASE with a sum that carries past bit 32: not
-       yet run.
+     - Top testbench ``reg_in_reset`` (BASE written, addresses wrap modulo
+       2^42) and every run's check of each read's address, passing.
