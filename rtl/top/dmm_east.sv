@@ -3,9 +3,11 @@
 // A finished ray sets its bit in a 256-bit map. Each bank moves its lowest
 // finished row into a candidate register, and a candidate is read from its
 // bank's register file in a cycle when that bank has no result to compare.
-// The read returns a cycle later and goes into a two-entry output queue, a
-// miss record being sent when the record is not valid. When a record leaves,
-// the ray is released so that its state is cleared and its ID is free.
+// The read returns a cycle later into a spare register or straight into the
+// output register, a miss record being sent when the record is not valid.
+// The output register loads only while it is empty, so e_hit_ready reaches
+// two flops and leaves a cycle between records. The ray is released a cycle
+// after its record leaves, which clears its state and frees its ID.
 module dmm_east
   import dmm_pkg::*;
 (
@@ -164,9 +166,12 @@ module dmm_east
     returned[HIT_RAY_ID +: 8] = {flight_row, flight_bank};
   end
 
-  // Output queue
-  // The reset's port copy gates valid, because the queue flops clear only at
-  // the first edge of the reset and the copy has a short tree.
+  // Output register and spare
+  // The output register loads from the spare or the return only while it is
+  // empty, so its 128 enables come from a flop. A taken record leaves an
+  // empty cycle behind it, which the read rate never needs. The reset's port
+  // copy gates valid, because these flops clear only at the first edge of the
+  // reset and the copy has a short tree.
   assign e_hit_valid = head_valid && port_rst_n;
   assign pop = e_hit_valid && e_hit_ready;
 
@@ -175,32 +180,44 @@ module dmm_east
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (pop || !head_valid) begin
+      if (!head_valid) begin
         head_valid <= spare_valid || flight_valid;
         spare_valid <= spare_valid && flight_valid;
-      end else if (flight_valid) begin
-        spare_valid <= 1'b1;
+      end else begin
+        head_valid <= !pop;
+        spare_valid <= spare_valid || flight_valid;
       end
     end
   end
 
-  // A return is written into the spare whenever the head is full, which
-  // keeps e_hit_ready off the spare's enable. It is only marked valid when
-  // it stays there.
   always_ff @(posedge clk) begin
-    if (pop || !head_valid) begin
+    if (!head_valid) begin
       head_data <= spare_valid ? spare_data : returned;
     end
-    if (flight_valid && head_valid) begin
+    if (flight_valid && (head_valid || spare_valid)) begin
       spare_data <= returned;
     end
   end
 
   assign e_hit_data = head_data;
 
-  // Release of the ray that leaves
-  assign release_valid = pop;
-  assign release_id = head_data[HIT_RAY_ID +: 8];
+  // Release, a cycle after the record leaves
+  // The release is registered to keep e_hit_ready off the 256-way decodes of
+  // the stored and last_seen bits. A ray with the same ID is still taken as
+  // new from the edge its record leaves: the ray intake applies the release
+  // to the stored bit it has looked up, and a request reads last_seen no
+  // earlier than three cycles after it is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_id <= head_data[HIT_RAY_ID +: 8];
+  end
 
   // A ray between finish and release gets no further result and no second finish
   always_comb begin
@@ -219,6 +236,9 @@ module dmm_east
     if (spare_valid) begin
       waiting[spare_data[HIT_RAY_ID]][spare_data[HIT_RAY_ID + 1 +: 7]] = 1'b1;
     end
+    if (release_valid) begin
+      waiting[release_id[0]][release_id[7:1]] = 1'b1;
+    end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_check
@@ -227,6 +247,12 @@ module dmm_east
         no_result_after_finish: assert (!(result_valid[b] && waiting[b][result_row[b]]));
         single_finish: assert (!(finish_valid[b] && waiting[finish_id[b][0]][finish_id[b][7:1]]));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      spare_free: assert (!(flight_valid && head_valid && spare_valid));
     end
   end
 
