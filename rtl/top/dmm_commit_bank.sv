@@ -1,13 +1,13 @@
 // One commit bank: nearest-hit records of the 128 rays whose ID bit 0 matches
 //
 // A result from the collector reads its ray's row and record-valid bit in the
-// first cycle. In the second cycle its key is compared at once with the
-// stored key and with both keys of the previous result; when the previous
-// result was for the same ray, the compare against that result's outcome is
-// taken instead (bypass). The compare alone drives the register-file write
-// enable, with the incoming record as write data, so no record select follows
-// it. The east unit borrows the read port in cycles without a result, and
-// that read clears the ray's record-valid bit.
+// first cycle. In the second cycle its key is compared with the stored key;
+// when the previous result was for the same ray, a compare made a cycle
+// earlier against that result's outcome is taken instead (bypass). The
+// compare alone drives the register-file write enable, with the incoming
+// record as write data, so no record select follows it. The east unit
+// borrows the read port in cycles without a result, and that read clears the
+// ray's record-valid bit.
 module dmm_commit_bank
   import dmm_pkg::*;
 (
@@ -49,8 +49,9 @@ module dmm_commit_bank
   logic               port_enable;
   logic               result_row_valid;
   logic               read_row_valid;
-  logic               port_record_valid;
+  logic               east_record_valid;
   logic [HIT_W-1:0]   folded_record;
+  logic [KEY_W-1:0]   next_key;
 
   logic               compare_valid;
   logic               compare_same;
@@ -62,8 +63,6 @@ module dmm_commit_bank
   logic [KEY_W-1:0]   file_key;
   logic [KEY_W-1:0]   stored_key;
   logic               nearer_than_file;
-  logic               nearer_than_incoming;
-  logic               nearer_than_stored;
   logic               nearer;
   logic               stored_valid;
   logic [KEY_W-1:0]   incoming_key;
@@ -74,6 +73,10 @@ module dmm_commit_bank
   logic [KEY_W-1:0]   last_incoming_key;
   logic [KEY_W-1:0]   last_stored_key;
   logic               last_stored_valid;
+  logic               next_nearer_incoming;
+  logic               next_nearer_stored;
+  logic               bypass_nearer_incoming;
+  logic               bypass_nearer_stored;
 
   // Read port
   assign result_row = result_data[HIT_RAY_ID + 1 +: 7];
@@ -82,11 +85,11 @@ module dmm_commit_bank
 
   // A winner's valid bit is written a cycle after its compare, which keeps
   // the compare off 128 flop enables. A read of that row in that cycle takes
-  // the bit from the last-result registers instead. Both rows are looked up
-  // before the select to keep the mux off result_valid.
+  // the bit from the last-result registers instead. The result's row and the
+  // east read's row are looked up and registered apart, so that neither
+  // waits for result_valid.
   assign result_row_valid = record_valid[result_row] | (last_win && last_row == result_row);
   assign read_row_valid = record_valid[read_row] | (last_win && last_row == read_row);
-  assign port_record_valid = result_valid ? result_row_valid : read_row_valid;
 
   // Records are held and stored with t already folded, which keeps the fold
   // off the compare. East reads unfold it.
@@ -98,7 +101,8 @@ module dmm_commit_bank
   always_ff @(posedge clk) begin
     compare_record <= folded_record;
     compare_row <= port_row;
-    compare_record_valid <= port_record_valid;
+    compare_record_valid <= result_row_valid;
+    east_record_valid <= read_row_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -135,14 +139,14 @@ module dmm_commit_bank
   );
 
   // Compare and replace
-  // The incoming key is compared with all three candidates at once, and
-  // the bypass picks one compare result, so that no key mux sits between
-  // the register-file read and the compare.
+  // Only the compare with the register-file row is made in this cycle. The
+  // bypass compares, of this result with both keys of the previous one, were
+  // made when this result entered and the previous one was compared, and
+  // last_win picks one of the two flops. A key mux on last_win would put a
+  // 70-bit select in the loop.
   assign incoming_key = key_of(compare_record[HIT_T +: KEY_W]);
   assign file_key = key_of(stored_record[HIT_T +: KEY_W]);
   assign nearer_than_file = incoming_key < file_key;
-  assign nearer_than_incoming = incoming_key < last_incoming_key;
-  assign nearer_than_stored = incoming_key < last_stored_key;
 
   always_comb begin
     if (!compare_same) begin
@@ -150,14 +154,25 @@ module dmm_commit_bank
       stored_valid = compare_record_valid;
       stored_key = file_key;
     end else if (last_win) begin
-      nearer = nearer_than_incoming;
+      nearer = bypass_nearer_incoming;
       stored_valid = 1'b1;
       stored_key = last_incoming_key;
     end else begin
-      nearer = nearer_than_stored;
+      nearer = bypass_nearer_stored;
       stored_valid = last_stored_valid;
       stored_key = last_stored_key;
     end
+  end
+
+  // Bypass compares of the entering result, used when it follows a result
+  // for the same ray
+  assign next_key = key_of(folded_record[HIT_T +: KEY_W]);
+  assign next_nearer_incoming = next_key < incoming_key;
+  assign next_nearer_stored = next_key < stored_key;
+
+  always_ff @(posedge clk) begin
+    bypass_nearer_incoming <= next_nearer_incoming;
+    bypass_nearer_stored <= next_nearer_stored;
   end
 
   assign win = compare_valid && compare_record[HIT_FLAG] && (!stored_valid || nearer);
@@ -200,7 +215,7 @@ module dmm_commit_bank
     read_data[HIT_T +: 32] = unorder_t(stored_record[HIT_T +: 32]);
   end
 
-  assign read_record_valid = compare_record_valid;
+  assign read_record_valid = east_record_valid;
 
   // Pending count
   assign decrement_valid = compare_valid;
