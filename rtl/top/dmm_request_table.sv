@@ -5,10 +5,10 @@
 // that each ray is counted once against its pending count and last flag. The
 // walk merges a repeated ray ID into its first slot and drops slots whose ray
 // has already seen its last request, in three stages: the slot's ray ID, then
-// its compare with every slot and the ray's last flag, then the count. The
-// request and the mask of counted slots are then written at the tag into
-// three 64x256 SRAMs. Because the
-// scheduler retires requests in acceptance order, the free list is a ring.
+// its compare with every slot and the ray's group of 16 last flags, then the
+// ray's own flag and the count. The request and the mask of counted slots
+// are then written at the tag into three 64x256 SRAMs. Because the scheduler
+// retires requests in acceptance order, the free list is a ring.
 module dmm_request_table
   import dmm_pkg::*;
 (
@@ -90,6 +90,7 @@ module dmm_request_table
   logic [7:0]              check_id;
   logic                    check_repeat;
   logic                    check_last;
+  logic [15:0]             check_group;
   logic                    check_finished;
   logic                    check_count;
 
@@ -100,8 +101,12 @@ module dmm_request_table
   logic [RAYS-1:0]         increment_hit;
   logic [RAYS-1:0]         decrement_hit;
   logic [RAYS-1:0]         release_hit;
-  logic [RAYS-1:0]         will_finish;
+  logic [RAYS-1:0][6:0]    pending_next;
+  logic [RAYS-1:0]         last_seen_next;
+  logic [RAYS-1:0]         closing;
+  logic [1:0][7:0]         closing_id;
   logic [1:0]              bank_finish;
+  logic                    full_next;
 
   logic [ROW_W-1:0]        row;
 
@@ -128,6 +133,9 @@ module dmm_request_table
   assign walk_done = held && !walk_more && !pick_valid && !check_valid && !count_valid;
   assign store = walk_done && issued && !row_read_valid;
   assign held_next = held_count + {6'd0, pushed} - {6'd0, free_valid};
+
+  // held_next reaching 64, with free_valid at the last gate
+  assign full_next = (held_count == 7'd64 && pushed == free_valid) || (held_count == 7'd63 && pushed && !free_valid);
 
   always_ff @(posedge clk) begin
     if (ready_hold) begin
@@ -165,7 +173,7 @@ module dmm_request_table
         slot <= slot + 5'd1;
       end
       held_count <= held_next;
-      ready_hold <= accept && !push && (held || pushed ? store : 1'b1) && held_next != 7'd64;
+      ready_hold <= accept && !push && (held || pushed ? store : 1'b1) && !full_next;
     end
   end
 
@@ -186,16 +194,17 @@ module dmm_request_table
     pick_id <= slot_id[slot_index];
   end
 
-  // Walk, second stage: repeats within the request, and rays already finished.
-  // A ray's last_seen bit is read a stage ahead of its count. In between only
-  // the count of an earlier slot of this request can set a last_seen bit, and
+  // Walk, second stage: repeats within the request, and the group of 16
+  // last_seen bits that holds the ray's own, which the third stage picks.
+  // The group is read a stage ahead of the ray's count. In between only the
+  // count of an earlier slot of this request can set a last_seen bit, and
   // that slot names another ray or makes this slot a repeat.
   always_ff @(posedge clk) begin
     check_slot <= pick_slot;
     check_id <= pick_id;
     check_repeat <= |(slot_match & slot_before);
     check_last <= |(slot_match & slot_last);
-    check_finished <= last_seen[pick_id];
+    check_group <= last_seen[16*pick_id[7:4] +: 16];
   end
 
   always_ff @(posedge clk) begin
@@ -209,6 +218,7 @@ module dmm_request_table
   end
 
   // Walk, third stage: count
+  assign check_finished = check_group[check_id[3:0]];
   assign check_count = check_valid && !check_repeat && !check_finished;
 
   always_ff @(posedge clk) begin
@@ -237,18 +247,30 @@ module dmm_request_table
   assign error_ray_id = check_id;
 
   // Pending counts and last flags
+  // closing marks a ray whose last flag is seen and whose count is one, so
+  // that a bank's decrement finishes its ray by one lookup at its ID. A ray
+  // finishes unless the same edge counts it up again.
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
       increment_hit[r] = count_valid && count_id == r[7:0];
       decrement_hit[r] = decrement_valid[r % 2] && decrement_id[r % 2] == r[7:0];
       release_hit[r] = release_valid && release_id == r[7:0];
-      will_finish[r] = decrement_hit[r] && !increment_hit[r] && last_seen[r] && pending[r] == 7'd1;
+      pending_next[r] = pending[r];
+      if (increment_hit[r] && !decrement_hit[r]) begin
+        pending_next[r] = pending[r] + 7'd1;
+      end else if (decrement_hit[r] && !increment_hit[r]) begin
+        pending_next[r] = pending[r] - 7'd1;
+      end
+      last_seen_next[r] = last_seen[r];
+      if (increment_hit[r] && count_last) begin
+        last_seen_next[r] = 1'b1;
+      end else if (release_hit[r]) begin
+        last_seen_next[r] = 1'b0;
+      end
     end
     for (int b = 0; b < 2; b++) begin
-      bank_finish[b] = 1'b0;
-      for (int r = b; r < RAYS; r += 2) begin
-        bank_finish[b] = bank_finish[b] | will_finish[r];
-      end
+      closing_id[b] = {decrement_id[b][7:1], 1'(b)};
+      bank_finish[b] = decrement_valid[b] && closing[closing_id[b]] && !(count_valid && count_id == closing_id[b]);
     end
   end
 
@@ -256,18 +278,12 @@ module dmm_request_table
     if (!rst_n) begin
       pending <= '0;
       last_seen <= '0;
+      closing <= '0;
     end else begin
+      pending <= pending_next;
+      last_seen <= last_seen_next;
       for (int r = 0; r < RAYS; r++) begin
-        if (increment_hit[r] && !decrement_hit[r]) begin
-          pending[r] <= pending[r] + 7'd1;
-        end else if (decrement_hit[r] && !increment_hit[r]) begin
-          pending[r] <= pending[r] - 7'd1;
-        end
-        if (increment_hit[r] && count_last) begin
-          last_seen[r] <= 1'b1;
-        end else if (release_hit[r]) begin
-          last_seen[r] <= 1'b0;
-        end
+        closing[r] <= last_seen_next[r] && pending_next[r] == 7'd1;
       end
     end
   end
