@@ -1,12 +1,13 @@
 // Scheduler: starts accepted requests one at a time, in acceptance order
 //
 // The oldest request's ray IDs and counted-slot mask are read from the
-// request table and turned through a ring, one slot per cycle, until every
-// counted ray is stored. A normal request then waits for both displacement
-// beats and hands each pass with a counted slot to the feeder and the ray
-// loader, at least 64 cycles after the previous pass. A flush request turns
-// the ring again and sends one miss per counted ray into the collector. The
-// tag is freed once the last pass or miss has left.
+// request table into a ring. The stored bits of its rays are looked up in
+// laps of 16 slots, one slot per cycle through a three-stage lookup, until a
+// lap finds every counted ray stored. A normal request then waits for both
+// displacement beats and hands each pass with a counted slot to the feeder
+// and the ray loader, at least 64 cycles after the previous pass. A flush
+// request turns the ring and sends one miss per counted ray into the
+// collector. The tag is freed once the last pass or miss has left.
 module dmm_scheduler
   import dmm_pkg::*;
 (
@@ -73,8 +74,21 @@ module dmm_scheduler
   logic [6:0]             since_pass;
 
   logic                   advance;
-  logic                   head_stored;
   logic                   head_beats;
+
+  logic                   probing;
+  logic                   probe_valid;
+  logic                   probe_counted;
+  logic                   probe_end;
+  logic [7:0]             probe_id;
+  logic                   group_valid;
+  logic                   group_counted;
+  logic                   group_end;
+  logic [3:0]             group_low;
+  logic [15:0]            group_bits;
+  logic                   missing;
+  logic                   found_missing;
+  logic                   lap_end;
   logic                   retire;
   logic [PASSES-1:0]      pass_needed;
   logic                   more_passes;
@@ -103,30 +117,37 @@ module dmm_scheduler
   assign row_read_valid = (state == IDLE && queued != 7'd0) || start;
   assign row_read_tag = head;
 
-  // Ring walks for the stored check and the flush misses
-  always_comb begin
-    advance = 1'b0;
-    if (state == CHECK) begin
-      advance = !ring_counted[0] || head_stored;
-    end else if (state == FLUSH) begin
-      advance = !ring_counted[0] || flush_ready;
-    end
-  end
+  // Ring walk for the flush misses
+  assign advance = state == FLUSH && (!ring_counted[0] || flush_ready);
 
-  // The stored bit of the ring's head is looked up a cycle ahead, which keeps
-  // the 256-way select off the ring's enables. A counted ray stays stored
-  // until this request is done, so a bit found set cannot go stale.
+  // Stored check in laps: the slot's ray ID, then the group of 16 stored
+  // bits that holds its own, then the bit. A counted ray stays stored until
+  // this request is done, so a bit found set cannot go stale, and a lap that
+  // finds one clear is simply run again.
   always_ff @(posedge clk) begin
-    if (state != CHECK) begin
-      head_stored <= 1'b0;
-    end else if (advance) begin
-      head_stored <= stored[ring_id[1]];
+    probe_id <= ring_id[step];
+    probe_counted <= ring_counted[step];
+    probe_end <= step == 4'd15;
+    group_bits <= stored[16*probe_id[7:4] +: 16];
+    group_low <= probe_id[3:0];
+    group_counted <= probe_counted;
+    group_end <= probe_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+      group_valid <= 1'b0;
     end else begin
-      head_stored <= stored[ring_id[0]];
+      probe_valid <= probing;
+      group_valid <= probe_valid;
     end
   end
 
-  // The head's beats are looked up a cycle ahead as well. The head holds
+  assign found_missing = group_valid && group_counted && !group_bits[group_low];
+  assign lap_end = group_valid && group_end;
+
+  // The head's beats are looked up a cycle ahead. The head holds
   // its tag from IDLE on, so the bit is current by the time BEATS reads it.
   always_ff @(posedge clk) begin
     head_beats <= beats_done[head];
@@ -159,6 +180,8 @@ module dmm_scheduler
       head <= '0;
       queued <= '0;
       step <= '0;
+      probing <= 1'b0;
+      missing <= 1'b0;
       pass <= 1'b0;
       since_pass <= 7'(BATCH_SPACING);
     end else begin
@@ -166,8 +189,18 @@ module dmm_scheduler
       if (retire) begin
         head <= head + 6'd1;
       end
-      if (advance) begin
+      if (advance || probing) begin
         step <= step + 4'd1;
+      end
+      if (state == LOAD || (lap_end && (missing || found_missing))) begin
+        probing <= 1'b1;
+      end else if (step == 4'd15) begin
+        probing <= 1'b0;
+      end
+      if (state == LOAD || lap_end) begin
+        missing <= 1'b0;
+      end else if (found_missing) begin
+        missing <= 1'b1;
       end
       if (start) begin
         since_pass <= 7'd1;
@@ -185,7 +218,7 @@ module dmm_scheduler
           state <= CHECK;
         end
         CHECK: begin
-          if (advance && step == 4'd15) begin
+          if (lap_end && !missing && !found_missing) begin
             state <= flush ? FLUSH : BEATS;
           end
         end
@@ -255,6 +288,7 @@ module dmm_scheduler
       queue_no_overflow: assert (!accepted_valid || queued != 7'd64 || retire);
       queue_no_underflow: assert (!retire || queued != 7'd0);
       start_spacing: assert (!start || since_pass >= 7'(BATCH_SPACING));
+      probes_in_check: assert (!probing || state == CHECK);
     end
   end
 
