@@ -3,8 +3,9 @@
 // Every source has a one-entry holding register, and each commit bank takes
 // one held result per cycle from the sources whose ray ID bit 0 selects it.
 // An age matrix serves a bank's results in arrival order. Results that
-// arrived in the same cycle are taken round robin. The chosen result is
-// registered and is the bank's compare input in the next cycle.
+// arrived in the same cycle are taken round robin. The grant is registered,
+// the granted record is selected in the next cycle while its holding
+// register still has it, and that register is the bank's compare input.
 module dmm_collector
   import dmm_pkg::*;
 (
@@ -40,13 +41,18 @@ module dmm_collector
   logic [1:0][SOURCES-1:0]         grant;
   logic [1:0][SOURCES-1:0]         turn_mask;
   logic [1:0][SOURCES-1:0]         turn_mask_next;
+  logic [1:0][SOURCES-1:0]         request_next;
+  logic [SOURCES-1:0]              ready;
+  logic [1:0][SOURCES-1:0]         chosen;
   logic [1:0][HIT_W-1:0]           selected;
 
   // Intake handshakes
-  // A held result is kept as a request to its bank.
+  // A held result is kept as a request to its bank. The readies are flops
+  // that hold the inverse of the next held bits, so that neither the reset
+  // tree nor the arbiter reaches the tiles' pins.
   assign held = request[0] | request[1];
-  assign hr_ready = ~held[TILES-1:0] & {TILES{rst_n}};
-  assign flush_ready = ~held[FLUSH] & rst_n;
+  assign hr_ready = ready[TILES-1:0];
+  assign flush_ready = ready[FLUSH];
   assign load = {flush_valid & flush_ready, hr_valid & hr_ready};
 
   always_ff @(posedge clk) begin
@@ -105,12 +111,13 @@ module dmm_collector
 
   assign granted = grant[0] | grant[1];
 
-  // Result mux
+  // Result mux, a cycle after the grant. A granted source loads again at
+  // the earliest on the edge that takes its record into result_data.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       selected[b] = '0;
       for (int s = 0; s < SOURCES; s++) begin
-        selected[b] = selected[b] | ({HIT_W{grant[b][s]}} & source_record[s]);
+        selected[b] = selected[b] | ({HIT_W{chosen[b][s]}} & source_record[s]);
       end
     end
   end
@@ -124,16 +131,23 @@ module dmm_collector
   // Holding state and arrival order
   // A newly loaded source is younger than every source that stays held, and
   // sources loaded on the same edge are left unordered.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      request_next[b] = (request[b] & ~grant[b]) | (load & (b[0] ? load_bank : ~load_bank));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= '0;
       older <= '0;
       turn_mask <= '0;
+      ready <= '0;
+      chosen <= '0;
       result_valid <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        request[b] <= (request[b] & ~grant[b]) | (load & (b[0] ? load_bank : ~load_bank));
-      end
+      request <= request_next;
+      ready <= ~(request_next[0] | request_next[1]);
       for (int i = 0; i < SOURCES; i++) begin
         for (int j = 0; j < SOURCES; j++) begin
           if (load[j]) begin
@@ -144,7 +158,8 @@ module dmm_collector
         end
       end
       turn_mask <= turn_mask_next;
-      result_valid <= {|grant[1], |grant[0]};
+      chosen <= grant;
+      result_valid <= {|chosen[1], |chosen[0]};
     end
   end
 
@@ -167,6 +182,7 @@ module dmm_collector
     always_ff @(posedge clk) begin
       if (rst_n) begin
         collector_overflow: assert (!held[s] || wait_cycles[s] < 4'(SOURCES));
+        ready_when_free: assert (!(ready[s] && held[s]));
       end
     end
   end
