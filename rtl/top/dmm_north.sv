@@ -2,10 +2,11 @@
 //
 // Each request's read leaves through a one-entry output register with the
 // address BASE + block index, and marks its tag outstanding with no beat in.
-// A returned beat is registered, then written into the beat's 64x256 SRAM at
-// the tag when its tag is outstanding and that beat has not arrived yet.
-// Every other beat is dropped and logged. The scheduler reads both beats of a
-// tag in any cycle in which no return is being written.
+// A returned beat is registered and checked: when its tag is outstanding and
+// that beat has not arrived yet, it moves into a write register and is
+// written into the beat's 64x256 SRAM at the tag from there. Every other beat
+// is dropped and logged. The scheduler reads both beats of a tag in any cycle
+// in which no beat is being written.
 module dmm_north
   import dmm_pkg::*;
 (
@@ -52,6 +53,10 @@ module dmm_north
   logic [255:0]         return_data;
   logic                 expected;
   logic [1:0]           write;
+  logic [1:0]           write_valid;
+  logic [5:0]           write_tag;
+  logic [255:0]         write_data;
+  logic                 writing;
   logic                 issue;
   logic                 buffer_read;
   logic [1:0][255:0]    beat_data;
@@ -131,18 +136,36 @@ module dmm_north
     end
   end
 
+  // Write register
+  // The SRAMs' enables and address come from flops, because the tag's
+  // select of expected and the SRAMs' setup do not fit one cycle together.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_tag <= return_tag;
+    write_data <= return_data;
+  end
+
+  assign writing = |write_valid;
+
   // Displacement buffer, one SRAM per beat. A read waits while a beat is in
-  // the return register, so the address follows return_valid alone.
-  assign buffer_read_ready = !return_valid && rst_n;
+  // the write register, so the address follows that register alone.
+  assign buffer_read_ready = !writing && rst_n;
   assign buffer_read = buffer_read_valid && buffer_read_ready;
 
   for (genvar b = 0; b < 2; b++) begin : g_beat
     dmm_sram_64x256 u_sram (
       .clk   (clk),
-      .en    (write[b] || buffer_read),
-      .we    (write[b]),
-      .addr  (return_valid ? return_tag : buffer_read_tag),
-      .wdata (return_data),
+      .en    (write_valid[b] || buffer_read),
+      .we    (write_valid[b]),
+      .addr  (writing ? write_tag : buffer_read_tag),
+      .wdata (write_data),
       .rdata (beat_data[b])
     );
   end
@@ -153,7 +176,7 @@ module dmm_north
   always_ff @(posedge clk) begin
     if (rst_n) begin
       read_tag_not_outstanding: assert (!issue || !outstanding[issue_tag]);
-      read_not_during_write: assert (!(buffer_read && |write));
+      read_not_during_write: assert (!(buffer_read && writing));
     end
   end
 
