@@ -114,8 +114,8 @@ module gorgonea_dmm
   logic [6:0]                         since_go;
   logic                               pass_loaded;
   logic [TILES-1:0]                   ld_valid;
-  logic                               ld_lane;
-  logic [LOAD_W-1:0]                  ld_data;
+  logic [1:0]                         ld_lane;
+  logic [1:0][LOAD_W-1:0]             ld_data;
   logic [TILES-1:0][STREAM_W-1:0]     stream;
   logic [STREAM_W-1:0]                stream_turned;
 
@@ -372,8 +372,8 @@ module gorgonea_dmm
     .st_in    (stream[0]),
     .st_out   (stream[1]),
     .ld_valid (ld_valid[0]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[0]),
+    .ld_data  (ld_data[0]),
     .hr_valid (hr_valid[0]),
     .hr_ready (hr_ready[0]),
     .hr_data  (hr_data[0]),
@@ -388,8 +388,8 @@ module gorgonea_dmm
     .st_in    (stream[1]),
     .st_out   (stream[2]),
     .ld_valid (ld_valid[1]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[0]),
+    .ld_data  (ld_data[0]),
     .hr_valid (hr_valid[1]),
     .hr_ready (hr_ready[1]),
     .hr_data  (hr_data[1]),
@@ -404,8 +404,8 @@ module gorgonea_dmm
     .st_in    (stream[2]),
     .st_out   (stream[3]),
     .ld_valid (ld_valid[2]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[0]),
+    .ld_data  (ld_data[0]),
     .hr_valid (hr_valid[2]),
     .hr_ready (hr_ready[2]),
     .hr_data  (hr_data[2]),
@@ -420,8 +420,8 @@ module gorgonea_dmm
     .st_in    (stream[3]),
     .st_out   (stream[4]),
     .ld_valid (ld_valid[3]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[0]),
+    .ld_data  (ld_data[0]),
     .hr_valid (hr_valid[3]),
     .hr_ready (hr_ready[3]),
     .hr_data  (hr_data[3]),
@@ -443,8 +443,8 @@ module gorgonea_dmm
     .st_in    (stream_turned),
     .st_out   (stream[5]),
     .ld_valid (ld_valid[4]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[1]),
+    .ld_data  (ld_data[1]),
     .hr_valid (hr_valid[4]),
     .hr_ready (hr_ready[4]),
     .hr_data  (hr_data[4]),
@@ -459,8 +459,8 @@ module gorgonea_dmm
     .st_in    (stream[5]),
     .st_out   (stream[6]),
     .ld_valid (ld_valid[5]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[1]),
+    .ld_data  (ld_data[1]),
     .hr_valid (hr_valid[5]),
     .hr_ready (hr_ready[5]),
     .hr_data  (hr_data[5]),
@@ -475,8 +475,8 @@ module gorgonea_dmm
     .st_in    (stream[6]),
     .st_out   (stream[7]),
     .ld_valid (ld_valid[6]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[1]),
+    .ld_data  (ld_data[1]),
     .hr_valid (hr_valid[6]),
     .hr_ready (hr_ready[6]),
     .hr_data  (hr_data[6]),
@@ -491,8 +491,8 @@ module gorgonea_dmm
     .st_in    (stream[7]),
     .st_out   (stream_end),
     .ld_valid (ld_valid[7]),
-    .ld_lane  (ld_lane),
-    .ld_data  (ld_data),
+    .ld_lane  (ld_lane[1]),
+    .ld_data  (ld_data[1]),
     .hr_valid (hr_valid[7]),
     .hr_ready (hr_ready[7]),
     .hr_data  (hr_data[7]),

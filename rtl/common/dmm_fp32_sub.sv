@@ -1,13 +1,13 @@
-// FP32 subtraction a - b, round to nearest even, in three stages
+// FP32 subtraction a - b, round to nearest even, in four stages
 //
 // Denormal inputs are read as zero and a denormal result becomes zero of its
-// sign. Stage 1 orders the operands by exponent and forms the exact
-// difference for the near case, an effective subtraction with exponents at
-// most one apart. Stage 2 aligns the smaller operand with guard, round and
-// sticky bits, and normalizes the near difference, which needs no rounding.
-// Stage 3 adds the aligned operands and rounds by picking the sum or the sum
-// plus one, or takes the near result. A NaN result is the quiet NaN
-// 0x7fc00000.
+// sign. Stage 1 registers the operands with their exponent differences.
+// Stage 2 orders the operands by exponent and forms the exact difference for
+// the near case, an effective subtraction with exponents at most one apart.
+// Stage 3 aligns the smaller operand with guard, round and sticky bits, and
+// normalizes the near difference, which needs no rounding. Stage 4 adds the
+// aligned operands and rounds by picking the sum or the sum plus one, or
+// takes the near result. A NaN result is the quiet NaN 0x7fc00000.
 module dmm_fp32_sub (
   input  logic        clk,
   input  logic [31:0] a,
@@ -33,6 +33,19 @@ module dmm_fp32_sub (
     end
   endfunction
 
+  // Stage 1: exponent differences beside the operands
+  logic [31:0] s1_a;
+  logic [31:0] s1_b;
+  logic [8:0]  s1_a_less_b;
+  logic [7:0]  s1_b_less_a;
+
+  always_ff @(posedge clk) begin
+    s1_a <= a;
+    s1_b <= b;
+    s1_a_less_b <= {1'b0, a[30:23]} - {1'b0, b[30:23]};
+    s1_b_less_a <= b[30:23] - a[30:23];
+  end
+
   // Unpack, with b negated
   logic        a_sign;
   logic        b_sign;
@@ -43,12 +56,12 @@ module dmm_fp32_sub (
   logic        a_special;
   logic        b_special;
 
-  assign a_sign = a[31];
-  assign b_sign = ~b[31];
-  assign a_exp = a[30:23];
-  assign b_exp = b[30:23];
-  assign a_mant = a_exp == 8'd0 ? 24'd0 : {1'b1, a[22:0]};
-  assign b_mant = b_exp == 8'd0 ? 24'd0 : {1'b1, b[22:0]};
+  assign a_sign = s1_a[31];
+  assign b_sign = ~s1_b[31];
+  assign a_exp = s1_a[30:23];
+  assign b_exp = s1_b[30:23];
+  assign a_mant = a_exp == 8'd0 ? 24'd0 : {1'b1, s1_a[22:0]};
+  assign b_mant = b_exp == 8'd0 ? 24'd0 : {1'b1, s1_b[22:0]};
   assign a_special = a_exp == 8'hff;
   assign b_special = b_exp == 8'hff;
 
@@ -64,8 +77,8 @@ module dmm_fp32_sub (
   logic        big_sign;
   logic        subtract;
 
-  assign a_less_b = {1'b0, a_exp} - {1'b0, b_exp};
-  assign b_less_a = b_exp - a_exp;
+  assign a_less_b = s1_a_less_b;
+  assign b_less_a = s1_b_less_a;
   assign a_first = ~a_less_b[8];
   assign gap = a_first ? a_less_b[7:0] : b_less_a;
   assign big_exp = a_first ? a_exp : b_exp;
@@ -121,39 +134,39 @@ module dmm_fp32_sub (
   logic        infinite;
   logic        inf_sign;
 
-  assign nan = (a_special & a[22:0] != 23'd0) | (b_special & b[22:0] != 23'd0) | (a_special & b_special & subtract);
+  assign nan = (a_special & s1_a[22:0] != 23'd0) | (b_special & s1_b[22:0] != 23'd0) | (a_special & b_special & subtract);
   assign infinite = a_special | b_special;
   assign inf_sign = a_special ? a_sign : b_sign;
 
-  // Stage 1 register
-  logic [7:0]  s1_exp;
-  logic [23:0] s1_mant;
-  logic [23:0] s1_small_mant;
-  logic [4:0]  s1_small_zeros;
-  logic [4:0]  s1_align_shift;
-  logic        s1_sign;
-  logic        s1_subtract;
-  logic [23:0] s1_near_diff;
-  logic        s1_near_sign;
-  logic        s1_near;
-  logic        s1_nan;
-  logic        s1_infinite;
-  logic        s1_inf_sign;
+  // Stage 2 register
+  logic [7:0]  s2_exp;
+  logic [23:0] s2_mant;
+  logic [23:0] s2_small_mant;
+  logic [4:0]  s2_small_zeros;
+  logic [4:0]  s2_align_shift;
+  logic        s2_sign;
+  logic        s2_subtract;
+  logic [23:0] s2_near_diff;
+  logic        s2_near_sign;
+  logic        s2_near;
+  logic        s2_nan;
+  logic        s2_infinite;
+  logic        s2_inf_sign;
 
   always_ff @(posedge clk) begin
-    s1_exp <= big_exp;
-    s1_mant <= big_mant;
-    s1_small_mant <= small_mant;
-    s1_small_zeros <= small_zeros;
-    s1_align_shift <= align_shift;
-    s1_sign <= big_sign;
-    s1_subtract <= subtract;
-    s1_near_diff <= near_diff;
-    s1_near_sign <= near_sign;
-    s1_near <= near;
-    s1_nan <= nan;
-    s1_infinite <= infinite;
-    s1_inf_sign <= inf_sign;
+    s2_exp <= big_exp;
+    s2_mant <= big_mant;
+    s2_small_mant <= small_mant;
+    s2_small_zeros <= small_zeros;
+    s2_align_shift <= align_shift;
+    s2_sign <= big_sign;
+    s2_subtract <= subtract;
+    s2_near_diff <= near_diff;
+    s2_near_sign <= near_sign;
+    s2_near <= near;
+    s2_nan <= nan;
+    s2_infinite <= infinite;
+    s2_inf_sign <= inf_sign;
   end
 
   // Align the smaller operand: 24 bits, then guard and round by shifting;
@@ -163,9 +176,9 @@ module dmm_fp32_sub (
   logic [23:0] addend;
   logic [2:0]  low;
 
-  assign upper = {s1_small_mant, 2'b00} >> s1_align_shift;
-  assign sticky = {1'b0, s1_align_shift} >= {1'b0, s1_small_zeros} + 6'd3;
-  assign addend = s1_subtract ? ~upper[25:2] : upper[25:2];
+  assign upper = {s2_small_mant, 2'b00} >> s2_align_shift;
+  assign sticky = {1'b0, s2_align_shift} >= {1'b0, s2_small_zeros} + 6'd3;
+  assign addend = s2_subtract ? ~upper[25:2] : upper[25:2];
   assign low = {upper[1:0], sticky};
 
   // Near case: normalize, no rounding
@@ -175,83 +188,96 @@ module dmm_fp32_sub (
   logic        near_under;
   logic [31:0] near_result;
 
-  assign lead = leading_zeros(s1_near_diff);
-  assign near_frac = 23'(s1_near_diff << lead);
-  assign near_exp = s1_exp - 8'd1 - {3'd0, lead};
-  assign near_under = {4'd0, lead} + 9'd1 >= {1'b0, s1_exp};
+  assign lead = leading_zeros(s2_near_diff);
+  assign near_frac = 23'(s2_near_diff << lead);
+  assign near_exp = s2_exp - 8'd1 - {3'd0, lead};
+  assign near_under = {4'd0, lead} + 9'd1 >= {1'b0, s2_exp};
 
   always_comb begin
     if (lead == 5'd24) begin
       near_result = 32'd0;
     end else if (near_under) begin
-      near_result = {s1_near_sign, 31'd0};
+      near_result = {s2_near_sign, 31'd0};
     end else begin
-      near_result = {s1_near_sign, near_exp, near_frac};
+      near_result = {s2_near_sign, near_exp, near_frac};
     end
   end
 
-  // Stage 2 register
-  logic [7:0]  s2_exp;
-  logic [23:0] s2_mant;
-  logic [23:0] s2_addend;
-  logic [2:0]  s2_low;
-  logic        s2_sign;
-  logic        s2_subtract;
-  logic [31:0] s2_near_result;
-  logic        s2_near;
-  logic        s2_nan;
-  logic        s2_infinite;
-  logic        s2_inf_sign;
+  // Borrow of the guard bits and the rounding bits that follow from them
+  logic        low_nonzero;
+  logic        carry_in;
+  logic [2:0]  low_neg;
+  logic        up_sub_left;
+  logic        lift_sub_left;
+
+  assign low_nonzero = |low;
+  assign carry_in = s2_subtract & ~low_nonzero;
+  assign low_neg = 3'd0 - low;
+  assign up_sub_left = low_neg[1] & (low_neg[0] | low_neg[2]);
+  assign lift_sub_left = low_neg[2] & up_sub_left;
+
+  // Stage 3 register
+  logic [7:0]  s3_exp;
+  logic [23:0] s3_mant;
+  logic [23:0] s3_addend;
+  logic [2:0]  s3_low;
+  logic        s3_low_nonzero;
+  logic        s3_carry_in;
+  logic [2:0]  s3_low_neg;
+  logic        s3_up_sub_left;
+  logic        s3_lift_sub_left;
+  logic        s3_sign;
+  logic        s3_subtract;
+  logic [31:0] s3_near_result;
+  logic        s3_near;
+  logic        s3_nan;
+  logic        s3_infinite;
+  logic        s3_inf_sign;
 
   always_ff @(posedge clk) begin
-    s2_exp <= s1_exp;
-    s2_mant <= s1_mant;
-    s2_addend <= addend;
-    s2_low <= low;
-    s2_sign <= s1_sign;
-    s2_subtract <= s1_subtract;
-    s2_near_result <= near_result;
-    s2_near <= s1_near;
-    s2_nan <= s1_nan;
-    s2_infinite <= s1_infinite;
-    s2_inf_sign <= s1_inf_sign;
+    s3_exp <= s2_exp;
+    s3_mant <= s2_mant;
+    s3_addend <= addend;
+    s3_low <= low;
+    s3_low_nonzero <= low_nonzero;
+    s3_carry_in <= carry_in;
+    s3_low_neg <= low_neg;
+    s3_up_sub_left <= up_sub_left;
+    s3_lift_sub_left <= lift_sub_left;
+    s3_sign <= s2_sign;
+    s3_subtract <= s2_subtract;
+    s3_near_result <= near_result;
+    s3_near <= s2_near;
+    s3_nan <= s2_nan;
+    s3_infinite <= s2_infinite;
+    s3_inf_sign <= s2_inf_sign;
   end
 
   // Far case: sum and sum plus one; for a subtraction the addend is
   // inverted and the borrow of the guard bits comes in as a missing carry
-  logic        low_nonzero;
-  logic        carry_in;
-  logic [2:0]  low_neg;
   logic [24:0] sum0;
   logic [25:0] sum1;
 
-  assign low_nonzero = |s2_low;
-  assign carry_in = s2_subtract & ~low_nonzero;
-  assign low_neg = 3'd0 - s2_low;
-  assign sum0 = {1'b0, s2_mant} + {1'b0, s2_addend} + {24'd0, carry_in};
-  assign sum1 = {2'b00, s2_mant} + {2'b00, s2_addend} + {24'd0, carry_in, ~carry_in};
+  assign sum0 = {1'b0, s3_mant} + {1'b0, s3_addend} + {24'd0, s3_carry_in};
+  assign sum1 = {2'b00, s3_mant} + {2'b00, s3_addend} + {24'd0, s3_carry_in, ~s3_carry_in};
 
   // Far case: round each normalization candidate, then pick by the sum's top bits
   logic        up_add;
   logic        up_add_carry;
   logic        up_sub;
-  logic        up_sub_left;
-  logic        lift_sub_left;
   logic [22:0] frac_add;
   logic [22:0] frac_add_carry;
   logic [22:0] frac_sub;
   logic [22:0] frac_sub_left;
 
-  assign up_add = s2_low[2] & (s2_low[1] | s2_low[0] | sum0[0]);
-  assign up_add_carry = sum0[0] & (low_nonzero | sum0[1]);
-  assign up_sub = low_neg[2] & (low_neg[1] | low_neg[0] | sum0[0]);
-  assign up_sub_left = low_neg[1] & (low_neg[0] | low_neg[2]);
-  assign lift_sub_left = low_neg[2] & up_sub_left;
+  assign up_add = s3_low[2] & (s3_low[1] | s3_low[0] | sum0[0]);
+  assign up_add_carry = sum0[0] & (s3_low_nonzero | sum0[1]);
+  assign up_sub = s3_low_neg[2] & (s3_low_neg[1] | s3_low_neg[0] | sum0[0]);
 
   assign frac_add = up_add ? sum1[22:0] : sum0[22:0];
   assign frac_add_carry = up_add_carry ? sum1[23:1] : sum0[23:1];
   assign frac_sub = up_sub ? sum1[22:0] : sum0[22:0];
-  assign frac_sub_left = lift_sub_left ? {sum1[21:0], 1'b0} : {sum0[21:0], low_neg[2] | up_sub_left};
+  assign frac_sub_left = s3_lift_sub_left ? {sum1[21:0], 1'b0} : {sum0[21:0], s3_low_neg[2] | s3_up_sub_left};
 
   // Far case: exponent is big_exp - 1 + shift + carry. The four candidates
   // are formed and classed beside the sum, and the pick comes last.
@@ -261,7 +287,7 @@ module dmm_fp32_sub (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      far_exps[k] = {2'b00, s2_exp} + 10'(k) - 10'd1;
+      far_exps[k] = {2'b00, s3_exp} + 10'(k) - 10'd1;
       far_zero[k] = far_exps[k] == 10'd0;
       far_huge[k] = far_exps[k] >= 10'd255;
     end
@@ -274,11 +300,11 @@ module dmm_fp32_sub (
   logic [31:0] far_result;
 
   always_comb begin
-    if (!s2_subtract && !sum0[24]) begin
+    if (!s3_subtract && !sum0[24]) begin
       far_shift = 2'd1;
       far_carry = up_add & sum1[24];
       far_frac = frac_add;
-    end else if (!s2_subtract) begin
+    end else if (!s3_subtract) begin
       far_shift = 2'd2;
       far_carry = up_add_carry & sum1[25];
       far_frac = frac_add_carry;
@@ -288,7 +314,7 @@ module dmm_fp32_sub (
       far_frac = frac_sub;
     end else begin
       far_shift = 2'd0;
-      far_carry = lift_sub_left & sum1[23];
+      far_carry = s3_lift_sub_left & sum1[23];
       far_frac = frac_sub_left;
     end
   end
@@ -303,22 +329,22 @@ module dmm_fp32_sub (
       default: far_pick = 2'd3;
     endcase
     if (far_zero[far_pick]) begin
-      far_result = {s2_sign, 31'd0};
+      far_result = {s3_sign, 31'd0};
     end else if (far_huge[far_pick]) begin
-      far_result = {s2_sign, 8'hff, 23'd0};
+      far_result = {s3_sign, 8'hff, 23'd0};
     end else begin
-      far_result = {s2_sign, far_exps[far_pick][7:0], far_frac};
+      far_result = {s3_sign, far_exps[far_pick][7:0], far_frac};
     end
   end
 
-  // Stage 3 register
+  // Stage 4 register
   always_ff @(posedge clk) begin
-    if (s2_nan) begin
+    if (s3_nan) begin
       difference <= 32'h7fc0_0000;
-    end else if (s2_infinite) begin
-      difference <= {s2_inf_sign, 8'hff, 23'd0};
-    end else if (s2_near) begin
-      difference <= s2_near_result;
+    end else if (s3_infinite) begin
+      difference <= {s3_inf_sign, 8'hff, 23'd0};
+    end else if (s3_near) begin
+      difference <= s3_near_result;
     end else begin
       difference <= far_result;
     end

@@ -1,9 +1,10 @@
 // FP32 to signed fixed point: round(value x 2^shift) to nearest even, saturated to WIDTH bits
 //
-// Stage 1 shifts the significand right by the distance from its lsb to the
-// result's lsb and keeps guard and sticky; stage 2 rounds and applies the
-// sign in one add. A denormal or a NaN converts to zero and an infinity
-// saturates.
+// Stage 1 finds the right shift from the significand's lsb to the result's
+// and the significand's trailing zeros. Stage 2 shifts, keeps the guard bit
+// and takes sticky from the trailing zeros, so that it does not wait for the
+// shifter. Stage 3 rounds and applies the sign in one add. A denormal or a
+// NaN converts to zero and an infinity saturates.
 module dmm_fp32_to_fixed #(
   parameter int WIDTH = 29
 ) (
@@ -19,6 +20,15 @@ module dmm_fp32_to_fixed #(
   localparam int SPREAD = 2 * FIELD + 1;
   localparam logic signed [11:0] FIRST_OVERFLOW = 12'(HEAD + 24 - WIDTH);
 
+  function automatic logic [4:0] trailing_zeros(input logic [23:0] bits);
+    trailing_zeros = 5'd24;
+    for (int k = 23; k >= 0; k--) begin
+      if (bits[k]) begin
+        trailing_zeros = 5'(k);
+      end
+    end
+  endfunction
+
   logic                sign;
   logic [7:0]          exp;
   logic                normal;
@@ -27,11 +37,6 @@ module dmm_fp32_to_fixed #(
   logic signed [11:0]  distance;
   logic                overflow;
   logic [5:0]          right;
-  logic [SPREAD-1:0]   spread;
-  logic [WIDTH-2:0]    kept;
-  logic                guard;
-  logic                sticky;
-  logic                round_up;
 
   assign sign = value[31];
   assign exp = value[30:23];
@@ -52,23 +57,47 @@ module dmm_fp32_to_fixed #(
     end
   end
 
-  assign spread = {mant, {(SPREAD - 24){1'b0}}} >> right;
-  assign kept = (WIDTH - 1)'(spread >> (FIELD + 1));
-  assign guard = spread[FIELD];
-  assign sticky = |spread[FIELD-1:0];
-  assign round_up = guard & (sticky | kept[0]);
-
   // Stage 1 register
   logic               s1_sign;
   logic               s1_overflow;
-  logic [WIDTH-2:0]   s1_kept;
-  logic               s1_round_up;
+  logic [23:0]        s1_mant;
+  logic [5:0]         s1_right;
+  logic [4:0]         s1_zeros;
 
   always_ff @(posedge clk) begin
     s1_sign <= sign;
     s1_overflow <= overflow;
-    s1_kept <= kept;
-    s1_round_up <= round_up;
+    s1_mant <= mant;
+    s1_right <= right;
+    s1_zeros <= trailing_zeros(mant);
+  end
+
+  // Shift, guard and sticky. Significand bit i lands below the guard bit
+  // when i + HEAD + 1 < right, so sticky is set when the trailing zeros are
+  // fewer than that.
+  logic [SPREAD-1:0]  spread;
+  logic [WIDTH-2:0]   kept;
+  logic               guard;
+  logic               sticky;
+  logic               round_up;
+
+  assign spread = {s1_mant, {(SPREAD - 24){1'b0}}} >> s1_right;
+  assign kept = (WIDTH - 1)'(spread >> (FIELD + 1));
+  assign guard = spread[FIELD];
+  assign sticky = {2'b00, s1_zeros} + 7'(HEAD + 1) < {1'b0, s1_right};
+  assign round_up = guard & (sticky | kept[0]);
+
+  // Stage 2 register
+  logic               s2_sign;
+  logic               s2_overflow;
+  logic [WIDTH-2:0]   s2_kept;
+  logic               s2_round_up;
+
+  always_ff @(posedge clk) begin
+    s2_sign <= s1_sign;
+    s2_overflow <= s1_overflow;
+    s2_kept <= kept;
+    s2_round_up <= round_up;
   end
 
   // Round and negate in one add: -(k + r) = ~k + ~r
@@ -76,9 +105,9 @@ module dmm_fp32_to_fixed #(
   logic             high_limit;
   logic             low_limit;
 
-  assign signed_sum = ({1'b0, s1_kept} ^ {WIDTH{s1_sign}}) + {{(WIDTH - 1){1'b0}}, s1_round_up ^ s1_sign};
-  assign high_limit = ~s1_sign & (s1_overflow | (s1_round_up & &s1_kept));
-  assign low_limit = s1_sign & s1_overflow;
+  assign signed_sum = ({1'b0, s2_kept} ^ {WIDTH{s2_sign}}) + {{(WIDTH - 1){1'b0}}, s2_round_up ^ s2_sign};
+  assign high_limit = ~s2_sign & (s2_overflow | (s2_round_up & &s2_kept));
+  assign low_limit = s2_sign & s2_overflow;
 
   always_ff @(posedge clk) begin
     if (high_limit) begin

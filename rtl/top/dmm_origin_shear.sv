@@ -57,15 +57,19 @@ module dmm_origin_shear (
     s2_rows <= add3(second[0], second[1], axis_row);
   end
 
-  // Stage 3: sum, tie to even and saturation
+  // Stage 3: sum, and whether it was a tie
   logic [46:0] total;
   logic [29:0] rounded;
   logic        tie;
 
   assign total = s2_rows[0] + s2_rows[1];
-  assign rounded = total[46:17];
-  assign tie = total[16:0] == 17'd0;
 
+  always_ff @(posedge clk) begin
+    rounded <= total[46:17];
+    tie <= total[16:0] == 17'd0;
+  end
+
+  // Stage 4: tie to even and saturation
   always_ff @(posedge clk) begin
     if (!rounded[29] && rounded[28:20] != 9'd0) begin
       sheared <= 21'h0f_ffff;

@@ -2,12 +2,13 @@
 //
 // For each pass the loader reads the pass's rays from the ray intake, one per
 // granted cycle, moves each into the base triangle's box frame, converts it to
-// the lane format and drives it on the tiles' load bus eleven cycles after the
-// read. Reads for a pass begin only after the previous pass's first word has
-// left the feeder, so with that latency its loads reach the tiles more than
-// ten cycles after that word and no shadow register is overwritten before its
-// ray has been copied. The pass is reported loaded once its last word is out,
-// until its own first word leaves the feeder.
+// the lane format and drives it on the tiles' load bus fifteen cycles after
+// the read. The bus has one register for each tile column. Reads for a pass
+// begin only after the previous pass's first word has left the feeder, so
+// with that latency its loads reach the tiles 17 cycles after that word and
+// no shadow register is overwritten before its ray has been copied. The pass
+// is reported loaded once its last word is out, until its own first word
+// leaves the feeder.
 module dmm_ray_loader
   import dmm_pkg::*;
 #(
@@ -37,19 +38,20 @@ module dmm_ray_loader
   input  logic [RAY_W-1:0]             rd_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Load bus to the tiles
+  // Load bus to the tiles, one register for each column of four
   output logic [TILES-1:0]             ld_valid,
-  output logic                         ld_lane,
-  output logic [LOAD_W-1:0]            ld_data
+  output logic [1:0]                   ld_lane,
+  output logic [1:0][LOAD_W-1:0]       ld_data
 );
 
   localparam int PASS_SLOTS = TILES * LANES;
   localparam int SLOT_W = LANES > 1 ? 4 : 3;
-  // Stages of the box-frame origin, the fixed origin, the picked axes and the load bus
-  localparam int BOXED = 3;
-  localparam int FIXED = BOXED + 2;
+  // Stages of the box-frame origin, the fixed origin, the picked axes and the
+  // lane ray; the column registers of the load bus follow LAST
+  localparam int BOXED = 4;
+  localparam int FIXED = BOXED + 3;
   localparam int PICKED = FIXED + 1;
-  localparam int LAST = PICKED + 3;
+  localparam int LAST = PICKED + 4;
 
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
@@ -79,6 +81,7 @@ module dmm_ray_loader
   logic [7:0]                  read_id;
   logic                        accept;
   logic                        fetch;
+  logic [PASS_SLOTS-1:0]       pending_next;
   logic                        next_found;
   logic [SLOT_W-1:0]           next_slot;
   logic                        pipe_busy;
@@ -99,26 +102,28 @@ module dmm_ray_loader
     depth_shift <= -10'sd4 - {{2{exponent[7]}}, exponent};
   end
 
-  // Next slot to read
-  always_comb begin
-    next_found = 1'b0;
-    next_slot = '0;
-    for (int k = PASS_SLOTS - 1; k >= 0; k--) begin
-      if (pending[k]) begin
-        next_found = 1'b1;
-        next_slot = SLOT_W'(k);
-      end
-    end
-  end
-
+  // Next slot to read, found from the pending bits' next state and
+  // registered, so that the read's ID select starts from flops
   assign accept = read_valid & rd_grant;
   assign fetch = (state == HOLD && !pass_loaded) || (state == READ && (!read_valid || rd_grant));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    pending_next = pending;
     if (pass_valid && pass_ready) begin
-      pending <= pass_slot_valid;
+      pending_next = pass_slot_valid;
     end else if (fetch && next_found) begin
-      pending[next_slot] <= 1'b0;
+      pending_next[next_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending <= pending_next;
+    next_found <= |pending_next;
+    next_slot <= '0;
+    for (int k = PASS_SLOTS - 1; k >= 0; k--) begin
+      if (pending_next[k]) begin
+        next_slot <= SLOT_W'(k);
+      end
     end
   end
 
@@ -172,10 +177,13 @@ module dmm_ray_loader
   assign rd_valid = read_valid;
   assign rd_id = read_id;
 
-  // Stage valids: granted read, capture, then stages 1 to LAST (the load bus)
+  // Stage valids: granted read, capture, then stages 1 to LAST and the
+  // column registers
   logic              granted;
   logic [SLOT_W-1:0] granted_slot;
   logic [LAST-1:0]   valid;
+  logic [TILES-1:0]  out_valid;
+  logic              out_lane;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +199,7 @@ module dmm_ray_loader
     granted_slot <= read_slot;
   end
 
-  assign pipe_busy = granted | (|valid);
+  assign pipe_busy = granted | (|valid) | (|out_valid);
 
   // Capture the ray, then carry the fields that need no arithmetic
   side_t             side [LAST];
@@ -232,7 +240,7 @@ module dmm_ray_loader
     end
   end
 
-  // Stages 1 to 3: box-frame origin difference; stages 1 and 2: shear
+  // Stages 1 to 4: box-frame origin difference; stages 1 to 3: shear
   // constants to Q1.16
   logic [2:0][31:0]         box;
   logic signed [17:0]       sx;
@@ -265,7 +273,7 @@ module dmm_ray_loader
     .fixed (sy)
   );
 
-  // Stages 4 and 5: origin to Q24.4, the box exponent folded into the shift
+  // Stages 5 to 7: origin to Q24.4, the box exponent folded into the shift
   logic [2:0][28:0] fixed_origin;
 
   for (genvar a = 0; a < 3; a++) begin : g_fixed
@@ -279,19 +287,19 @@ module dmm_ray_loader
     );
   end
 
-  logic [17:0] sx_delay [3:LAST-1];
-  logic [17:0] sy_delay [3:LAST-1];
+  logic [17:0] sx_delay [4:LAST-1];
+  logic [17:0] sy_delay [4:LAST-1];
 
   always_ff @(posedge clk) begin
-    sx_delay[3] <= sx;
-    sy_delay[3] <= sy;
-    for (int k = 4; k < LAST; k++) begin
+    sx_delay[4] <= sx;
+    sy_delay[4] <= sy;
+    for (int k = 5; k < LAST; k++) begin
       sx_delay[k] <= sx_delay[k-1];
       sy_delay[k] <= sy_delay[k-1];
     end
   end
 
-  // Stage 6: axis permutation, code 3 reads as x
+  // Stage 8: axis permutation, code 3 reads as x
   logic [28:0] along_x;
   logic [28:0] along_y;
   logic [28:0] oz [PICKED:LAST-1];
@@ -313,7 +321,7 @@ module dmm_ray_loader
     end
   end
 
-  // Stage 6: Booth digits of the shear constants
+  // Stage 8: Booth digits of the shear constants
   logic [1:0][8:0] shear_one;
   logic [1:0][8:0] shear_two;
   logic [1:0][8:0] shear_negate;
@@ -345,7 +353,7 @@ module dmm_ray_loader
     digit_negate <= shear_negate;
   end
 
-  // Stages 7 to 9: sheared origin
+  // Stages 9 to 12: sheared origin
   logic signed [20:0] cx;
   logic signed [20:0] cy;
 
@@ -369,7 +377,7 @@ module dmm_ray_loader
     .sheared      (cy)
   );
 
-  // Stage 9: load bus register
+  // Stage 12: lane ray register
   logic [7:0]  out_id;
   logic [5:0]  out_axes;
   logic [31:0] out_tmin;
@@ -378,6 +386,7 @@ module dmm_ray_loader
   logic [17:0] out_sx;
   logic [17:0] out_sy;
   logic [28:0] out_oz;
+  logic [LOAD_W-1:0] lane_ray;
 
   always_ff @(posedge clk) begin
     out_id <= side[LAST-1].id;
@@ -393,28 +402,45 @@ module dmm_ray_loader
   // Valid and lane are 0 between loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ld_valid <= '0;
-      ld_lane <= 1'b0;
+      out_valid <= '0;
+      out_lane <= 1'b0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
-        ld_valid[t] <= valid[LAST-1] && side[LAST-1].slot[2:0] == 3'(t);
+        out_valid[t] <= valid[LAST-1] && side[LAST-1].slot[2:0] == 3'(t);
       end
-      ld_lane <= valid[LAST-1] && LANES > 1 && side[LAST-1].slot[SLOT_W-1];
+      out_lane <= valid[LAST-1] && LANES > 1 && side[LAST-1].slot[SLOT_W-1];
     end
   end
 
   always_comb begin
-    ld_data = '0;
-    ld_data[LD_RAY_ID +: 8] = out_id;
-    ld_data[LD_KX +: 6] = out_axes;
-    ld_data[LD_SX +: 18] = out_sx;
-    ld_data[LD_SY +: 18] = out_sy;
-    ld_data[LD_CX +: 21] = cx;
-    ld_data[LD_CY +: 21] = cy;
-    ld_data[LD_OZ +: 29] = out_oz;
-    ld_data[LD_LZ +: 32] = out_lz;
-    ld_data[LD_TMIN +: 32] = out_tmin;
-    ld_data[LD_TMAX +: 32] = out_tmax;
+    lane_ray = '0;
+    lane_ray[LD_RAY_ID +: 8] = out_id;
+    lane_ray[LD_KX +: 6] = out_axes;
+    lane_ray[LD_SX +: 18] = out_sx;
+    lane_ray[LD_SY +: 18] = out_sy;
+    lane_ray[LD_CX +: 21] = cx;
+    lane_ray[LD_CY +: 21] = cy;
+    lane_ray[LD_OZ +: 29] = out_oz;
+    lane_ray[LD_LZ +: 32] = out_lz;
+    lane_ray[LD_TMIN +: 32] = out_tmin;
+    lane_ray[LD_TMAX +: 32] = out_tmax;
+  end
+
+  // Column registers of the load bus
+  // Each drives the four tiles of its column alone, so that the placer can
+  // put it at the spine's edge beside them and the bus leaves from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_valid <= '0;
+      ld_lane <= '0;
+    end else begin
+      ld_valid <= out_valid;
+      ld_lane <= {2{out_lane}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld_data <= {2{lane_ray}};
   end
 
 endmodule
