@@ -7,7 +7,9 @@
 // triangle is followed by the inverted one beside it (next vertex on row j+1)
 // or by the start of the next row, an inverted one by the upright one beside
 // it (next vertex on row j). Grid points (0,j+1) and (1,j+1), which open the
-// next row, are kept aside as the row is walked.
+// next row, are kept aside as the row is walked. Each new vertex is read from
+// the store a cycle ahead, at the address of the walk's next state, into a
+// fetch register, so that the store's read mux stays off the output register.
 module dmm_triangle_emitter
   import dmm_pkg::*;
 (
@@ -24,7 +26,7 @@ module dmm_triangle_emitter
   input  logic [47:0]         head_b,
   input  logic [47:0]         head_c,
 
-  // Store read, one vertex per cycle
+  // Store read for the next cycle's vertex, data in the same cycle
   output logic                read_bank,
   output logic [5:0]          read_addr,
   input  logic [47:0]         read_data,
@@ -63,15 +65,37 @@ module dmm_triangle_emitter
   logic        pass_bank;
   logic        pass_final;
   logic        walk_closing;
+  logic [47:0] fetched;
 
-  assign read_bank = pass_bank;
   assign walk_closing = active & (remaining == 6'd1);
   assign continuing = active & ~walk_closing;
   assign closing = start ? start_level == 2'd0 : walk_closing;
   assign closing_bank = start ? start_bank : pass_bank;
   assign closing_final = start ? start_final : pass_final;
-  assign read_addr = upright ? next_high : next_low;
   assign row_end = column == row_last;
+
+  // Fetch of the vertex that the next state reads: the first new vertex of a
+  // pass is point (0,1) of row 1; an inverted triangle reads row j, an
+  // upright one row j+1, and the last upright of a row the vertex after it.
+  always_comb begin
+    if (start) begin
+      read_bank = start_bank;
+      read_addr = 6'((1 << start_level) + 2);
+    end else begin
+      read_bank = pass_bank;
+      if (!upright) begin
+        read_addr = next_high;
+      end else if (!row_end) begin
+        read_addr = next_low;
+      end else begin
+        read_addr = next_high + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetched <= read_data;
+  end
 
   // Control
   always_ff @(posedge clk) begin
@@ -124,7 +148,7 @@ module dmm_triangle_emitter
       remaining <= remaining - 6'd1;
       if (!upright) begin
         // inverted (i,j) to upright (i+1,j)
-        vertex_b <= read_data;
+        vertex_b <= fetched;
         vertex_c <= vertex_b;
         next_low <= next_low + 6'd1;
         column <= column + 3'd1;
@@ -132,18 +156,18 @@ module dmm_triangle_emitter
       end else if (!row_end) begin
         // upright (i,j) to inverted (i,j)
         vertex_a <= vertex_b;
-        vertex_b <= read_data;
+        vertex_b <= fetched;
         next_high <= next_high + 6'd1;
         upright <= 1'b0;
         if (column == 3'd0) begin
           row_first <= vertex_c;
-          row_second <= read_data;
+          row_second <= fetched;
         end
       end else begin
         // last upright of row j to upright (0,j+1)
         vertex_a <= row_first;
         vertex_b <= row_second;
-        vertex_c <= read_data;
+        vertex_c <= fetched;
         next_high <= next_high + 6'd1;
         next_low <= next_low + 6'd2;
         column <= 3'd0;
