@@ -36,20 +36,30 @@ module dmm_vertex_divide (
     s1_half <= low == 17'h1_0000;
   end
 
-  // Stage 2: remainder, extra quotient units and the rounding step
+  // Stage 2: remainder, extra quotient units and the rounding step. The
+  // digit sum less 2047 or 4094 is the sum plus 1 or 2 less a power of two,
+  // so both tests and remainders come from two increments.
   logic [1:0]  extra;
   logic [10:0] remainder;
   logic        round_up;
   logic [1:0]  s2_step;
   logic [19:0] s2_base;
+  // The first is tested at bit 11 and the second at bit 12, above the remainders.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] plus_one;
+  logic [12:0] plus_two;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign plus_one = s1_digits + 13'd1;
+  assign plus_two = s1_digits + 13'd2;
 
   always_comb begin
-    if (s1_digits >= 13'd4094) begin
+    if (plus_two[12]) begin
       extra = 2'd2;
-      remainder = 11'(s1_digits - 13'd4094);
-    end else if (s1_digits >= 13'd2047) begin
+      remainder = plus_two[10:0];
+    end else if (plus_one[11]) begin
       extra = 2'd1;
-      remainder = 11'(s1_digits - 13'd2047);
+      remainder = plus_one[10:0];
     end else begin
       extra = 2'd0;
       remainder = s1_digits[10:0];

@@ -4,10 +4,13 @@
 // micro-vertex per axis as N = 2047 x 2^14 x (Vint + 2^21) + K x Dint, where
 // K = 2047 x bias + scale x code and Vint, Dint are the vertices and the
 // directions weighted in eighths. The 2^21 offset keeps N positive for the
-// divider. Stage 1 selects the code, 2 and 3 form K and weigh the directions,
-// 3 and 4 weigh the vertices, 4 to 6 form N, 7 to 9 divide, and the store is
-// written from stage 9. The request fields are read up to stage 3, so busy
-// holds off the next request while a point of this one is in stage 0 or 1.
+// divider. Weighted sums are accumulated along the walk: 8 V0 at the first
+// point, plus (V2 - V0) times the step at each new row and (V1 - V0) times
+// the step along a row. Stage 1 takes the code's Booth digits, 2 to 4 form
+// K, 3 and 4 the weighted directions' digits, 5 the products and the
+// weighted vertices, 6 to 8 form N, 9 to 11 divide, and the store is written
+// from stage 11. The request fields are read up to stage 5, so busy holds
+// off the next request while a point of this one is in stages 0 to 3.
 module dmm_vertex_generator (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,8 +34,8 @@ module dmm_vertex_generator (
   output logic [47:0]  write_data
 );
 
-  localparam int STAGES = 10;
-  localparam int WEIGHED = 3;
+  localparam int STAGES = 12;
+  localparam int WEIGHED = 5;
 
   typedef struct packed {
     logic       last;
@@ -62,18 +65,9 @@ module dmm_vertex_generator (
     endcase
   endfunction
 
-  // x times v for a weight x from 0 to 8, as three rows; 8 leaves the low bits clear
-  function automatic logic [2:0][18:0] weight_rows(input logic [3:0] x, input logic [15:0] v);
-    logic [18:0] value;
-    value = {{3{v[15]}}, v};
-    weight_rows[0] = x[0] ? value : 19'd0;
-    weight_rows[1] = x[1] ? value << 1 : 19'd0;
-    weight_rows[2] = x[3] ? value << 3 : (x[2] ? value << 2 : 19'd0);
-  endfunction
-
-  function automatic logic [1:0][18:0] add3(input logic [18:0] x, input logic [18:0] y, input logic [18:0] z);
-    add3[0] = x ^ y ^ z;
-    add3[1] = {(x[17:0] & y[17:0]) | (x[17:0] & z[17:0]) | (y[17:0] & z[17:0]), 1'b0};
+  function automatic logic [1:0][27:0] add3_lift(input logic [27:0] x, input logic [27:0] y, input logic [27:0] z);
+    add3_lift[0] = x ^ y ^ z;
+    add3_lift[1] = {(x[26:0] & y[26:0]) | (x[26:0] & z[26:0]) | (y[26:0] & z[26:0]), 1'b0};
   endfunction
 
   function automatic logic [1:0][46:0] add3_wide(input logic [46:0] x, input logic [46:0] y, input logic [46:0] z);
@@ -81,41 +75,24 @@ module dmm_vertex_generator (
     add3_wide[1] = {(x[45:0] & y[45:0]) | (x[45:0] & z[45:0]) | (y[45:0] & z[45:0]), 1'b0};
   endfunction
 
-  // w0 x v0 + w1 x v1 + w2 x v2 as two rows, from nine by four 3:2 levels
-  function automatic logic [1:0][18:0] weigh(input logic [3:0] w0, input logic [3:0] w1, input logic [3:0] w2,
-                                             input logic [15:0] v0, input logic [15:0] v1, input logic [15:0] v2);
-    logic [2:0][18:0] r0;
-    logic [2:0][18:0] r1;
-    logic [2:0][18:0] r2;
-    logic [1:0][18:0] a;
-    logic [1:0][18:0] b;
-    logic [1:0][18:0] c;
-    logic [1:0][18:0] d;
-    logic [1:0][18:0] e;
-    logic [1:0][18:0] f;
-    r0 = weight_rows(w0, v0);
-    r1 = weight_rows(w1, v1);
-    r2 = weight_rows(w2, v2);
-    a = add3(r0[0], r0[1], r0[2]);
-    b = add3(r1[0], r1[1], r1[2]);
-    c = add3(r2[0], r2[1], r2[2]);
-    d = add3(a[0], a[1], b[0]);
-    e = add3(b[1], c[0], c[1]);
-    f = add3(d[0], d[1], e[0]);
-    return add3(f[0], f[1], e[1]);
+  // 16-bit signed value, sign-extended to 19 bits
+  function automatic logic [18:0] widen(input logic [15:0] v);
+    widen = {{3{v[15]}}, v};
   endfunction
 
   point_t             point [STAGES];
   grid_t              grid [WEIGHED];
   logic [STAGES-1:0]  valid;
   logic [3:0]         step;
+  logic [1:0]         step_shift;
   logic [5:0]         code_index;
 
   assign step = 4'd1 << (2'd3 - level);
-  assign busy = valid[0] | valid[1];
+  assign step_shift = 2'd3 - level;
+  assign busy = |valid[3:0];
 
   // Stage 0 walks the level-3 grid, with the point's code index; stages 1
-  // to 9 carry the point
+  // to 11 carry the point
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -156,11 +133,27 @@ module dmm_vertex_generator (
     end
   end
 
-  // Stage 1: displacement code
-  logic [10:0] code;
+  // Stage 1: Booth digits of the displacement code
+  logic [5:0] code_one;
+  logic [5:0] code_two;
+  logic [5:0] code_negate;
+  logic [5:0] s1_one;
+  logic [5:0] s1_two;
+  logic [5:0] s1_negate;
+
+  dmm_booth_digits #(
+    .B_W (12)
+  ) u_code_digits (
+    .b      ({1'b0, codes[11*code_index +: 11]}),
+    .one    (code_one),
+    .two    (code_two),
+    .negate (code_negate)
+  );
 
   always_ff @(posedge clk) begin
-    code <= codes[11*code_index +: 11];
+    s1_one <= code_one;
+    s1_two <= code_two;
+    s1_negate <= code_negate;
   end
 
   // 2047 x bias is registered a cycle behind the request register, and a new
@@ -174,53 +167,84 @@ module dmm_vertex_generator (
     bias_scaled <= (bias_ext << 11) - bias_ext;
   end
 
-  // Stage 2: scale x code tree
-  logic [27:0] lift_sum;
-  logic [27:0] lift_carry;
-  logic [27:0] s2_lift_sum;
-  logic [27:0] s2_lift_carry;
+  // Stage 2: scale x code as two rows
+  logic [1:0][27:0] s2_lift;
 
-  dmm_mul_csa #(
-    .A_W    (16),
-    .B_W    (12),
-    .SIGNED (1'b1)
+  dmm_product_rows #(
+    .A_W      (16),
+    .B_W      (12),
+    .P_W      (28),
+    .OUT_ROWS (2)
   ) u_lift (
-    .a     (scale),
-    .b     ({1'b0, code}),
-    .sum   (lift_sum),
-    .carry (lift_carry)
+    .clk    (clk),
+    .a      (scale),
+    .one    (s1_one),
+    .two    (s1_two),
+    .negate (s1_negate),
+    .rows   (s2_lift)
   );
 
-  // Stage 2: also the direction weights as two rows
-  logic [2:0][1:0][18:0] s2_dint;
+  // Stage 3: 2047 x bias joins the rows; stage 4: K
+  logic [1:0][27:0] s3_lift;
+  logic [27:0]      lift;
 
   always_ff @(posedge clk) begin
-    s2_lift_sum <= lift_sum;
-    s2_lift_carry <= lift_carry;
+    s3_lift <= add3_lift(s2_lift[0], s2_lift[1], bias_scaled);
+    lift <= s3_lift[0] + s3_lift[1];
+  end
+
+  // Accumulated weights, from a point's grid position: the first point of a
+  // request starts at 8 x vertex 0, a new row adds the step times the second
+  // difference to the row's start, and a point along the row adds the step
+  // times the first. Every weighted sum fits 19 bits, so the differences and
+  // sums are taken modulo 2^19. The difference registers follow the request
+  // a cycle late, which the first point does not read.
+  logic [2:0][18:0] direction_along;
+  logic [2:0][18:0] direction_across;
+  logic [2:0][18:0] vertex_along;
+  logic [2:0][18:0] vertex_across;
+
+  always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      s2_dint[a] <= weigh(grid[1].w, grid[1].i, grid[1].j,
-                          direction[16*a +: 16], direction[48 + 16*a +: 16], direction[96 + 16*a +: 16]);
+      direction_along[a] <= (widen(direction[48 + 16*a +: 16]) - widen(direction[16*a +: 16])) << step_shift;
+      direction_across[a] <= (widen(direction[96 + 16*a +: 16]) - widen(direction[16*a +: 16])) << step_shift;
+      vertex_along[a] <= (widen(vertex[48 + 16*a +: 16]) - widen(vertex[16*a +: 16])) << step_shift;
+      vertex_across[a] <= (widen(vertex[96 + 16*a +: 16]) - widen(vertex[16*a +: 16])) << step_shift;
     end
   end
 
-  // Stage 3: K, the weighted directions as Booth digits, and the vertex
-  // weights as two rows
-  logic [27:0]           lift;
-  logic [2:0][18:0]      dint;
+  // Stage 3: weighted directions
+  logic [2:0][18:0] dint;
+  logic [2:0][18:0] dint_row;
+
+  always_ff @(posedge clk) begin
+    if (valid[2]) begin
+      for (int a = 0; a < 3; a++) begin
+        if (grid[2].i == 4'd0 && grid[2].j == 4'd0) begin
+          dint[a] <= {direction[16*a +: 16], 3'd0};
+          dint_row[a] <= {direction[16*a +: 16], 3'd0};
+        end else if (grid[2].i == 4'd0) begin
+          dint[a] <= dint_row[a] + direction_across[a];
+          dint_row[a] <= dint_row[a] + direction_across[a];
+        end else begin
+          dint[a] <= dint[a] + direction_along[a];
+        end
+      end
+    end
+  end
+
+  // Stage 4: the weighted directions as Booth digits
   logic [2:0][9:0]       dint_one;
   // The top digit of a 19-bit weight is never two, so it gets no flop.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][9:0]       dint_two;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][9:0]       dint_negate;
-  logic [2:0][9:0]       s3_one;
-  logic [2:0][8:0]       s3_two;
-  logic [2:0][9:0]       s3_negate;
-  logic [2:0][1:0][18:0] s3_vint;
+  logic [2:0][9:0]       s4_one;
+  logic [2:0][8:0]       s4_two;
+  logic [2:0][9:0]       s4_negate;
 
   for (genvar a = 0; a < 3; a++) begin : g_dint
-    assign dint[a] = s2_dint[a][0] + s2_dint[a][1];
-
     dmm_booth_digits #(
       .B_W (19)
     ) u_digits (
@@ -232,19 +256,17 @@ module dmm_vertex_generator (
   end
 
   always_ff @(posedge clk) begin
-    lift <= s2_lift_sum + s2_lift_carry + bias_scaled;
-    s3_one <= dint_one;
-    s3_negate <= dint_negate;
+    s4_one <= dint_one;
+    s4_negate <= dint_negate;
     for (int a = 0; a < 3; a++) begin
-      s3_two[a] <= dint_two[a][8:0];
-      s3_vint[a] <= weigh(grid[2].w, grid[2].i, grid[2].j,
-                          vertex[16*a +: 16], vertex[48 + 16*a +: 16], vertex[96 + 16*a +: 16]);
+      s4_two[a] <= dint_two[a][8:0];
     end
   end
 
-  // Stage 4: K x Dint as four rows, and the weighted vertices
-  logic [2:0][3:0][46:0] s4_rows;
+  // Stage 5: K x Dint as four rows, and the weighted vertices
+  logic [2:0][3:0][46:0] s5_rows;
   logic [2:0][18:0]      vint;
+  logic [2:0][18:0]      vint_row;
 
   for (genvar a = 0; a < 3; a++) begin : g_offset
     dmm_product_rows #(
@@ -255,20 +277,30 @@ module dmm_vertex_generator (
     ) u_offset (
       .clk    (clk),
       .a      (lift),
-      .one    (s3_one[a]),
-      .two    ({1'b0, s3_two[a]}),
-      .negate (s3_negate[a]),
-      .rows   (s4_rows[a])
+      .one    (s4_one[a]),
+      .two    ({1'b0, s4_two[a]}),
+      .negate (s4_negate[a]),
+      .rows   (s5_rows[a])
     );
   end
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 3; a++) begin
-      vint[a] <= s3_vint[a][0] + s3_vint[a][1];
+    if (valid[4]) begin
+      for (int a = 0; a < 3; a++) begin
+        if (grid[4].i == 4'd0 && grid[4].j == 4'd0) begin
+          vint[a] <= {vertex[16*a +: 16], 3'd0};
+          vint_row[a] <= {vertex[16*a +: 16], 3'd0};
+        end else if (grid[4].i == 4'd0) begin
+          vint[a] <= vint_row[a] + vertex_across[a];
+          vint_row[a] <= vint_row[a] + vertex_across[a];
+        end else begin
+          vint[a] <= vint[a] + vertex_along[a];
+        end
+      end
     end
   end
 
-  // Stage 5: N as two rows, exact modulo 2^47 because 0 < N < 2^47. The
+  // Stage 6: N as two rows, exact modulo 2^47 because 0 < N < 2^47. The
   // vertex term 2047 x 2^14 x raised enters as raised x 2^25 and the
   // complement of raised x 2^14, whose +1 sits in bit 14 of the other row.
   logic [2:0][21:0]      raised;
@@ -277,35 +309,45 @@ module dmm_vertex_generator (
   logic [2:0][1:0][46:0] first;
   logic [2:0][1:0][46:0] second;
   logic [2:0][1:0][46:0] third;
-  logic [2:0][1:0][46:0] s5_rows;
+  logic [2:0][1:0][46:0] s6_rows;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       raised[a] = {~vint[a][18], vint[a][18], vint[a][18], vint[a]};
       vertex_high[a] = {raised[a], 10'd0, 1'b1, 14'd0};
       vertex_low[a] = {11'h7ff, ~raised[a], 14'd0};
-      first[a] = add3_wide(s4_rows[a][0], s4_rows[a][1], s4_rows[a][2]);
-      second[a] = add3_wide(s4_rows[a][3], vertex_high[a], vertex_low[a]);
+      first[a] = add3_wide(s5_rows[a][0], s5_rows[a][1], s5_rows[a][2]);
+      second[a] = add3_wide(s5_rows[a][3], vertex_high[a], vertex_low[a]);
       third[a] = add3_wide(first[a][0], first[a][1], second[a][0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      s5_rows[a] <= add3_wide(third[a][0], third[a][1], second[a][1]);
+      s6_rows[a] <= add3_wide(third[a][0], third[a][1], second[a][1]);
     end
   end
 
-  // Stage 6: N
+  // Stages 7 and 8: N, the low 24 bits with their carry first
+  logic [2:0][24:0] s7_low;
+  logic [2:0][1:0][22:0] s7_high;
   logic [2:0][46:0] numerator;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      numerator[a] <= s5_rows[a][0] + s5_rows[a][1];
+      s7_low[a] <= {1'b0, s6_rows[a][0][23:0]} + {1'b0, s6_rows[a][1][23:0]};
+      s7_high[a][0] <= s6_rows[a][0][46:24];
+      s7_high[a][1] <= s6_rows[a][1][46:24];
     end
   end
 
-  // Stages 7 to 9: division
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 3; a++) begin
+      numerator[a] <= {s7_high[a][0] + s7_high[a][1] + {22'd0, s7_low[a][24]}, s7_low[a][23:0]};
+    end
+  end
+
+  // Stages 9 to 11: division
   for (genvar a = 0; a < 3; a++) begin : g_divide
     dmm_vertex_divide u_divide (
       .clk        (clk),
