@@ -601,7 +601,14 @@ module dmm_tile_tb;
       if (n == reset_end) begin
         rst_n <= 1'b1;
       end
-      st_in <= stream_at.exists(n) ? stream_at[n] : STREAM_W'(0);
+      // Read only keys that exist. The simulator hoists an element read out of
+      // a ?: and a missing key then returns the array's default, which the start
+      // value fills (all ones puts a word on every cycle).
+      if (stream_at.exists(n)) begin
+        st_in <= stream_at[n];
+      end else begin
+        st_in <= '0;
+      end
       if (load_at.exists(n)) begin
         ld_valid <= 1'b1;
         ld_lane <= load_at[n][LOAD_W];
