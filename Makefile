@@ -173,7 +173,7 @@ $(TOP)/clock.odb: $(TOP)/place.odb $(wildcard flow/gorgonea_dmm/*.tcl)
 .PHONY: check-floorplan
 check-floorplan: LOG = $(TOP)/check_floorplan.log
 check-floorplan: $(TOP)/place.odb $(TILE)/place.odb
-	TILE_DB=$(TILE)/place.odb $(ROUTER) scripts/check_floorplan.tcl
+	TILE_AREA=$(TILE)/place_area.txt $(ROUTER) scripts/check_floorplan.tcl
 
 # Sign-off
 # early: constraints and taps on the placed tile and the top's netlist.

@@ -1,7 +1,7 @@
 # Holds the placed top to its floorplan, layer and scan targets
 #
 # Run by the router on build/gorgonea_dmm/place.odb (TOP_OUT and the tile
-# views as for the flow). TILE_DB, if given, is the placed tile, whose
+# views as for the flow). TILE_AREA, if given, is the placed tile's area report, whose
 # utilization is checked too. Prints one line a check and a closing count,
 # and exits 1 if any check fails.
 
@@ -199,22 +199,22 @@ check "spine utilization" [expr {$spine_util <= $spine_util_max}] \
   [format "%.1f%% of %.0f um2 of rows (target %.0f%%, at most %.0f%%)" $spine_util $rows_area $spine_util_target $spine_util_max]
 puts [format "info: SLVT share of the top's cells %.1f%%" [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 0}]]
 
-set tile_db [setting TILE_DB ""]
-if {$tile_db ne ""} {
-  set tile_chip [odb::dbDatabase_create]
-  odb::read_db $tile_chip $tile_db
-  set tile_block [[$tile_chip getChip] getBlock]
-  set core [$tile_block getCoreArea]
-  set area 0.0
-  foreach inst [$tile_block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+# Tile utilization, from the tile's own placement report; the router reads one
+# database a session, so the tile's database is not opened here.
+set tile_area [setting TILE_AREA ""]
+if {$tile_area ne ""} {
+  if {![file readable $tile_area]} {
+    check "tile utilization" 0 "no report $tile_area"
+  } else {
+    set report [read [set channel [open $tile_area]]]
+    close $channel
+    if {[regexp {([0-9.]+)% utilization} $report -> tile_util]} {
+      check "tile utilization" [expr {$tile_util <= $tile_util_max}] \
+        [format "%.1f%% (target %.0f%%, at most %.0f%%)" $tile_util $tile_util_target $tile_util_max]
+    } else {
+      check "tile utilization" 0 "unparsed report $tile_area"
     }
   }
-  set tile_util [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-  check "tile utilization" [expr {$tile_util <= $tile_util_max}] \
-    [format "%.1f%% (target %.0f%%, at most %.0f%%)" $tile_util $tile_util_target $tile_util_max]
 }
 
 # Pins by interface
