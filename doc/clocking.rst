@@ -131,8 +131,9 @@ the way from tile 3 to the turn register, 72% of the period remains for the
 wire and the turn register's setup.
 
 For the load bus, the spine's 45% covers the loader's output register and the
-bus along the spine edge, which one set of wires carries to all eight tiles
-with a valid bit for each tile. The tile's 55% covers the wire from its east
+bus along the spine edge. The loader keeps one output register for each tile
+column, so each set of wires runs along one spine edge to four tiles, with a
+valid bit for each tile. The tile's 55% covers the wire from its east
 edge to the lane's shadow register. These two shares add up to the whole
 period, as do those of the hit return and the reset. Such a hop closes in flat
 timing when each side meets its share and the mean clock arrivals at the

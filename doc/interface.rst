@@ -277,7 +277,9 @@ A ray's record is sent once, when its last request has been seen and every
 request that names it has been resolved. The nearest hit is the least key
 (t, base_id, index) in the order of the specification; records do not depend
 on the order of returns or of tiles. Records of different rays leave in any
-order. Once a record has left, the ray's ID is free again.
+order, at most one record every two cycles. Once a record has left, the ray's
+ID is free again, and a ray or request naming it may follow in the next
+cycle.
 
 Register port (west)
 --------------------

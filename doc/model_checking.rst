@@ -65,7 +65,10 @@ cycle raises it at the same edge. A finished ray joins the finished-ray queue.
 The east read takes the head's bank in a cycle with no result for that bank,
 the record goes into the east register, and the east port may hold ready low
 for any number of cycles. When the record leaves, the ray's valid bit and last
-flag are cleared and traversal may reuse the ID in the next cycle. The
+flag are cleared and traversal may reuse the ID in the next cycle. The RTL
+registers the release, so the state clears one cycle after the record leaves;
+the intake and the request table take a new ray or request for that ID in
+that cycle as new, which the model's one-step release stands for. The
 collector may present one result a bank each cycle, for any ray it owes one,
 with any key.
 
