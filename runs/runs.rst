@@ -109,3 +109,25 @@ records beside this table give the paths and the reasons.
      - 
      - 75,394 cells synthesized
      - Top placement, second run
+   * - Top placement, baseline
+     - ba17b26
+     - top
+     - placement
+     - -173.8
+     - -132.8
+     - 
+     - 104 (0 at the column ends)
+     - 
+     - 82,798 placed cells
+     - Top placement, third run
+   * - Top placement, third
+     - 3792a06
+     - top
+     - placement
+     - +0.7
+     - 0
+     - 
+     - 19 (0 at the column ends)
+     - 
+     - 88,085 placed cells, spine 65.5%
+     - Top placement, third run
