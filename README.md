@@ -12,8 +12,9 @@ twelve SRAMs.
 
 ![Placed top: two columns of four tiles (east column R180) beside the spine and its SRAMs](doc/figures/gorgonea_dmm_placed.png)
 
-**Status: not signed off.** The tile is routed and passes sign-off's timing
-and layout checks; the top is placed with timing still open. The table gives
+**Status: not signed off.** The tile is routed and passes every sign-off check
+but gate simulation from an all-ones start and the run record; the top is
+placed at 714 ps, with its clock tree, routing and sign-off still to come. The table gives
 each target with the run that measured it (runs are listed in
 [runs/runs.rst](runs/runs.rst)).
 
@@ -21,11 +22,11 @@ each target with the run that measured it (runs are listed in
 |---|---|---|---|---|
 | Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +4.9 ps after routing | Tile route (7b251ca) | met |
 | Hold at FF, tile | slack >= 0 | +7.0 ps after routing | Tile route (7b251ca) | met |
-| Core clock, top placed | WNS >= -36 ps at placement | -141.5 ps | Top placement, second run (657a0ec) | open |
+| Core clock, top placed | WNS >= -36 ps at placement | +0.7 ps, TNS 0 | Top placement, third run (3792a06) | met at placement; clock tree and routing not run |
 | Modes func and shift, tile | both clean | setup +7.4 ps, hold +6.7 ps in both | sign-off timing group on the routed tile | met |
-| SLVT share | at most 28% of cells | tile 20.8% routed; top 18.6% placed | Tile route (7b251ca); top placement C | met |
+| SLVT share | at most 28% of cells | tile 20.8% routed; top 6.0% placed | Tile route (7b251ca); Top placement, third run (3792a06) | met |
 | Tile shape and utilization | about 3:1 at 68% | 196.7 x 67.5 um core sized at 68%; 75% after routing | Tile route (7b251ca) | met at floorplan |
-| Top utilization | 62% | spine 61.8% at floorplan, 69.2% placed | Top placement C | met at floorplan |
+| Top utilization | 62% | spine 61.8% at floorplan, 65.5% placed | Top placement C; third run (3792a06) | met at floorplan |
 | Channels | at most 10 um | 4.3 to 8.8 um | Top placement C | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free | Tile route (7b251ca) | met at the tile |
 | Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.26%; top not signed off (placement estimate 6.4%) | Tile layout record; Top placement, first runs | open at the top |
