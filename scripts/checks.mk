@@ -87,3 +87,12 @@ fault-slices: $(SLICE_DB) scripts/check_slices.tcl flow/dmm_tile/slice.tcl
 	@tests/cases/slice_moved_register.py $(SLICE_DEF) $(FAULTS)/slices/moved.def > /dev/null
 	@scripts/expect_failure.sh slice_moved_register "1 of [0-9]+ registers more than 2 rows" -- \
 	  env SLICE_LAYOUT=$(FAULTS)/slices/moved.def SLICE_OUT=$(FAULTS)/slices $(ROUTER) scripts/check_slices.tcl
+
+# Floorplan check on a bad input: a tile area report above the ceiling
+.PHONY: fault-floorplan
+check-faults: fault-floorplan
+fault-floorplan: LOG = $(FAULTS)/floorplan/check.log
+fault-floorplan: $(TOP)/place.odb
+	@mkdir -p $(FAULTS)/floorplan
+	@scripts/expect_failure.sh floorplan_tile_area_high "FAIL tile utilization: 86\.0%" -- \
+	  env TILE_AREA=tests/cases/floorplan_tile_area_high.txt $(ROUTER) scripts/check_floorplan.tcl
