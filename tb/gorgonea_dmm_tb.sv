@@ -14,8 +14,10 @@ module gorgonea_dmm_tb;
   real period_ns = 0.714;
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  // Start high so that bring_up's assertion at time 0 is a falling edge, which
+  // clears the reset synchronizers before the first clock edge
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
