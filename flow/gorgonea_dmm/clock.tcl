@@ -1,16 +1,14 @@
-# Top clock trees: clk to the spine's flops, the SRAMs and the tiles; cfg_clk
-# to the register port
+# Top clock trees, then setup and hold repair against them
 
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source $repo_dir/flow/common/reports.tcl
 open_design place
 set_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $out_dir/reports
 file mkdir $report_dir
-
-set ::env(SIGNOFF_MODE) func
-read_sdc $sdc_file
 
 # Clock wires are routed on M4 to M7, so their estimate takes M5's values
 # rather than the average of all layers
@@ -38,26 +36,51 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
+# The tiles' clock pins carry the routed tile's insertion delay in their
+# Liberty views, and the builder balances the spine's flops against it. The
+# skew bound keeps the builder from spending skew on data paths, since the
+# tile port budgets only add up while the spine and the tiles see the same
+# mean arrival.
 set buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list $buffers
+set max_skew [setting CLOCK_MAX_SKEW 40]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list $buffers -max_skew $max_skew
 
-# Nearest leaf: the clock buffer, among those that drive flops of the SRAM's
-# old clock, closest to the SRAM's clock pin
+# Nearest leaf: the clock buffer closest to the SRAM's clock pin among those
+# that drive flops alone. A buffer that also drives clock gates sits a level
+# up the tree and would clock the SRAM over 100 ps early.
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
       continue
     }
+    set flops 0
+    set others 0
     foreach load [[$output getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
-        lappend leaves $inst
-        break
+      if {$load eq $output} {
+        continue
       }
+      if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$flops > 0 && $others == 0} {
+      lappend leaves $inst
     }
   }
   return $leaves
@@ -76,26 +99,96 @@ foreach pair $sram_pins {
       set best_distance $distance
     }
   }
-  set net [[lindex [lmap output [$best getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}] 0] getNet]
-  $iterm connect $net
+  $iterm connect [[output_of $best] getNet]
 }
 puts "clock: [llength $sram_pins] SRAM clock pins hung on the nearest of [llength $leaves] leaf buffers"
 
+# Port budgets follow the tree: with the tree built, the constraints give the
+# port delays from the spine's mean clock arrival.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $report_dir/clock_skew.txt
-report_clock_latency -digits 1 >> $report_dir/clock_skew.txt
+set ::clock_tree_built 1
+read_sdc $sdc_file
 
-# Setup repair behind the tree
-repair_timing -setup -skip_pin_swap
+# Tree reports
+# Skew and latency with the tiles' own insertion delay added at their clock
+# pins, and each tile's arrival at its flops against the spine's mean
+proc tile_arrivals {file} {
+  set handle [open $file w]
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    puts $handle [format "%s spine_mean_arrival_ps %.1f" $corner $mean]
+    foreach tile [tile_insts] {
+      set pin [$tile getName]/clk
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        continue
+      }
+      puts $handle [format "%s %s pin_arrival_ps %.1f" $corner [$tile getName] [expr {($early + $late) / 2}]]
+    }
+  }
+  close $handle
+}
+
+proc report_tree {stage} {
+  global report_dir
+  set file $report_dir/${stage}_skew.txt
+  report_clock_skew -clocks clk -digits 1 -include_internal_latency > $file
+  report_clock_skew -clocks clk -hold -digits 1 -include_internal_latency >> $file
+  report_clock_latency -clocks clk -digits 1 >> $file
+  report_clock_latency -clocks clk -digits 1 -include_internal_latency >> $file
+  tile_arrivals $report_dir/${stage}_tile_arrival.txt
+}
+report_tree clock_tree
+
+# Design rules on the layout constraints, which time scan_en at the core clock
+# so that its tree is kept in repair
+repair_design
+
+# Setup repair in the functional mode
+# scan_en is held at 0 there, as in the placement's repair.
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+estimate_parasitics -placement
+flow_hook before_repair
+repair_timing -setup -skip_pin_swap -setup_margin [setting CLOCK_SETUP_MARGIN 10]
+
+# Hold repair without a mode
+# With scan_en free the shift paths from each QN to the next SI are timed as
+# well, and they are the shortest paths of the spine.
+unset ::env(SIGNOFF_MODE)
+unset_case_analysis [get_ports scan_en]
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -hold -hold_margin [setting CLOCK_HOLD_MARGIN 10]
+
+# Setup again in the functional mode, for what the hold cells took
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin [setting CLOCK_SETUP_MARGIN 10]
 detailed_placement
 check_placement
-estimate_parasitics -placement
 
-report_worst_slack -max -digits 1 > $report_dir/clock_slack.txt
-report_tns -digits 1 >> $report_dir/clock_slack.txt
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $report_dir/clock_paths.txt
+# Reports: setup at SS in the functional mode, hold at FF without a mode
+unset ::env(SIGNOFF_MODE)
+unset_case_analysis [get_ports scan_en]
+read_sdc $sdc_file
+estimate_parasitics -placement
+set handle [open $report_dir/clock_timing.txt w]
+puts $handle [format "hold_wns_ps %.1f" [worst_slack -min -corner fast]]
+puts $handle [format "hold_tns_ps %.1f" [total_negative_slack -min -corner fast]]
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 \
+  > $report_dir/clock_hold_paths.txt
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+puts $handle [format "wns_ps %.1f" [worst_slack -max -corner slow]]
+puts $handle [format "tns_ps %.1f" [total_negative_slack -max -corner slow]]
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $report_dir/clock_paths.txt
+report_tree clock
+report_cell_mix $report_dir/clock_cells.txt
 
 write_db $out_dir/clock.odb
 write_def $out_dir/clock.def
