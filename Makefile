@@ -196,3 +196,10 @@ clean:
 
 # Own checks outside sign-off
 include scripts/checks.mk
+
+.PHONY: top-route
+top-route: $(TOP)/route.odb
+$(TOP)/route.odb: LOG = $(TOP)/route.log
+$(TOP)/route.odb: $(TOP)/clock.odb $(wildcard flow/gorgonea_dmm/*.tcl)
+	$(ROUTER) flow/gorgonea_dmm/route.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TOP)/reports/route_timing.txt
