@@ -78,7 +78,10 @@ now the buffers that drive flops alone. The SRAMs are still late. On
 placement wires they reach up to 582 ps, against the mean of 489 ps. On
 global-route wires, the eight SRAM clock pins that the report read see 529 to
 555 ps, against 512 ps. Each SRAM adds its pin and a long wire to a leaf that
-also drives about 20 flops. This costs the SRAM read paths
+also drives about 20 flops. We also tried giving each SRAM a BUFx4 of its
+own, placed at its pin and fed from the leaf's input net. Before
+legalization, some SRAM clock pins then read 1.0 to 2.1 ns at SS. The run
+was stopped, and the cause has not been found. This costs the SRAM read paths
 (``u_record_high`` into ``last_win``, -30.9 ps after the tree).
 
 Repair
@@ -208,7 +211,8 @@ Next
   (pitch, layer, or the top's straps in front of them). Route again, then
   extract.
 * Give each SRAM clock pin a leaf buffer of its own near the pin, so that it
-  is not up to 95 ps late.
+  is not up to 95 ps late. The first attempt at this is described under
+  Clock tree.
 * Set aside scan_en setup in the clock stage's hold repair as well.
 * Constraints: decide whether the scan feedthroughs are timed in ``func``,
   and how the port reference register is chosen when latency does not scale
