@@ -131,3 +131,14 @@ records beside this table give the paths and the reasons.
      - 
      - 88,085 placed cells, spine 65.5%
      - Top placement, third run
+   * - Tile sign-off, whole run
+     - d6ee9ca
+     - tile
+     - SIGNOFF PASS
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - 50,869 synthesized, 75.2%
+     - Tile sign-off, first whole run
