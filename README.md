@@ -12,24 +12,26 @@ twelve SRAMs.
 
 ![Placed top: two columns of four tiles (east column R180) beside the spine and its SRAMs](doc/figures/gorgonea_dmm_placed.png)
 
-**Status: not signed off.** The tile is routed and passes every sign-off check
-but gate simulation from an all-ones start and the run record; the top is
-placed at 714 ps, with its clock tree, routing and sign-off still to come. The table gives
+**Status: the tile is signed off; the block is not.** A whole sign-off run of
+`dmm_tile` gave SIGNOFF PASS at commit d6ee9ca. The top is placed at 714 ps;
+its clock tree and a first route exist, but routing is not clean (613 router
+violations, -32.5 ps at SS on global-route wires) and the top has had no
+sign-off run. The table gives
 each target with the run that measured it (runs are listed in
 [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +4.9 ps after routing | Tile route (7b251ca) | met |
-| Hold at FF, tile | slack >= 0 | +7.0 ps after routing | Tile route (7b251ca) | met |
-| Core clock, top placed | WNS >= -36 ps at placement | +0.7 ps, TNS 0 | Top placement, third run (3792a06) | met at placement; clock tree and routing not run |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | Tile sign-off (d6ee9ca) | met, signed off |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | Tile sign-off (d6ee9ca) | met, signed off |
+| Core clock, top | slack >= 0 | +0.7 ps placed; -32.5 ps after a first route on global-route wires | Top placement, third run (3792a06); Top route, first trial | open |
 | Modes func and shift, tile | both clean | setup +7.4 ps, hold +6.7 ps in both | sign-off timing group on the routed tile | met |
 | SLVT share | at most 28% of cells | tile 20.8% routed; top 6.0% placed | Tile route (7b251ca); Top placement, third run (3792a06) | met |
 | Tile shape and utilization | about 3:1 at 68% | 196.7 x 67.5 um core sized at 68%; 75% after routing | Tile route (7b251ca) | met at floorplan |
 | Top utilization | 62% | spine 61.8% at floorplan, 65.5% placed | Top placement C; third run (3792a06) | met at floorplan |
 | Channels | at most 10 um | 4.3 to 8.8 um | Top placement C | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free | Tile route (7b251ca) | met at the tile |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.26%; top not signed off (placement estimate 6.4%) | Tile layout record; Top placement, first runs | open at the top |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top not signed off (placement estimate 6.4%) | Tile sign-off (d6ee9ca); Top placement, first runs | met at the tile, open at the top |
 | Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128 | bench workload run (ba17b26) | met |
 | Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices` (7b251ca) | met |
 | Size | planned 38,000 (tile), 31,000 (top) | 50,929 and 75,136 synthesized cells | synthesis at 82441a1 | planned size corrected in the specification |
