@@ -142,3 +142,14 @@ records beside this table give the paths and the reasons.
      - 0
      - 50,869 synthesized, 75.2%
      - Tile sign-off, first whole run
+   * - Top route, first trial
+     - 633e623 and 5be2b9c
+     - top
+     - detailed route (not clean)
+     - -32.5 (global-route wires)
+     - -0.44
+     - 7.2
+     - 51
+     - 613
+     - 106,087 cells, SLVT 17.9%
+     - Top route, first trial
