@@ -152,4 +152,4 @@ records beside this table give the paths and the reasons.
      - 51
      - 613
      - 106,087 cells, SLVT 17.9%
-     - Top route, first trial
+     - Top clock tree and routing, first run

@@ -24,7 +24,7 @@ each target with the run that measured it (runs are listed in
 |---|---|---|---|---|
 | Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | Tile sign-off (d6ee9ca) | met, signed off |
 | Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | Tile sign-off (d6ee9ca) | met, signed off |
-| Core clock, top | slack >= 0 | +0.7 ps placed; -32.5 ps after a first route on global-route wires | Top placement, third run (3792a06); Top route, first trial | open |
+| Core clock, top | slack >= 0 | +0.7 ps placed; -32.5 ps after a first route on global-route wires | Top placement, third run (3792a06); Top clock tree and routing, first run | open |
 | Modes func and shift, tile | both clean | setup +7.4 ps, hold +6.7 ps in both | sign-off timing group on the routed tile | met |
 | SLVT share | at most 28% of cells | tile 20.8% routed; top 6.0% placed | Tile route (7b251ca); Top placement, third run (3792a06) | met |
 | Tile shape and utilization | about 3:1 at 68% | 196.7 x 67.5 um core sized at 68%; 75% after routing | Tile route (7b251ca) | met at floorplan |
