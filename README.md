@@ -12,6 +12,8 @@ twelve SRAMs.
 
 ![Placed top: two columns of four tiles (east column R180) beside the spine and its SRAMs](doc/figures/gorgonea_dmm_placed.png)
 
+*The placed top at commit 633e623, drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
+
 **Status: the tile is signed off; the block is not.** A whole sign-off run of
 `dmm_tile` gave SIGNOFF PASS at commit d6ee9ca. The top is placed at 714 ps;
 its clock tree and a first route exist, but routing is not clean (613 router
