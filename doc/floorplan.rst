@@ -60,10 +60,10 @@ the whole width, so the tile's router and its power grid stay out of the bands.
 The abstract step removes these obstructions before it writes the LEF, and the
 top's router then sees the bands as free M6 tracks over the tile.
 
-.. figure:: figures/dmm_tile_placed.png
+.. figure:: figures/dmm_tile_routed.png
    :width: 100%
 
-   The placed tile. The eleven horizontal stripes are the reserved M6 bands.
+   The signed-off tile. The eleven horizontal stripes are the reserved M6 bands.
 
 Pins
 ~~~~
