@@ -117,7 +117,7 @@ same sign.
      - reserved, ignored
 
 Traversal chooses kz as the axis of the largest direction component, so
-|Sx| and |Sy| are at most 1. It also keeps every ray's origin, moved into the
+the magnitudes of Sx and Sy are at most 1. It also keeps every ray's origin, moved into the
 box frame of each request that names the ray, below 2^24 box units in each
 axis; the block saturates a larger origin, and the result is then the
 specification's saturated one rather than the true hit. A ray is accepted when its ID is free (not stored).
