@@ -17,5 +17,10 @@ ROUTER_FILES := tools/router_hooks.tcl
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
 
+# Simulator command of the scan shift check (scripts/checks.mk), on gate
+# netlists with the kit's cell models and their path delays off. @SOURCES@
+# and @TOP@ are filled in by scripts/scan_check.sh.
+SCAN_SIMULATE = $(SIMULATE) -f @SOURCES@ --top @TOP@ -nospecify --threads 4 --build-threads 4 --seed 1
+
 # Tool versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
