@@ -96,3 +96,47 @@ fault-floorplan: $(TOP)/place.odb
 	@mkdir -p $(FAULTS)/floorplan
 	@scripts/expect_failure.sh floorplan_tile_area_high "FAIL tile utilization: 86\.0%" -- \
 	  env TILE_AREA=tests/cases/floorplan_tile_area_high.txt $(ROUTER) scripts/check_floorplan.tcl
+
+# Scan shift
+# Every chain of the routed tile alone, then of the top with the routed tile
+# netlist in each tile. SCAN_TOP_NETLIST=$(TOP)/final.v takes the routed top.
+# The hooks are variables, so that either can be left out (SCAN_CHECK=).
+.PHONY: check-scan fault-scan
+SCAN_CHECK ?= check-scan
+SCAN_FAULT ?= fault-scan
+checks: $(SCAN_CHECK)
+check-faults: $(SCAN_FAULT)
+SCAN := $(CHECKS)/scan
+SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_TILE_NETLIST ?= $(TILE)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/place.v
+
+check-scan:
+	@status=0; \
+	scripts/scan_check.sh dmm_tile $(SCAN)/dmm_tile $(SCAN_CELLS) $(SCAN_TILE_NETLIST) \
+	  -- $(SCAN_SIMULATE) || status=1; \
+	scripts/scan_check.sh gorgonea_dmm $(SCAN)/gorgonea_dmm $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) \
+	  -- $(SCAN_SIMULATE) || status=1; \
+	exit $$status
+
+# Bad inputs, written by tests/cases/scan_fault.py from the good netlists.
+# On the tile the netlist trace catches a cut and a swap, and the simulation
+# a scan enable and a clock pin tied low. On the top two spine chains are
+# crossed.
+SCAN_FAULTS := $(SCAN)/faults
+define scan_fault
+	tests/cases/scan_fault.py $(1) $(2) $(3) $(SCAN_FAULTS)/$(1).v $(4) > $(SCAN_FAULTS)/$(1).log 2>&1 \
+	  && scripts/expect_failure.sh scan_$(1) "$(5)" -- \
+	    scripts/scan_check.sh $(2) $(SCAN_FAULTS)/$(1) $(SCAN_CELLS) $(SCAN_FAULTS)/$(1).v $(4) -- $(SCAN_SIMULATE) \
+	  || { echo "fault scan_$(1): FAIL see $(SCAN_FAULTS)/$(1).log"; status=1; }
+endef
+
+fault-scan:
+	@mkdir -p $(SCAN_FAULTS)
+	@status=0; \
+	$(call scan_fault,link_cut,dmm_tile,$(SCAN_TILE_NETLIST),,is broken after [0-9]+ flops); \
+	$(call scan_fault,links_swapped,dmm_tile,$(SCAN_TILE_NETLIST),,[0-9]+ of [0-9]+ scan flops are on no chain); \
+	$(call scan_fault,enable_low,dmm_tile,$(SCAN_TILE_NETLIST),,SCAN FAIL chain 0: ); \
+	$(call scan_fault,clock_stuck,dmm_tile,$(SCAN_TILE_NETLIST),,SCAN FAIL chain 0: scan_out stays unknown); \
+	$(call scan_fault,chains_crossed,gorgonea_dmm,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),ends at scan_out\[[0-9]+\]); \
+	exit $$status
