@@ -308,11 +308,39 @@ stitched in a serpentine over vertical strips 10 um wide, which keeps the
 links short. The kit's scan flops have only a QN output, so each link inverts,
 and the shift simulation takes this into account. A synchronizer's first flop
 never ends a chain, because its output is not a settled value at capture. The
-six flops of the reset synchronizers, which clear asynchronously, have no scan
-twin and are on no chain. ``scan_en`` also holds the clock gates open during
-shift. Each chain stays within one clock domain, so shift has no crossing.
-Chain lengths are printed by the placement stages but have not yet been
-recorded.
+seven flops that clear asynchronously have no scan twin and are on no chain:
+the two flops of each of the three reset synchronizers (``u_core_reset``, and
+``u_cfg_reset`` and ``u_link_reset`` in the register port) and the port
+readies' reset copy (``u_port_reset``). ``scan_en`` also holds the clock gates
+open during shift. Each chain stays within one clock domain, so shift has no
+crossing.
+
+The scan shift check (``make check-scan``) traces every chain in the netlist
+and shifts a pseudo-random pattern through it in a zero-delay gate
+simulation. With the routed tile in every tile, it gave these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Returns the pattern
+   * - 0 to 7 (tiles)
+     - 10,982
+     - as shifted in
+   * - 8 (spine, ``clk``)
+     - 10,522
+     - as shifted in
+   * - 9 (spine, ``clk``)
+     - 10,521
+     - inverted
+   * - 10 (``cfg_clk``)
+     - 86
+     - as shifted in
+
+Timing repair put inverter pairs on some links, so the parity of a chain
+follows its traced inversions, not its length alone. The simulation checks no
+timing, so hold in shift rests on the sign-off timing of the shift mode.
 
 Shift runs at 100 MHz on both clocks. The scan ports get 50% of the 10 ns
 period outside the block. Because ``scan_en`` is a constant in both modes, its

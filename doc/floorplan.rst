@@ -10,10 +10,10 @@ south through tiles 4 to 7. Every tile turns its short east edge, which holds
 its load, hit-return, clock, reset and scan pins, towards the spine. The east
 column is rotated by 180 degrees to achieve this.
 
-Figures on this page come from the first top placements (Top placement, first
-runs). Run C used the views of the placed one-lane tile and gave a die of
-520.6 x 298.4 um. The floorplan scripts compute all sizes from the netlist
-and the tile's views, so the figures follow the RTL until it is frozen.
+The floorplan scripts compute all sizes from the netlist and the tile's
+views. The die outline below is that of the frozen RTL (530.064 x 300.51 um).
+Figures marked run A or run C come from the first top placements (Top
+placement, first runs), before the freeze, and explain the arrangement.
 
 .. figure:: figures/gorgonea_dmm_placed.png
    :width: 100%
@@ -100,15 +100,50 @@ Top
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The die is as tall as a tile column. Two end channels of 8.64 um, four tiles
-of 67.0 um and three channels of 4.32 um between tiles add up to 298.24 um.
-Rounded up to whole rows, that is 298.4 um. The die is as wide as two tiles,
-the spine and two channels of 5.4 um:
-196.4 + 5.4 + 116.2 + 5.4 + 196.4 = 519.8 um. The spine's edges and the die
-are snapped to a 0.432 um grid, which gives 520.6 um and channels of 5.8 and
-5.6 um beside the spine. Every channel is therefore at most 10 um wide. At RTL
-freeze, the die derived in this way from the measured areas becomes the
-die-area goal. In run C it is 520.6 x 298.4 um, or about 155,300 um2.
+The die is as tall as a tile column and as wide as two tiles, the spine and
+the two channels beside it. Every channel is at most 10 um wide. The figures
+below are those of the frozen RTL (Top layout, second run), and the die area
+that they give is the die-area goal.
+
+.. list-table:: Die outline at RTL freeze
+   :header-rows: 1
+
+   * - Step
+     - Measured or chosen
+     - Result
+   * - Tile cells
+     - 50,869 synthesized cells, 8,649 um2 with every flop at its scan twin's
+       area
+     - core 12,719 um2 at 68%, 194.67 x 65.34 um (3:1, whole rows and sites)
+   * - Tile outline
+     - 1.08 um margin on each side, odd multiple of half an M5 pitch
+     - 196.872 x 67.512 um (13,291 um2)
+   * - Die height
+     - 2 end channels of 8.64 um, 4 tiles, 3 channels of 4.32 um
+     - 300.288 um, 300.51 um in whole rows (1,113)
+   * - Spine cells
+     - 80,982 synthesized cells (21,129 flops), 13,760 um2 with scan twins
+     - 22,194 um2 of rows at 62%
+   * - Spine SRAMs
+     - 12 SRAMs with 1.08 um keep-outs
+     - 15,053 um2
+   * - Spine width
+     - (22,194 + 15,053) um2 over 298.35 um of row height (4 rows kept free at
+       each die edge); the widest SRAM row needs 114.73 um
+     - 124.848 um on the 0.432 um grid
+   * - Die width
+     - 196.872 + 5.736 + 124.848 + 5.616 + 196.872 um, edges on the 0.432 um
+       grid
+     - 530.064 um
+   * - Die area
+     - 530.064 x 300.51 um
+     - 159,290 um2
+
+The die-area goal is therefore 159,290 um2 for the top (die_area_um2) and
+13,291 um2 for the tile. The tile figure is the die area that the tile's
+sign-off run reports. The top's rows stop four rows (1.08 um) short of the
+south and north die edges, because a row at the edge put its rail's via
+stack up to M5 beside the pins there (Top layout, second run).
 
 The end channels (DR-13) take the stream to and from the columns:
 
@@ -280,11 +315,17 @@ Top pins
      - north, within 4 um of the spine's middle
      - M5
      - 2
-   * - Scan
-     - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+   * - Scan, tile chains
+     - ``scan_in[k]``, ``scan_out[k]`` for tile k
+     - south for tiles 0, 1, 6 and 7, north for tiles 2 to 5, within 24 um of
+       the spine end on the tile's side
+     - M5
+     - 16
+   * - Scan, spine chains
+     - ``scan_en``, ``scan_in[10:8]``, ``scan_out[10:8]``
      - north, over the spine
      - M5
-     - 23
+     - 7
    * - East
      - ``e_hit_*``
      - east die edge, at the height of tiles 5 and 6

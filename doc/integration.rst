@@ -3,11 +3,10 @@ Gorgonea-DMM integration notes
 
 Gorgonea-DMM is delivered as one hard block, ``gorgonea_dmm``, and the GPU
 places one per ray-tracing core. The block contains eight placements of one
-hardened tile (``dmm_tile``) and twelve SRAMs. In the first top placements it
-measured 520.6 x 298.4 um (Top placement, first runs, run C). Its outline
-follows the netlist until the RTL is frozen, and the die-area goal is fixed
-at that point (Gorgonea-DMM floorplan, Die and channels). The block is not
-signed off yet (see the last section).
+hardened tile (``dmm_tile``) and twelve SRAMs. With the frozen RTL it
+measures 530.064 x 300.51 um (159,290 um2), which is the die-area goal
+(Gorgonea-DMM floorplan, Die and channels). The block is not signed off yet
+(see the last section).
 
 Hand-over
 ---------
@@ -65,8 +64,10 @@ The block is a rectangle. Its pins are on all four edges
 (Gorgonea-DMM floorplan, Top pins):
 
 * South: the ``s_*`` ports, on M5, over the spine.
-* North: the ``n_*`` ports, ``clk``, ``rst_n`` and the scan ports, on M5, over
-  the spine.
+* North: the ``n_*`` ports, ``clk``, ``rst_n``, ``scan_en`` and the spine's
+  scan chains, on M5, over the spine.
+* Scan chains of the tiles: on M5 at the south edge for tiles 0, 1, 6 and 7 and
+  at the north edge for tiles 2 to 5, at the spine's end beside the tile.
 * East: the ``e_*`` ports, on M6 at the die edge.
 * West: the ``w_*`` ports, ``cfg_clk`` and ``cfg_rst_n``, on M6 at the die
   edge.
@@ -202,12 +203,14 @@ Traversal (south port):
 Scan
 ----
 
-The block has 11 chains, each with a ``scan_in`` and a ``scan_out`` bit,
-on the north edge. Chains 0 to 7 run through tiles 0 to 7, and chains 8 and 9
-through the spine's ``clk`` flops, all on ``clk``. Chain 10 runs through the
-register port's configuration side on ``cfg_clk``. For shift, ``scan_en`` is
-high and both clocks run at 100 MHz. Every link inverts, so a chain returns the
-pattern inverted when its length is odd. ``scan_en`` is not timed as a
+The block has 11 chains, each with a ``scan_in`` and a ``scan_out`` bit.
+Chains 0 to 7 run through tiles 0 to 7 and have their ports on the edge
+nearest their tile. Chains 8 and 9 run through the spine's ``clk`` flops and
+chain 10 through the register port's configuration side on ``cfg_clk``. Their
+ports are on the north edge. For shift, ``scan_en`` is high and both clocks
+run at 100 MHz. Chain 9 returns the pattern inverted and the others return it
+as shifted in. The lengths are given in the Gorgonea-DMM clocking page
+(Scan). ``scan_en`` is not timed as a
 transition: the tester must leave time for its tree (17,000 loads in the
 spine) to settle between shift and capture, and that time is not yet measured.
 Capture at speed is not signed off (Gorgonea-DMM clocking, Scan).

@@ -66,8 +66,9 @@ cells a tile and 31,000 at the top, which makes 464,418 synthesized cells
 tile, where the requirements expected about 40%.
 
 The die-area goal is derived from these measured areas in the Gorgonea-DMM
-floorplan (Die and channels). At the first top placement the die was
-520.6 x 298.4 um.
+floorplan (Die and channels). At RTL freeze the tile has 50,869 synthesized
+cells and the top's own netlist 80,982, and the die is 530.064 x 300.51 um
+(159,290 um2).
 
 Data flow
 ---------

@@ -233,7 +233,7 @@ proc pin_side {bterm} {
 
 set m6_free {}
 foreach {pattern side layers} {s_* south {M5} n_* north {M5} e_* east {M6} w_* west {M6} cfg_* west {M6}
-    scan_* north {M5} clk north {M5} rst_n north {M5}} {
+    scan_en north {M5} clk north {M5} rst_n north {M5}} {
   set wrong {}
   set count 0
   foreach bterm [$block getBTerms] {
@@ -256,6 +256,36 @@ foreach {pattern side layers} {s_* south {M5} n_* north {M5} e_* east {M6} w_* w
   check "pins $pattern on the $side edge" [expr {$count > 0 && [llength $wrong] == 0}] \
     [expr {[llength $wrong] ? "[llength $wrong] of $count elsewhere: [lrange $wrong 0 3]" : "$count pins on $layers"}]
 }
+
+# Scan ports: a tile's chain on the south or north edge, whichever is nearer
+# the tile, at the spine end on the tile's side; the top's own chains north
+set die_box [$block getDieArea]
+set scan_wrong {}
+set scan_count 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} {
+    continue
+  }
+  incr scan_count
+  lassign [pin_side $bterm] where layer box
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  if {$index < [llength $tiles]} {
+    set tile_box [[lindex $tiles $index] getBBox]
+    set tile_y [expr {([$tile_box yMin] + [$tile_box yMax]) / 2.0}]
+    set side [expr {$tile_y < ([$die_box yMin] + [$die_box yMax]) / 2.0 ? "south" : "north"}]
+    set west [expr {[$tile_box xMax] <= $spine_x0}]
+    set near_end [expr {($west ? $x - $spine_x0 : $spine_x1 - $x) <= 24.0 * $dbu}]
+    set ok [expr {$where eq $side && $layer eq "M5" && $near_end && $x >= $spine_x0 && $x <= $spine_x1}]
+  } else {
+    set side north
+    set ok [expr {$where eq "north" && $layer eq "M5" && $x >= $spine_x0 && $x <= $spine_x1}]
+  }
+  if {!$ok} {
+    lappend scan_wrong "[$bterm getName] $where $layer x=[format %.1f [expr {$x / $dbu}]]"
+  }
+}
+check "scan ports beside their chains" [expr {$scan_count > 0 && [llength $scan_wrong] == 0}] \
+  [expr {[llength $scan_wrong] ? "[llength $scan_wrong] of $scan_count misplaced: [lrange $scan_wrong 0 3]" : "$scan_count pins"}]
 
 # East and west buses on tracks that the tiles leave free on M6
 # Only the tiles between the pin's edge and the spine count

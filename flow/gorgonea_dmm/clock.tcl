@@ -46,8 +46,10 @@ set max_skew [setting CLOCK_MAX_SKEW 40]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list $buffers -max_skew $max_skew
 
 # Nearest leaf: the clock buffer closest to the SRAM's clock pin among those
-# that drive flops alone. A buffer that also drives clock gates sits a level
-# up the tree and would clock the SRAM over 100 ps early.
+# that drive flops' clock pins alone. A buffer that also drives clock gates
+# sits a level up the tree and would clock the SRAM over 100 ps early. Only
+# clock pins count, since the buffers of the scan_en tree also drive flops
+# alone.
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -73,7 +75,7 @@ proc leaf_buffers {} {
       if {$load eq $output} {
         continue
       }
-      if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+      if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
         incr flops
       } else {
         incr others
@@ -156,9 +158,11 @@ repair_timing -setup -skip_pin_swap -setup_margin [setting CLOCK_SETUP_MARGIN 10
 # Hold repair without a mode
 # With scan_en free the shift paths from each QN to the next SI are timed as
 # well, and they are the shortest paths of the spine.
+# scan_en's own setup is set aside as in routing, since shift runs at 10 ns.
 unset ::env(SIGNOFF_MODE)
 unset_case_analysis [get_ports scan_en]
 read_sdc $sdc_file
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin [setting CLOCK_HOLD_MARGIN 10]
 

@@ -35,6 +35,7 @@ set die_h [snap [expr {2 * $end_channel + 4 * $tile_h + 3 * $tile_gap}] $row_h]
 
 # Spine width, from its cells at 62% of the free spine area
 #
+# The rows stop edge_rows short of the south and north die edges (below).
 # Every flop is counted at the area of its scan twin, because the swap comes
 # after the floorplan. Each SRAM blocks its outline and a keep-out of
 # sram_halo on every side. The width is also held to the widest SRAM row:
@@ -81,7 +82,8 @@ foreach inst [$block getInsts] {
 set table_w [microns [[[ord::get_db] findMaster fakeram7_64x256] getWidth]]
 set ray_w [microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set spine_w_rows [expr {3 * $ray_w + $table_w + $sram_lane + $sram_wide_lane + 2 * $sram_halo + 2 * $edge_lane}]
-set spine_w_area [expr {($cell_area / $spine_util + $sram_blocked) / $die_h}]
+set edge_rows 4
+set spine_w_area [expr {($cell_area / $spine_util + $sram_blocked) / ($die_h - 2 * $edge_rows * $row_h)}]
 set grid_x 0.432
 set spine_w [snap [expr {max($spine_w_rows, $spine_w_area)}] $grid_x]
 
@@ -104,13 +106,23 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Rows only in the spine
 # The tile columns and their channels hold no cells of the top, so the rows
 # that cross them are removed and remade over the spine alone.
+#
+# The rows also stop four rows short of the south and north die edges. A
+# row at the edge puts its rail and the rail's via stack up to M5 beside the
+# pins there, and the router could not reach those pins without spacing and
+# end-of-line faults against VSS.
 set site_master [[lindex [$block getRows] 0] getSite]
 set site_w [microns [$site_master getWidth]]
+set row_y_low [expr {round($edge_rows * $row_h * $dbu)}]
+set row_y_high [expr {round(($die_h - $edge_rows * $row_h) * $dbu)}]
 foreach row [$block getRows] {
   set orient [$row getOrient]
   set y [lindex [$row getOrigin] 1]
   set name [$row getName]
   odb::dbRow_destroy $row
+  if {$y < $row_y_low || $y + round($row_h * $dbu) > $row_y_high} {
+    continue
+  }
   odb::dbRow_create $block $name $site_master [expr {round($spine_x0 * $dbu)}] $y $orient \
     HORIZONTAL [expr {round($spine_w / $site_w)}] [$site_master getWidth]
 }

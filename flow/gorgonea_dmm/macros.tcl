@@ -35,10 +35,27 @@ proc sram_size {inst} {
 # the M4 tracks, so that every SRAM pin sits on a track
 set grid_y 2.16
 
+#
+# In x each SRAM then moves by less than an M5 pitch, so that its pins lie
+# halfway between two M5 tracks. The router then reaches them on M4 from the
+# lane. Where an M5 track crossed a 24 nm pin, it dropped a via onto the pin
+# whose M4 enclosure reached the SRAM's M4 supply pins 48 nm inside the edge:
+# 180 faults at one SRAM whose pins touched a track, and 1,260 at the four
+# register files with every pin centred on a track.
 proc place_sram {inst x y orient} {
   set x [snap $x $::site_w]
   set y [snap $y $::grid_y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus PLACED
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      align_pin_to_track $inst [$mterm getName] M5
+      break
+    }
+  }
+  set m5 [[[ord::get_db_block] getTech] findLayer M5]
+  lassign [$inst getLocation] x_dbu y_dbu
+  $inst setLocation [expr {$x_dbu + [$m5 getPitch] / 2}] $y_dbu
   $inst setPlacementStatus FIRM
 }
 

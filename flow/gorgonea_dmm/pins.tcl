@@ -134,13 +134,34 @@ place_edge_bus $west_names [lrange $tiles 1 2] west
 
 # South and north edges of the spine
 # The core clock and reset enter in the middle of the north edge, which
-# carries far fewer pins than the south edge. The tile scan chains and the
-# top's own come out beside them.
+# carries far fewer pins than the south edge. The top's own scan chains and
+# scan_en come out beside them.
 set south [concat [port_names s_*]]
-set north [concat [port_names n_*] [port_names scan_*]]
+set spine_scan [port_names scan_en]
+for {set index [llength $tiles]} {$index < [llength [get_ports scan_in*]]} {incr index} {
+  lappend spine_scan scan_in\[$index\] scan_out\[$index\]
+}
+set north [concat [port_names n_*] $spine_scan]
 set_io_pin_constraint -pin_names $south -region bottom:$spine_x0-$spine_x1
 set_io_pin_constraint -pin_names $north -region top:$spine_x0-$spine_x1
 set_io_pin_constraint -pin_names [concat [port_names clk] [port_names rst_n]] \
   -region top:[expr {($spine_x0 + $spine_x1) / 2.0 - 4.0}]-[expr {($spine_x0 + $spine_x1) / 2.0 + 4.0}]
+
+# Each tile's scan_in and scan_out sit at the end of the spine edge nearest
+# that tile. The ports are timed in func as well, and from the north edge the
+# chain of tile 0 or 7 crossed the die and missed by 45 to 60 ps.
+set scan_corner 24.0
+foreach {first second edge end} {0 1 bottom west 7 6 bottom east 3 2 top west 4 5 top east} {
+  set pins {}
+  foreach index [list $first $second] {
+    lappend pins scan_in\[$index\] scan_out\[$index\]
+  }
+  if {$end eq "west"} {
+    set region $edge:$spine_x0-[expr {$spine_x0 + $scan_corner}]
+  } else {
+    set region $edge:[expr {$spine_x1 - $scan_corner}]-$spine_x1
+  }
+  set_io_pin_constraint -pin_names $pins -region $region
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude left:* -exclude right:*

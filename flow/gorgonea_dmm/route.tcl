@@ -101,6 +101,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
 # The database goes out before extraction, which drops the router's patches
 write_db $out_dir/route.odb
 write_def $out_dir/final.def
+write_verilog $out_dir/final.v
 
 # Reports on extracted wires, one parasitics file read for each corner
 # Extraction refuses wires that short, so a route left with shorts is timed
