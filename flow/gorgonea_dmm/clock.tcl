@@ -88,9 +88,38 @@ proc leaf_buffers {} {
   return $leaves
 }
 set leaves [leaf_buffers]
+
+# Each SRAM gets a clock buffer of its own in the lane before its pin edge,
+# fed from the net one level above its nearest leaf. Hung on the leaf itself,
+# the SRAM pins added a long wire to a loaded net: 108 ps of slew, and the
+# SRAM clocked 100 ps after the flops that capture its read data. Each SRAM
+# clock pin loads 25 fF, as much as 50 flops, so the buffer is the largest:
+# a BUFx4 gave 152 ps of slew at two pins.
+set sram_insts {}
 foreach pair $sram_pins {
-  lassign $pair iterm old_net
-  lassign [$iterm getAvgXY] found x y
+  set inst [[lindex $pair 0] getInst]
+  if {$inst ni $sram_insts} {
+    lappend sram_insts $inst
+  }
+}
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set index 0
+foreach inst $sram_insts {
+  set pins {}
+  set x 0
+  set y 0
+  foreach pair $sram_pins {
+    set iterm [lindex $pair 0]
+    if {[$iterm getInst] eq $inst} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend pins $iterm
+      incr x $pin_x
+      incr y $pin_y
+    }
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -101,9 +130,29 @@ foreach pair $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[output_of $best] getNet]
+  set upper [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set box [$inst getBBox]
+  set lane [expr {round(2.0 * $dbu)}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $lane - [$sram_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $lane}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "clock: [llength $sram_pins] SRAM clock pins hung on the nearest of [llength $leaves] leaf buffers"
+detailed_placement
+puts "clock: [llength $sram_insts] SRAMs clocked by a buffer of their own, [llength $sram_pins] clock pins"
 
 # Port budgets follow the tree: with the tree built, the constraints give the
 # port delays from the spine's mean clock arrival.

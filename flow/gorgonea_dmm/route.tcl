@@ -12,42 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Summary of one stage: setup at SS in the functional mode, hold at FF
-# without a mode, so that the shift paths count too
-proc report_stage {stage} {
-  global report_dir sdc_file
-  unset -nocomplain ::env(SIGNOFF_MODE)
-  unset_case_analysis [get_ports scan_en]
-  read_sdc $sdc_file
-  set handle [open $report_dir/${stage}_timing.txt w]
-  puts $handle [format "hold_wns_ps %.1f" [worst_slack -min -corner fast]]
-  puts $handle [format "hold_tns_ps %.1f" [total_negative_slack -min -corner fast]]
-  report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 \
-    > $report_dir/${stage}_hold_paths.txt
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $sdc_file
-  puts $handle [format "wns_ps %.1f" [worst_slack -max -corner slow]]
-  puts $handle [format "tns_ps %.1f" [total_negative_slack -max -corner slow]]
-  close $handle
-  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths.txt
-  report_clock_skew -clocks clk -digits 1 -include_internal_latency > $report_dir/${stage}_skew.txt
-  report_clock_skew -clocks clk -hold -digits 1 -include_internal_latency >> $report_dir/${stage}_skew.txt
-  report_clock_latency -clocks clk -digits 1 -include_internal_latency >> $report_dir/${stage}_skew.txt
-}
-
-# Overflow: tracks over capacity summed over the congestion report
-proc overflow {file} {
-  set total 0
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-      incr total [expr {$usage - $capacity}]
-    }
-  }
-  close $handle
-  return $total
-}
+source $flow_dir/stage_reports.tcl
 
 # Global route
 # The adjustment is the placement's. The tiles' free M6 tracks are the only
@@ -100,8 +65,8 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
 
 # The database goes out before extraction, which drops the router's patches
 write_db $out_dir/route.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
+write_def $out_dir/route.def
+write_verilog $out_dir/route.v
 
 # Reports on extracted wires, one parasitics file read for each corner
 # Extraction refuses wires that short, so a route left with shorts is timed
@@ -116,14 +81,8 @@ if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
   }
 }
 report_stage route
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set handle [open $report_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
 set handle [open $report_dir/route_timing.txt a]
 puts $handle "global_route_overflow $global_overflow"
-puts $handle "router_drc $violations"
+puts $handle "router_drc [count_violations $report_dir/route_drc.rpt]"
 close $handle
 report_cell_mix $report_dir/route_cells.txt

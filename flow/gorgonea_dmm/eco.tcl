@@ -1,0 +1,208 @@
+# Top ECO on the routed database: timing repair on extracted wires, then the
+# router again on the nets that it touched and on those it left faulty
+
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source $repo_dir/flow/common/reports.tcl
+source $flow_dir/stage_reports.tcl
+set ::clock_tree_built 1
+open_design route
+set_layers
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Pins of every signal net, with the master and place of each instance
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Nets named in a detailed-route report
+proc faulty_nets {file} {
+  set nets {}
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      if {$name ni {VDD VSS} && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+    close $handle
+  }
+  return $nets
+}
+
+# Signal nets with a pin within margin (um) of a detailed-route violation.
+# The router left the same knot after its own rounds and after routing the
+# faulty net alone, so its neighbours are routed again with it.
+proc nets_near_violations {file margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} [read $handle]] {
+      lappend windows [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+        expr {round($value * $dbu)}
+      }]
+    }
+    close $handle
+  }
+  set nets {}
+  if {[llength $windows] == 0} {
+    return $nets
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found || [$net getName] in $nets} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock] && ($x < $x0 || $x > $x1 || $y < $y0 || $y > $y1)} {
+          continue
+        }
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+set instances_before {}
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+# Repair on the route's extracted wires
+# Setup in the functional mode; hold without a mode, with scan_en's own
+# setup set aside as in the earlier stages. The margins are smaller than the
+# earlier stages' because these wires are the ones sign-off extracts.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/route.spef
+}
+remove_fillers
+global_route -start_incremental
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+flow_hook before_repair
+repair_timing -setup -skip_pin_swap -setup_margin [setting ECO_SETUP_MARGIN 5]
+unset ::env(SIGNOFF_MODE)
+unset_case_analysis [get_ports scan_en]
+read_sdc $sdc_file
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 5]
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+repair_timing -setup -skip_pin_swap -setup_margin [setting ECO_SETUP_MARGIN 5]
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+      && [dict get $instances_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of nets whose pins changed or moved, and of the route's faulty nets,
+# are removed and routed again
+set pins_after [net_pins]
+set rerouted {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend rerouted $name
+  }
+}
+foreach name [concat [faulty_nets $report_dir/route_drc.rpt] \
+    [nets_near_violations $report_dir/route_drc.rpt [setting ECO_DRC_MARGIN 3.0]]] {
+  if {$name ni $rerouted} {
+    lappend rerouted $name
+  }
+}
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $rerouted] nets routed again, [llength [dict keys $pins_after]] signal nets in all"
+global_route -end_incremental
+
+# M5 is kept off the strip over each SRAM's pin edge. The router otherwise
+# reached a pin next to an SRAM supply pin from an M5 track above the SRAM,
+# and its M4 stub into the SRAM ran against that supply pin.
+set m5 [[$block getTech] findLayer M5]
+set strip [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      break
+    }
+  }
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+filler_placement $fill_cells
+check_placement
+global_connect
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 \
+  -droute_end_iter [setting ROUTE_ITERATIONS 64]
+
+write_db $out_dir/eco.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+report_stage eco
+set handle [open $report_dir/eco_timing.txt a]
+puts $handle "rerouted_nets [llength $rerouted]"
+puts $handle "router_drc [count_violations $report_dir/eco_drc.rpt]"
+close $handle
+report_cell_mix $report_dir/eco_cells.txt
