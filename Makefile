@@ -17,8 +17,8 @@ TILE := build/dmm_tile
 TOP := build/gorgonea_dmm
 TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 
-.PHONY: all synth tile top views sizing early check clean
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place top-clock
+.PHONY: all synth tile top views sizing early check clean signoff
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place top-clock top-route
 all: tile top
 synth: tile-synth top-synth
 tile: tile-route views tile-gds
@@ -157,16 +157,17 @@ $(TILE)/views/dmm_tile.lef: $(TILE)/views/dmm_tile_slow.lib
 # Stage scripts in flow/gorgonea_dmm/, one database a stage, on the tile's
 # current views.
 $(TOP)/floorplan.odb: LOG = $(TOP)/floorplan.log
-$(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TILE_VIEWS) constraints/gorgonea_dmm.sdc $(COMMON_FLOW) \
-    $(wildcard flow/gorgonea_dmm/*.tcl)
+TOP_SETUP := $(COMMON_FLOW) flow/common/reports.tcl flow/gorgonea_dmm/setup.tcl constraints/gorgonea_dmm.sdc
+$(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TILE_VIEWS) $(TOP_SETUP) \
+    $(addprefix flow/gorgonea_dmm/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 	$(ROUTER) flow/gorgonea_dmm/floorplan.tcl > /dev/null || { tail -20 $(LOG); false; }
 
 $(TOP)/place.odb: LOG = $(TOP)/place.log
-$(TOP)/place.odb: $(TOP)/floorplan.odb flow/common/scan.tcl $(wildcard flow/gorgonea_dmm/*.tcl)
+$(TOP)/place.odb: $(TOP)/floorplan.odb $(TOP_SETUP) flow/common/scan.tcl flow/gorgonea_dmm/place.tcl
 	$(ROUTER) flow/gorgonea_dmm/place.tcl > /dev/null || { tail -20 $(LOG); false; }
 
 $(TOP)/clock.odb: LOG = $(TOP)/clock.log
-$(TOP)/clock.odb: $(TOP)/place.odb $(wildcard flow/gorgonea_dmm/*.tcl)
+$(TOP)/clock.odb: $(TOP)/place.odb $(TOP_SETUP) flow/gorgonea_dmm/clock.tcl
 	$(ROUTER) flow/gorgonea_dmm/clock.tcl > /dev/null || { tail -20 $(LOG); false; }
 
 # Floorplan and scan targets of the placed top and tile
@@ -186,6 +187,11 @@ check:
 	signoff run signoff/dmm_tile.toml --only lock,design,bench --out build/signoff/check_dmm_tile
 	signoff run signoff/gorgonea_dmm.toml --only lock,design,bench --out build/signoff/check_gorgonea_dmm
 
+# Every level from an empty build folder to GDS, the sign-off command on each
+# and the project's own checks; outside CI
+signoff:
+	scripts/signoff_all.sh
+
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -196,10 +202,28 @@ clean:
 
 # Own checks outside sign-off
 include scripts/checks.mk
+include tools/equivalence.mk
+include scripts/flat.mk
 
 .PHONY: top-route
 top-route: $(TOP)/route.odb
 $(TOP)/route.odb: LOG = $(TOP)/route.log
-$(TOP)/route.odb: $(TOP)/clock.odb $(wildcard flow/gorgonea_dmm/*.tcl)
+$(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow/gorgonea_dmm/stage_reports.tcl
 	$(ROUTER) flow/gorgonea_dmm/route.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TOP)/reports/route_timing.txt
+
+# ECO on the routed top: repair on extracted wires and the router's last
+# violations. Its database is the top's final layout.
+.PHONY: top-eco
+top-eco: $(TOP)/eco.odb
+$(TOP)/eco.odb: LOG = $(TOP)/eco.log
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_SETUP) flow/gorgonea_dmm/eco.tcl flow/gorgonea_dmm/stage_reports.tcl
+	$(ROUTER) flow/gorgonea_dmm/eco.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TOP)/reports/eco_timing.txt
+
+# GDS of the routed top, with the tile's layout merged in
+.PHONY: top-gds
+top-gds: $(TOP)/final.gds
+$(TOP)/final.gds: $(TOP)/eco.odb $(TILE)/final.gds $(TILE_VIEWS) flow/common/gds.tcl flow/common/platform.tcl
+	tclsh flow/common/gds.tcl gorgonea_dmm $(TOP)/final.def $@ $(TILE)/views/dmm_tile.lef $(TILE)/final.gds \
+	  > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }

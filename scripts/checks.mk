@@ -99,7 +99,8 @@ fault-floorplan: $(TOP)/place.odb
 
 # Scan shift
 # Every chain of the routed tile alone, then of the top with the routed tile
-# netlist in each tile. SCAN_TOP_NETLIST=$(TOP)/final.v takes the routed top.
+# netlist in each tile. The top is its ECO netlist; SCAN_TOP_NETLIST=$(TOP)/place.v
+# takes the placed one.
 # The hooks are variables, so that either can be left out (SCAN_CHECK=).
 .PHONY: check-scan fault-scan
 SCAN_CHECK ?= check-scan
@@ -109,7 +110,7 @@ check-faults: $(SCAN_FAULT)
 SCAN := $(CHECKS)/scan
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_TILE_NETLIST ?= $(TILE)/final.v
-SCAN_TOP_NETLIST ?= $(TOP)/place.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
 
 check-scan:
 	@status=0; \

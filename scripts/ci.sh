@@ -1,7 +1,8 @@
 #!/bin/bash
 # Continuous-integration steps, from the repository root: sign-off's function
-# and early checks at both levels, the flow at full size as far as each level
-# goes, and the project's own checks. Prints 'ci: N passed, M failed'.
+# and early checks at both levels, the flow of both levels at full size
+# through detailed routing, and the project's own checks. Prints
+# 'ci: N passed, M failed'.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,7 +19,7 @@ step() {
     if "$@" > "build/ci/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "--- $name passed ($((SECONDS - start)) s)"
-        grep -E '^(PASS|FAIL|SIGNOFF|flow gate|figures)' "build/ci/$name.log" | tail -n 12
+        grep -E '^(PASS|FAIL|SIGNOFF|flow gate|figures|flat|scan|equivalence|fault)' "build/ci/$name.log" | tail -n 12
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -34,17 +35,17 @@ done
 
 # Sources, benches and mutants
 step lock signoff lock
-step tile_function signoff run signoff/dmm_tile.toml --only lock,design,bench,mutants --out build/ci/signoff_tile_function
-step top_function signoff run signoff/gorgonea_dmm.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+step tile_function signoff run signoff/dmm_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile_function
+step top_function signoff run signoff/gorgonea_dmm.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 
 # Tile: synthesis to detailed routing
 step tile_flow make tile-route tile-timing
 step tile_flow_gate python3 scripts/flow_gate.py dmm_tile route
 step tile_early signoff run signoff/dmm_tile.toml --early build/dmm_tile/place.def --out build/ci/signoff_tile_early
 
-# Top: synthesis to placement
-step top_flow make top-place
-step top_flow_gate python3 scripts/flow_gate.py gorgonea_dmm place
+# Top: synthesis to detailed routing and the ECO on the routed database
+step top_flow make top-eco
+step top_flow_gate python3 scripts/flow_gate.py gorgonea_dmm eco
 step top_early signoff run signoff/gorgonea_dmm.toml --early build/gorgonea_dmm/place.def --out build/ci/signoff_top_early
 
 # Own checks, and each on its deliberate bad input
@@ -52,6 +53,13 @@ step floorplan_check make check-floorplan
 step own_checks make checks SLICE_DB=build/dmm_tile/route.odb SLICE_DEF=build/dmm_tile/final.def
 step own_check_faults make check-faults SLICE_DB=build/dmm_tile/route.odb SLICE_DEF=build/dmm_tile/final.def
 step flow_gate_fault bash -c '! python3 scripts/flow_gate.py case place --build tests/cases/flow_gate'
+
+# Flat timing of the routed top with its eight routed tiles
+step flat_timing make flat-timing
+
+# The flow's last netlist of each level against its RTL, and on bad copies
+step equivalence make check-equivalence
+step equivalence_fault make fault-equivalence
 
 echo
 echo "failed steps: ${failures[*]:-none}"

@@ -5,8 +5,10 @@ signoff/pending does not list.
 usage: flow_gate.py LEVEL STAGE [--build DIR] [--pending FILE]
 
 The stage's reports come from the layout scripts: STAGE_timing.txt (or, after
-routing, route_slow_timing.txt and route_fast_timing.txt) with wns_ps and
-hold_wns_ps lines, and route_drc.rpt after routing. A pending row
+routing, route_slow_timing.txt and route_fast_timing.txt for the tile and
+reports/route_timing.txt or reports/eco_timing.txt for the top) with wns_ps
+and hold_wns_ps lines, and STAGE_drc.rpt (or reports/STAGE_drc.rpt) after
+routing and the ECO. A pending row
 'LEVEL-STAGE-setup', 'LEVEL-STAGE-hold' or 'LEVEL-STAGE-drc' (first word of a
 line) lets that miss stand; its reason should give the figure.
 """
@@ -63,8 +65,13 @@ def main():
             if line.strip() and not line.startswith("#"):
                 listed.add(line.split()[0])
 
-    # Timing reports of the stage
-    if args.stage == "route":
+    # Timing reports of the stage. The tile times its route one corner a
+    # session; the top writes setup at SS and hold at FF into one report.
+    routed = args.stage in ("route", "eco")
+    top_report = folder / "reports" / f"{args.stage}_timing.txt"
+    if routed and not (folder / f"{args.stage}_slow_timing.txt").is_file() and top_report.is_file():
+        reports = {"slow and fast": top_report}
+    elif routed:
         reports = {"slow": folder / "route_slow_timing.txt",
                    "fast": folder / "route_fast_timing.txt"}
     else:
@@ -81,15 +88,18 @@ def main():
             misses.append(("hold", f"{corner} hold WNS {figures['hold_wns_ps']:.1f} ps"))
 
     # Router DRC after detailed routing
-    if args.stage == "route":
-        drc = folder / "route_drc.rpt"
-        if not drc.is_file():
-            raise SystemExit(f"flow gate: missing report {drc}")
-        count = len(re.findall(r"^violation type:", drc.read_text(), re.M))
-        log = (folder / "route.log").read_text() if (folder / "route.log").is_file() else ""
+    if routed:
+        drc = folder / f"{args.stage}_drc.rpt"
+        if not drc.is_file() and (folder / "reports" / f"{args.stage}_drc.rpt").is_file():
+            drc = folder / "reports" / f"{args.stage}_drc.rpt"
+        log_path = folder / f"{args.stage}.log"
+        log = log_path.read_text() if log_path.is_file() else ""
         final = re.findall(r"Number of violations = (\d+)", log)
         if not final:
-            raise SystemExit(f"flow gate: no detailed-route violation count in {folder / 'route.log'}")
+            raise SystemExit(f"flow gate: no detailed-route violation count in {log_path}")
+        if not drc.is_file() and int(final[-1]) > 0:
+            raise SystemExit(f"flow gate: missing report {drc}")
+        count = len(re.findall(r"^violation type:", drc.read_text(), re.M)) if drc.is_file() else 0
         count = max(count, int(final[-1]))
         if count:
             misses.append(("drc", f"{count} router DRC violations"))

@@ -1,0 +1,57 @@
+#!/bin/bash
+# Rebuilds every level from an empty build folder to GDS, runs the sign-off
+# command on each level and then the project's own checks. Every step runs
+# even when an earlier one fails; the summary lists the failures, which are
+# the next work. Prints 'signoff-all: N passed, M failed'.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_all
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED ($((SECONDS - start)) s); last lines of $log_dir/$name.log:"
+        tail -n 20 "$log_dir/$name.log"
+    fi
+    grep -E '^SIGNOFF' "$log_dir/$name.log" | tail -n 1
+}
+
+# Clean build
+make clean
+rm -rf build/signoff build/checks
+mkdir -p "$log_dir"
+
+# Layout of every level to GDS
+step tile make tile tile-timing
+step top make top-route top-gds
+
+# Sign-off, one level at a time, the tile first
+step signoff_tile signoff run signoff/dmm_tile.toml --out build/signoff/dmm_tile
+step signoff_top signoff run signoff/gorgonea_dmm.toml -j 4 --out build/signoff/gorgonea_dmm
+
+# Own checks
+step flow_gate_tile python3 scripts/flow_gate.py dmm_tile route
+step flow_gate_top python3 scripts/flow_gate.py gorgonea_dmm route
+step floorplan make check-floorplan
+step checks make checks SLICE_DB=build/dmm_tile/route.odb SLICE_DEF=build/dmm_tile/final.def
+step check_faults make check-faults SLICE_DB=build/dmm_tile/route.odb SLICE_DEF=build/dmm_tile/final.def
+step flat_timing make flat-timing
+step scan_shift make check-scan
+step equivalence make check-equivalence
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "signoff-all: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
