@@ -44,3 +44,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan swap and chain are database edits of the layout flow"
+
+# Unreachable branches of the result unit
+[[coverage.exclude]]
+module = "dmm_result_unit"
+text = ["default: begin"]
+reason = "state_q is reset to IDLE and only ever loaded with IDLE, DIVIDE or OFFER, so the fourth code of the two-bit state never occurs"
+
+[[coverage.exclude]]
+module = "dmm_result_unit"
+text = ["if (lane_q == LANE_W'(l))", "if (next_lane == LANE_W'(l))"]
+reason = "with LANES_PER_TILE = 1 lane_q is reset to lane 0 and only loaded from next_lane, which is lane_q or the only lane 0, so the compare with the only lane never fails"

@@ -64,3 +64,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the spine's scan swap and chains are database edits of the layout flow"
+
+# Unreachable branches
+[[coverage.exclude]]
+module = "dmm_result_unit"
+text = ["default: begin"]
+reason = "state_q is reset to IDLE and only ever loaded with IDLE, DIVIDE or OFFER, so the fourth code of the two-bit state never occurs"
+
+[[coverage.exclude]]
+module = "dmm_result_unit"
+text = ["if (lane_q == LANE_W'(l))", "if (next_lane == LANE_W'(l))"]
+reason = "with LANES_PER_TILE = 1 lane_q is reset to lane 0 and only loaded from next_lane, which is lane_q or the only lane 0, so the compare with the only lane never fails"
+
+[[coverage.exclude]]
+module = "dmm_feeder"
+text = ["if (go_final)"]
+reason = "the top ties start_passes_m1 to 0, so bank_repeat stays 0 and every go is the final one of its bank"
+
+[[coverage.exclude]]
+module = "dmm_fp32_sub"
+text = ["default: far_pick = 2'd3;"]
+reason = "far_shift is only 0, 1 or 2, and a carry with far_shift 2 needs sum1[25], but an addition sums two 24-bit mantissas with no carry in, so sum1 = sum0 + 1 is at most 2^25 - 1"

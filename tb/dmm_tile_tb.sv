@@ -526,6 +526,16 @@ module dmm_tile_tb;
     ray = straight_ray(30, 31, 0, 32'h00aa_aaa9, 32'h0, FP32_INF);
     directed_pass("t just below the least normal", tris, ray, 1'b1, 0, 32'h0);
 
+    // q = 25 and lz = 1.28 rounded down give 32 - 3 x 2^-22, which rounds
+    // up and carries into the exponent, with either sign of lz
+    tris = '{triangle(point(-30, -30, 5), point(30, -30, 5), point(0, 30, 5))};
+    ray = straight_ray(0, 0, 55, 32'h3fa3_d70a, 32'h0, FP32_INF);
+    directed_pass("product rounds up to 32", tris, ray, 1'b1, 0, 32'h4200_0000);
+    ray = straight_ray(0, 0, 105, 32'hbfa3_d70a, 32'h0, FP32_INF);
+    directed_pass("product rounds up to 32, negative lz", tris, ray, 1'b1, 0, 32'h4200_0000);
+    ray = straight_ray(0, 0, 55, 32'h3fa3_d709, 32'h0, FP32_INF);
+    directed_pass("product just below the carry", tris, ray, 1'b1, 0, 32'h41ff_fffe);
+
     // shear of 1/16 on odd depths: every sheared X and Y is a rounding tie
     tris = '{triangle(point(-5, -5, 3), point(5, -5, -1), point(0, 5, 7))};
     ray = make_lane_ray(0, 1, 2, 4096, 4096, 0, 0, -160, 32'h3d80_0000, 32'h0, FP32_INF);

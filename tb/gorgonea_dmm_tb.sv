@@ -151,6 +151,7 @@ module gorgonea_dmm_tb;
   int ray_request [RAYS];
   int request_left [int];
   longint request_done [int];
+  longint record_left [int];
 
   initial begin
     for (int id = 0; id < RAYS; id++) begin
@@ -416,6 +417,7 @@ module gorgonea_dmm_tb;
       end
     end
     ray_request[id] = -1;
+    record_left[id] = cycle;
     if (!id_busy[id]) begin
       fail($sformatf("record for ray %0d, which the bench has not sent", id));
     end else begin
@@ -1093,6 +1095,7 @@ module gorgonea_dmm_tb;
     end
     drain(8000);
     corner_traffic();
+    exact_traffic();
   endtask
 
   // The model's record for one ray named alone in a request
@@ -1235,6 +1238,196 @@ module gorgonea_dmm_tb;
       traffic(16, 2, 0, 1, 16, 16, 0, 0);
     end
     cluster_extent_max = 6000.0;
+  endtask
+
+  // Exact box-frame cases
+  // A request with no displacement streams its base triangle unchanged, and a
+  // ray straight down z whose world origin lands on a chosen box-frame point
+  // makes every lane value exact. Each case names one ray a tile, so that it
+  // reaches every tile's lane.
+  function automatic logic [47:0] box_point(int x, int y, int z);
+    return {16'(z), 16'(y), 16'(x)};
+  endfunction
+
+  function automatic request_t flat_shape(logic [143:0] vertices, logic [95:0] offset, int exponent);
+    request_t shape;
+    shape = '0;
+    shape[REQ_VERTEX +: 144] = vertices;
+    shape[REQ_OFFSET +: 96] = offset;
+    shape[REQ_EXPONENT +: 8] = 8'(exponent);
+    return shape;
+  endfunction
+
+  function automatic ray_t down_z(logic [95:0] origin, logic [31:0] sz);
+    ray_t ray;
+    ray = '0;
+    ray[RAY_ORIGIN +: 96] = origin;
+    ray[RAY_DIRECTION + 64 +: 32] = {sz[31], 31'h3f80_0000};
+    ray[RAY_TMIN +: 32] = 32'h0;
+    ray[RAY_TMAX +: 32] = FP32_INF;
+    ray[RAY_KX +: 2] = 2'd0;
+    ray[RAY_KY +: 2] = 2'd1;
+    ray[RAY_KZ +: 2] = 2'd2;
+    ray[RAY_SZ +: 32] = sz;
+    return ray;
+  endfunction
+
+  // The shape's geometry, exponent and level in one request naming the rays,
+  // each checked against what the case is about
+  task automatic exact_request(input string name, input request_t shape, input ray_t rays[$],
+                               input logic want_hit, input logic check_t, input logic [31:0] want_t);
+    int ids[$];
+    int id;
+    request_t req;
+    ray_t ray;
+    record_t result;
+    for (int n = 0; n < rays.size(); n++) begin
+      allocate_id(id);
+      ids.push_back(id);
+    end
+    req = request_for(ids, int'(shape[REQ_LEVEL +: 2]));
+    twin = '0;
+    req[REQ_VERTEX +: 144] = shape[REQ_VERTEX +: 144];
+    req[REQ_DIRECTION +: 144] = shape[REQ_DIRECTION +: 144];
+    req[REQ_SCALE +: 16] = shape[REQ_SCALE +: 16];
+    req[REQ_BIAS +: 16] = shape[REQ_BIAS +: 16];
+    req[REQ_OFFSET +: 96] = shape[REQ_OFFSET +: 96];
+    req[REQ_EXPONENT +: 8] = shape[REQ_EXPONENT +: 8];
+    foreach (rays[n]) begin
+      ray = rays[n];
+      ray[RAY_ID +: 8] = 8'(ids[n]);
+      result = model_result(ray, req);
+      if (result[HIT_FLAG] !== want_hit || (check_t && result[HIT_T +: 32] !== want_t)) begin
+        fail($sformatf("case %s, ray %0d, is not set up as meant: model gives %h", name, n, result));
+      end
+      ray_queue.push_back(ray);
+    end
+    request_queue.push_back(req);
+  endtask
+
+  // One ray a tile
+  task automatic exact_case(input string name, input request_t shape, input ray_t ray,
+                            input logic want_hit, input logic check_t, input logic [31:0] want_t);
+    ray_t rays[$];
+    for (int n = 0; n < TILES; n++) begin
+      rays.push_back(ray);
+    end
+    exact_request(name, shape, rays, want_hit, check_t, want_t);
+  endtask
+
+  task automatic exact_traffic();
+    logic [143:0] flat;
+    logic [143:0] corner;
+    logic [143:0] wide;
+    request_t shape;
+    logic [31:0] deep;
+    ray_t rays[$];
+    ray_t ray;
+    real shear;
+
+    // q = 25 at z = 5 from a depth origin of 55/16, lz = 1 unless a case
+    // changes Sz or the exponent
+    flat = {box_point(0, 30, 5), box_point(30, -30, 5), box_point(-30, -30, 5)};
+    deep = 32'h405c_0000;
+
+    // t = 25 x 1.28 rounded down is 32 - 3 x 2^-22, which rounds up and
+    // carries into the exponent
+    exact_case("t rounds up to 32", flat_shape(flat, '0, 0),
+               down_z({deep, 64'h0}, 32'h41a3_d70a), 1'b1, 1'b1, 32'h4200_0000);
+
+    // q = 3/4 and lz = (4/3) 2^-126, which needs s = 122 and an origin of
+    // (3.75, 3.875, 0) x 2^-122
+    corner = {box_point(0, 8, 0), box_point(8, 0, 0), box_point(0, 0, 1)};
+    exact_case("t rounds up to the least normal", flat_shape(corner, '0, 122),
+               down_z({32'h0, 32'h0378_0000, 32'h0370_0000}, 32'h3faa_aaaa), 1'b1, 1'b1, 32'h0080_0000);
+    exact_case("t just below the least normal", flat_shape(corner, '0, 122),
+               down_z({32'h0, 32'h0378_0000, 32'h0370_0000}, 32'h3faa_aaa9), 1'b1, 1'b1, 32'h0);
+
+    // lz infinite or NaN from Sz, overflowing from the exponent, or zero
+    // below the normal range, where every candidate has t = 0
+    exact_case("Sz infinite", flat_shape(flat, '0, 0),
+               down_z({deep, 64'h0}, 32'h7f80_0000), 1'b0, 1'b0, '0);
+    exact_case("Sz NaN", flat_shape(flat, '0, 0),
+               down_z({deep, 64'h0}, 32'hffc0_0001), 1'b0, 1'b0, '0);
+    exact_case("lz overflows", flat_shape(flat, '0, -10),
+               down_z({32'h455c_0000, 64'h0}, 32'h7f00_0000), 1'b0, 1'b0, '0);
+    exact_case("lz underflows", flat_shape(flat, '0, 124),
+               down_z({32'h025c_0000, 64'h0}, 32'h3f80_0000), 1'b1, 1'b1, 32'h0);
+    exact_case("lz just underflows", flat_shape(flat, '0, 123),
+               down_z({32'h02dc_0000, 64'h0}, 32'h3f80_0000), 1'b1, 1'b1, 32'h0);
+
+    // t past the FP32 range, far past and just into exponent 255, is a miss
+    exact_case("t overflows far", flat_shape(flat, '0, -4),
+               down_z('0, 32'h7f00_0000), 1'b0, 1'b0, '0);
+    exact_case("t overflows to exponent 255", flat_shape(flat, '0, -4),
+               down_z({32'h429c_0000, 64'h0}, 32'h7f00_0000), 1'b0, 1'b0, '0);
+
+    // box origins from rare subtractions: a difference below the normal
+    // range of either sign, a sum whose rounding carries into the exponent,
+    // and NaNs from the origin or from infinity less infinity
+    exact_case("origin difference underflows", flat_shape(flat, {64'h0, 32'h00a0_0000}, 0),
+               down_z({deep, 32'h0, 32'h00c0_0000}, 32'h4180_0000), 1'b1, 1'b1, 32'h41c8_0000);
+    exact_case("origin difference underflows, negative", flat_shape(flat, {64'h0, 32'h00c0_0000}, 0),
+               down_z({deep, 32'h0, 32'h00a0_0000}, 32'h4180_0000), 1'b1, 1'b1, 32'h41c8_0000);
+    exact_case("origin sum rounds up to 2", flat_shape(flat, {64'h0, 32'hb380_0000}, 0),
+               down_z({deep, 32'h0, 32'h3fff_ffff}, 32'h4180_0000), 1'b1, 1'b1, 32'h41c8_0000);
+    exact_case("origin NaN", flat_shape(flat, '0, 0),
+               down_z({deep, 32'h7f80_0001, 32'h7fc0_0000}, 32'h4180_0000), 1'b1, 1'b1, 32'h41c8_0000);
+    exact_case("origin infinity less infinity", flat_shape(flat, {64'h0, 32'h7f80_0000}, 0),
+               down_z({deep, 32'h0, 32'h7f80_0000}, 32'h4180_0000), 1'b1, 1'b1, 32'h41c8_0000);
+
+    // a lift of 8200 / 16384 on every axis puts each digit sum of the
+    // vertex divider at 3071, where the remainder decides the rounding
+    shape = flat_shape(flat, '0, 0);
+    for (int k = 0; k < 9; k++) begin
+      shape[REQ_DIRECTION + 16 * k +: 16] = 16'd1;
+    end
+    shape[REQ_BIAS +: 16] = 16'sd8200;
+    exact_case("vertex divider digit sum 3071", shape,
+               down_z({deep, 64'h0}, 32'h4180_0000), 1'b1, 1'b0, '0);
+
+    // shear constants on a rounding tie at every place of the guard bit, and
+    // one and two places past it, each with an even result, on a triangle
+    // wider than 2^15 box units and 10000 box units along z from the origin
+    wide = {box_point(0, 30000, 10000), box_point(30000, -30000, 10000), box_point(-30000, -30000, 10000)};
+    for (int exponent = 110; exponent <= 127; exponent++) begin
+      // at exponent 111 the result is 1, never even
+      if (exponent == 111) begin
+        continue;
+      end
+      rays.delete();
+      for (int past = 0; past < 3; past++) begin
+        shear = (exponent == 110 ? 0.5 : 2.0 ** (exponent - 111) + 0.5) + (past == 0 ? 0.0 : 0.5 ** (past + 1));
+        shear = shear * (2.0 ** -16) * (past == 1 ? -1.0 : 1.0);
+        ray = down_z('0, 32'h4180_0000);
+        ray[RAY_SY +: 32] = fp32(shear);
+        rays.push_back(ray);
+        if (exponent < 127) begin
+          ray = down_z('0, 32'h4180_0000);
+          ray[RAY_SX +: 32] = fp32(-shear);
+          rays.push_back(ray);
+        end
+      end
+      exact_request("shear tie", flat_shape(wide, '0, 0), rays, 1'b1, 1'b0, '0);
+    end
+
+    // displaced vertices past +32767 and -32768 saturate, at level 0 and 2
+    for (int level = 0; level <= 2; level += 2) begin
+      shape = flat_shape({box_point(29000, 0, 100), box_point(30000, 1000, 100), box_point(30000, 0, 100)},
+                         '0, 0);
+      shape[REQ_LEVEL +: 2] = 2'(level);
+      shape[REQ_DIRECTION +: 32] = {16'h0, 16'sd16384};
+      shape[REQ_DIRECTION + 48 +: 32] = {16'h0, 16'sd16384};
+      shape[REQ_BIAS +: 16] = 16'sd8000;
+      exact_case("vertices saturate high", shape,
+                 down_z({32'h0, 32'h42c8_0000, 32'h46fa_0000}, 32'h4180_0000), 1'b1, 1'b0, '0);
+      shape[REQ_VERTEX +: 144] = {box_point(-29000, 0, 100), box_point(-30000, -1000, 100),
+                                  box_point(-30000, 0, 100)};
+      shape[REQ_BIAS +: 16] = -16'sd8000;
+      exact_case("vertices saturate low", shape,
+                 down_z({32'h0, 32'hc2c8_0000, 32'hc6fa_0000}, 32'h4180_0000), 1'b1, 1'b0, '0);
+    end
+    drain(8000);
   endtask
 
   // East port held not ready for long stretches
@@ -1830,6 +2023,135 @@ module gorgonea_dmm_tb;
     for (int c = 0; c < 2; c++) begin
       traffic(16, 4, 0, 0, 9, 16, 0, 0);
     end
+    drain(8000);
+    for (int n = 0; n < 3; n++) begin
+      pass_spacing();
+    end
+  endtask
+
+  // A level-3 pass and two one-word passes, each naming one ray that misses,
+  // with the east port always ready. The third pass starts at least 128
+  // cycles after the first, so at least 65 cycles after the first pass's last
+  // word. Both misses come from tile 0 with nothing else in flight and take
+  // equal times to the east port, so their records leave at least 65 cycles
+  // apart.
+  task automatic pass_spacing();
+    int ids[3];
+    int one[$];
+    request_t req;
+    ray_t ray;
+    hit_stall_percent = 0;
+    new_cluster();
+    for (int n = 0; n < 3; n++) begin
+      allocate_id(ids[n]);
+      ray = new_ray(ids[n], 1'b0);
+      ray[RAY_TMAX +: 32] = 32'h7fc0_0000;
+      ray_queue.push_back(ray);
+    end
+    for (int n = 0; n < 3; n++) begin
+      one = '{ids[n]};
+      request_queue.push_back(request_for(one, n == 0 ? 3 : 0));
+    end
+    drain(3000);
+    if (record_left[ids[2]] - record_left[ids[0]] < 65) begin
+      fail($sformatf("records of the first and third pass left %0d cycles apart, expected at least 65",
+                     record_left[ids[2]] - record_left[ids[0]]));
+    end
+  endtask
+
+  task automatic allocate_parity(input int parity, output int id);
+    int found;
+    found = -1;
+    while (found < 0) begin
+      foreach (free_ids[n]) begin
+        if (found < 0 && free_ids[n] % 2 == parity) begin
+          found = n;
+        end
+      end
+      if (found < 0) begin
+        @(posedge clk);
+      end
+    end
+    id = free_ids[found];
+    free_ids.delete(found);
+    id_busy[id] = 1'b1;
+  endtask
+
+  // A 64-word pass names the ray in slot k and the one-word pass right behind
+  // it names the ray in slot k - 1, whose word reaches tile k - 1 in the cycle
+  // when the last word reaches tile k. Tile k - 1 first returns the long pass's
+  // miss, so the ray's two results leave their tiles a cycle apart and enter
+  // their bank in consecutive cycles, the second compared through the bypass.
+  // With hits, an earlier request leaves a record nearer than the long pass's
+  // hit, and the short pass's hit is nearer than that record or not.
+  task automatic same_ray_in_turn(input int slot, input logic hits, input logic nearer);
+    int parity;
+    int ray_id;
+    int id;
+    int alone[$];
+    int long_ids[$];
+    int short_ids[$];
+    request_t early;
+    request_t long_pass;
+    request_t short_pass;
+    ray_t ray;
+    ray_t fillers[$];
+    record_t first;
+    record_t second;
+    record_t third;
+    logic found;
+
+    new_cluster();
+    parity = range(0, 1);
+    allocate_parity(parity, ray_id);
+    for (int n = 0; n < 2 * slot - 1; n++) begin
+      allocate_parity(1 - parity, id);
+      if (n < slot) begin
+        long_ids.push_back(id);
+      end else begin
+        short_ids.push_back(id);
+      end
+      ray = new_ray(id, 1'b0);
+      ray[RAY_TMAX +: 32] = 32'h7fc0_0000;
+      fillers.push_back(ray);
+    end
+    long_ids.push_back(ray_id);
+    short_ids.push_back(ray_id);
+    alone.push_back(ray_id);
+    early = request_for(alone, 0);
+    early[REQ_LAST] = 1'b0;
+    long_pass = request_for(long_ids, 3);
+    long_pass[REQ_LAST + slot] = 1'b0;
+    short_pass = request_for(short_ids, 0);
+
+    found = 1'b0;
+    for (int attempt = 0; attempt < 60 && !found; attempt++) begin
+      ray = new_ray(ray_id, 1'b0);
+      ray[RAY_TMIN +: 32] = 32'h0;
+      ray[RAY_TMAX +: 32] = hits ? FP32_INF : 32'h7fc0_0000;
+      if (!hits) begin
+        found = 1'b1;
+      end else begin
+        first = model_result(ray, early);
+        second = model_result(ray, long_pass);
+        third = model_result(ray, short_pass);
+        found = first[HIT_FLAG] && second[HIT_FLAG] && third[HIT_FLAG] && key_less(first, second) &&
+                key_less(third, first) == nearer;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no ray found for results in turn at slot %0d", slot));
+    end
+
+    ray_queue.push_back(ray);
+    foreach (fillers[n]) begin
+      ray_queue.push_back(fillers[n]);
+    end
+    if (hits) begin
+      request_queue.push_back(early);
+    end
+    request_queue.push_back(long_pass);
+    request_queue.push_back(short_pass);
   endtask
 
   // One ray named in many requests
@@ -1841,6 +2163,16 @@ module gorgonea_dmm_tb;
     traffic(1, 24, 0, 2, 1, 1, 0, 0);
     traffic(16, 8, 0, 1, 16, 16, 0, 0);
     drain(12000);
+
+    // one ray's results in consecutive cycles of its bank
+    l1_max_delay = 10;
+    same_ray_in_turn(3, 1'b0, 1'b0);
+    same_ray_in_turn(2, 1'b1, 1'b1);
+    same_ray_in_turn(7, 1'b1, 1'b0);
+    same_ray_in_turn(6, 1'b0, 1'b0);
+    same_ray_in_turn(1, 1'b1, 1'b0);
+    same_ray_in_turn(5, 1'b1, 1'b1);
+    drain(8000);
 
     // more requests than tags while no data returns: the table fills
     l1_hold = 1'b1;
