@@ -33,10 +33,24 @@ for tool in signoff make python3 verilator yosys openroad klayout; do
     command -v "$tool" > /dev/null || { echo "ci: missing tool $tool"; echo "ci: 0 passed, 1 failed"; exit 1; }
 done
 
-# Sources, benches and mutants
+# Result of a command that ran in the background, from its log and exit code
+replay() {
+    cat "build/ci/$1.out"
+    return "$(cat "build/ci/$1.rc" 2> /dev/null || echo 1)"
+}
+
+# Sources, benches, coverage and mutants, one level after the other beside
+# the layout flow, which they share no file with
 step lock signoff lock
-step tile_function signoff run signoff/dmm_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile_function
-step top_function signoff run signoff/gorgonea_dmm.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
+(
+    signoff run signoff/dmm_tile.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff_tile_function > build/ci/tile_function.out 2>&1
+    echo $? > build/ci/tile_function.rc
+    signoff run signoff/gorgonea_dmm.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff_top_function > build/ci/top_function.out 2>&1
+    echo $? > build/ci/top_function.rc
+) &
+function_checks=$!
 
 # Tile: synthesis to detailed routing
 step tile_flow make tile-route tile-timing
@@ -47,6 +61,10 @@ step tile_early signoff run signoff/dmm_tile.toml --early build/dmm_tile/place.d
 step top_flow make top-eco
 step top_flow_gate python3 scripts/flow_gate.py gorgonea_dmm eco
 step top_early signoff run signoff/gorgonea_dmm.toml --early build/gorgonea_dmm/place.def --out build/ci/signoff_top_early
+
+wait "$function_checks"
+step tile_function replay tile_function
+step top_function replay top_function
 
 # Own checks, and each on its deliberate bad input
 step floorplan_check make check-floorplan

@@ -57,6 +57,32 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and each has its own synchronizer"
 
+# Register port handshake between cfg_clk and clk (Gorgonea-DMM clocking,
+# Register port crossing): the request and the acknowledge each pass a two-flop
+# synchronizer, and the address, write data and read data are held while
+# the synchronized side takes them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_ack", "u_reg_port.link_request"]
+reason = "acknowledge and request levels of the register port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n"]
+reason = "the core domain's reset state reaches the configuration side only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+to = ["u_reg_port.w_rdata"]
+reason = "read data held in clk from the access until the request falls; cfg_clk takes it when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.link_wdata", "u_reg_port.link_write", "u_reg_port.link_addr"]
+to = ["u_reg_port.accept", "u_reg_port.base_high", "u_reg_port.base_low", "u_reg_port.error", "u_reg_port.error_info", "u_reg_port.core_rdata"]
+reason = "address, write flag and data held in cfg_clk while the request is raised; clk takes them only in the access cycle after the synchronized request"
+
 # Scan: the spine's flops are swapped for scan twins and stitched into chains
 # 8 to 10 by the layout flow; the tiles' chains are wired in the RTL.
 [[inserted]]
@@ -85,3 +111,10 @@ reason = "the top ties start_passes_m1 to 0, so bank_repeat stays 0 and every go
 module = "dmm_fp32_sub"
 text = ["default: far_pick = 2'd3;"]
 reason = "far_shift is only 0, 1 or 2, and a carry with far_shift 2 needs sum1[25], but an addition sums two 24-bit mantissas with no carry in, so sum1 = sum0 + 1 is at most 2^25 - 1"
+
+# Bit 263 of a North return is reserved and ignored (Gorgonea-DMM interface,
+# North returns), so nothing reads it.
+[[allow]]
+what = "unread_input"
+names = ["n_ret_data[263]"]
+reason = "reserved bit of the North return, ignored by the block as the interface specifies"
