@@ -208,7 +208,7 @@ include scripts/flat.mk
 .PHONY: top-route
 top-route: $(TOP)/route.odb
 $(TOP)/route.odb: LOG = $(TOP)/route.log
-$(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow/gorgonea_dmm/stage_reports.tcl
+$(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow/gorgonea_dmm/routing.tcl
 	$(ROUTER) flow/gorgonea_dmm/route.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TOP)/reports/route_timing.txt
 
@@ -217,7 +217,7 @@ $(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow
 .PHONY: top-eco
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.odb: LOG = $(TOP)/eco.log
-$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_SETUP) flow/gorgonea_dmm/eco.tcl flow/gorgonea_dmm/stage_reports.tcl
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_SETUP) flow/gorgonea_dmm/eco.tcl flow/gorgonea_dmm/routing.tcl
 	$(ROUTER) flow/gorgonea_dmm/eco.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TOP)/reports/eco_timing.txt
 

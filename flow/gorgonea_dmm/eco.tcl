@@ -4,7 +4,7 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $repo_dir/flow/common/reports.tcl
-source $flow_dir/stage_reports.tcl
+source $flow_dir/routing.tcl
 set ::clock_tree_built 1
 open_design route
 set_layers
@@ -102,11 +102,18 @@ set pins_before [net_pins]
 # Setup in the functional mode; hold without a mode, with scan_en's own
 # setup set aside as in the earlier stages. The margins are smaller than the
 # earlier stages' because these wires are the ones sign-off extracts.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/route.spef
-}
+# A route left with shorts has no extraction, and the repair then works on
+# the global routes.
 remove_fillers
 global_route -start_incremental
+if {[file exists $out_dir/route.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/route.spef
+  }
+} else {
+  puts "eco: the route has no extraction, repair on the global routes"
+  estimate_parasitics -global_routing
+}
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 flow_hook before_repair
@@ -159,29 +166,6 @@ foreach name $rerouted {
 }
 puts "eco: [llength $rerouted] nets routed again, [llength [dict keys $pins_after]] signal nets in all"
 global_route -end_incremental
-
-# M5 is kept off the strip over each SRAM's pin edge. The router otherwise
-# reached a pin next to an SRAM supply pin from an M5 track above the SRAM,
-# and its M4 stub into the SRAM ran against that supply pin.
-set m5 [[$block getTech] findLayer M5]
-set strip [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_macros} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      break
-    }
-  }
-  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
-  } else {
-    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
 
 filler_placement $fill_cells
 check_placement

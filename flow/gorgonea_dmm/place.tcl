@@ -185,8 +185,11 @@ foreach chain $core_chains {
 stitch_chain [serpentine [scan_flops_of cfg_clk] $strip_width] {*}[lindex $chains end]
 
 # Timing-driven placement
+# Every port gets a buffer of its own, so that no port drives or loads the
+# spine's logic directly.
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 optimize_mirroring

@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-source $flow_dir/stage_reports.tcl
+source $flow_dir/routing.tcl
 
 # Global route
 # The adjustment is the placement's. The tiles' free M6 tracks are the only
@@ -51,6 +51,8 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 global_route -end_incremental
+
+keep_m5_off_sram_pins
 
 # Fill goes in before detailed routing, so that no filler or decap lands
 # against a wire.
