@@ -44,6 +44,7 @@ check-faults: fault-flat
 # One session for each mode and corner, as sign-off times them
 flat-timing: LOG = $(FLAT)/$${mode}_$${corner}.log
 flat-timing: $(FLAT_SCRIPTS) constraints/gorgonea_dmm.sdc $(if $(FLAT_TOP_SPEF),,$(FLAT_ESTIMATE))
+	@mkdir -p $(FLAT)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
