@@ -221,6 +221,17 @@ $(TOP)/eco.odb: $(TOP)/route.odb $(TOP_SETUP) flow/gorgonea_dmm/eco.tcl flow/gor
 	$(ROUTER) flow/gorgonea_dmm/eco.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TOP)/reports/eco_timing.txt
 
+# Hand-off views of the top: a LEF and one Liberty file a corner, each corner
+# in a session of its own, from the final layout
+TOP_VIEWS := $(TOP)/views/gorgonea_dmm.lef $(foreach corner,slow typical fast,$(TOP)/views/gorgonea_dmm_$(corner).lib)
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+$(TOP)/views/gorgonea_dmm_%.lib: LOG = $(TOP)/views/abstract_$*.log
+$(TOP)/views/gorgonea_dmm_%.lib: $(TOP)/eco.odb $(TOP_SETUP) flow/gorgonea_dmm/abstract.tcl
+	@mkdir -p $(@D)
+	FLOW_CORNER=$* $(ROUTER) flow/gorgonea_dmm/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
+$(TOP)/views/gorgonea_dmm.lef: $(TOP)/views/gorgonea_dmm_slow.lib
+
 # GDS of the routed top, with the tile's layout merged in
 .PHONY: top-gds
 top-gds: $(TOP)/final.gds
