@@ -139,7 +139,8 @@ period, as do those of the hit return and the reset. Such a hop closes in flat
 timing when each side meets its share and the mean clock arrivals at the
 spine's and the tile's registers differ by less than the 20 ps that the two
 checks together subtract twice. The top's clock tree must deliver that
-(below). Flat timing across the hierarchy has not been run yet.
+(below). In flat timing of the top's ECO netlist the two means differ by
+7.8 ps at SS, and the worst path of the whole block met setup by 4.5 ps.
 
 Top port budgets
 ----------------
@@ -256,17 +257,40 @@ tiles and the SRAMs' clock pins.
 If the tree builder were given the SRAMs, it would put them on a tree of their
 own and clock them well ahead of the flops, and each SRAM input would then
 need hold buffers. The SRAMs' clock pins are therefore disconnected while the
-tree is built and afterwards connected to the nearest leaf buffer of the
-register tree. Each SRAM then sees about the same clock arrival as the flops
-around it.
+tree is built. Afterwards each SRAM gets a BUFx16f of its own in the lane
+before its pin edge, fed from the net one level above the leaf buffer nearest
+its pins. A leaf here is a buffer that drives flop clock pins alone. Each SRAM
+clock pin loads 25 fF, as much as 50 flops, so hanging the SRAM on the leaf
+itself gave up to 108 ps of slew and clocked it 100 ps after the flops that
+capture its read data (Top routing, second series).
 
 Inside each tile, the tile's tree distributes the clock. The top's arrival
 at a tile's clock pin plus the tile's insertion delay must equal the mean
 arrival at the spine's flops, because the tile port budgets above only add up
-under that condition. The top's tree will therefore be built on tile views
-written after the tile's clock tree. In those views, the clock pin shows
-the tile's root buffer, and the timing arcs include the insertion delay. The
-tile's insertion delay is not yet measured.
+under that condition. The top's tree is therefore built on tile views
+written from the routed tile. In those views, the clock pin shows the tile's
+root buffer, and the timing arcs include the insertion delay (246 ps at SS
+and 137 ps at FF in the tile's sign-off run).
+
+The flat timing script (``make flat-timing``) measures the arrival at every
+register clock pin with both levels' netlists and parasitics. On the top's
+ECO netlist (Top routing, second series):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - Tile flops, all eight tiles
+     - 493.3 / 519.4 / 539.8
+     - 236.9 / 253.3 / 268.0
+   * - Spine flops
+     - 516.0 / 527.2 / 550.8
+     - 241.0 / 249.2 / 263.0
+
+The tiles' flops are clocked 7.8 ps before the spine's on average at SS and
+4.1 ps after them at FF. Within one tile the flops span about 25 ps at SS.
 
 The first try, on run C's views (Top placement, first runs, Clock tree, first
 try), shows why this is needed. Those views were written before the tile's own

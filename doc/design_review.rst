@@ -47,7 +47,9 @@ checking page.
      - Commit model (switch ``NO_RECORD_VALID`` fails on a reused ID). Top
        testbench ``reuse``, ``ray_late`` and ``core_reset`` (ID reuse with a
        farther hit or a miss, also after a mid-traffic core reset), passing.
-       Gate-level runs from random starts: not yet run.
+       Gate-level runs from three random starts and from all ones pass at
+       both levels (sign-off gatesim, Sign-off of both levels, first top
+       run).
    * - DR-3
      - A new ray waits for the intake SRAM while a request naming it is
        accepted, gets its beats and is loaded before the ray is written. A
@@ -110,15 +112,16 @@ checking page.
      - serious
      - The spine is sized from its cells, about 115 um wide.
      - Top placement, first runs (run C): spine cells at 61.8% at floorplan
-       and 69.2% once placed, against 62%. Not met yet.
+       and 69.2% once placed. Top routing, second series (run 6): 62.2% at
+       floorplan and 65.8% placed, against 62%. Met at the floorplan only.
    * - DR-9
      - About 520 ps of logic a stage at SS, and a 16-bit multiplier with its
        adder takes about 800 ps in RVT.
      - serious
      - Every multiplier takes two cycles, about 14 lane stages.
      - Tile layout: the routed tile meets 714 ps at SS (+4.9 ps) with 20.8%
-       SLVT. Top placement, second run: -141.5 ps on spine paths, not met
-       yet.
+       SLVT. The top meets it at sign-off (+5.2 ps at SS, 13.6% SLVT after its
+       ECO; Sign-off of both levels, first top run).
    * - DR-10
      - The lane's partial products alone need 12,000 to 15,000 cells, so a
        two-lane tile is 52,000 to 64,000 cells, not 38,000.
@@ -134,7 +137,8 @@ checking page.
      - The compare drives the write enable and the incoming record is
        written. The winner is registered for the bypass.
      - Top placement, first runs (run A): the compare after the read fails by
-       76 ps. Signed-off timing: not yet run.
+       76 ps. At sign-off the top meets setup (+5.2 ps), the SRAM paths
+       included, on the SRAMs' typical views (an estimate).
    * - DR-12
      - A hit at t = -0 compares above the miss's +inf as an unsigned key.
      - minor

@@ -15,10 +15,11 @@ views. The die outline below is that of the frozen RTL (530.064 x 300.51 um).
 Figures marked run A or run C come from the first top placements (Top
 placement, first runs), before the freeze, and explain the arrangement.
 
-.. figure:: figures/gorgonea_dmm_placed.png
+.. figure:: figures/gorgonea_dmm_routed.png
    :width: 100%
 
-   The placed top with its four SRAM rows, drawn from its DEF.
+   The routed top after its ECO with its four SRAM rows, drawn from its DEF
+   (Top routing, second series, run 6).
 
 Tile
 ----

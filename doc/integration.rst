@@ -15,43 +15,39 @@ Hand-over
    :header-rows: 1
 
    * - Item
-     - Levels
-     - Built by ``make`` today
+     - Level
+     - Built by
    * - Routed database
      - tile, top
-     - no, both levels stop at placement (``make tile-place``,
-       ``make top-place``)
+     - ``make tile-route`` (``build/dmm_tile/route.odb``), ``make top-eco``
+       (``build/gorgonea_dmm/eco.odb``, the routed top after its ECO)
    * - GDS
      - tile, top
-     - no
+     - ``make tile-gds``, ``make top-gds`` (``final.gds``; the top merges the
+       tile's GDS into its own)
    * - LEF abstract
      - tile
-     - yes (``make views``), from the placed tile, with the reserved M6
-       bands left open for the top
+     - ``make views``, from the routed tile, with the reserved M6 bands left
+       open for the top
    * - LEF abstract
      - top
-     - no
+     - ``make top-views``, from the routed top
    * - Liberty, slow, typical and fast
-     - tile
-     - yes (``make views``), from the placed tile with ideal clocks
-   * - Liberty
-     - top
-     - no
+     - tile, top
+     - ``make views`` and ``make top-views``, one corner a session, from
+       extracted wires and a copy of the constraints without the input
+       drivers
    * - Netlist
      - tile, top
-     - synthesized netlists yes (``make synth``), and the top's placement
-       stage writes its placed netlist. Routed netlists no
+     - ``final.v`` of the tile's route stage and of the top's ECO stage
    * - SPEF
      - tile, top
-     - no
+     - the tile's views (``dmm_tile_CORNER.spef``) and the top's ECO stage
+       (``final.spef``)
    * - SDC
      - tile, top
-     - the constraints by mode are in the repository, but a self-contained
-       hand-off SDC is not built
-   * - Slice script and its check on the routed tile
-     - tile
-     - the slice placement runs in ``make tile-place``. The check
-       (``make check-slices``) reads the routed tile, which is not built yet
+     - the constraints by mode (``constraints/``), and the copy for the views
+       without input drivers (``views/abstract.sdc``)
 
 The constraints take the mean clock arrival at the block's registers from a
 procedure of the sign-off installation. The hand-off SDC must therefore be
@@ -215,21 +211,22 @@ transition: the tester must leave time for its tree (17,000 loads in the
 spine) to settle between shift and capture, and that time is not yet measured.
 Capture at speed is not signed off (Gorgonea-DMM clocking, Scan).
 
-Not signed off yet
-------------------
+Sign-off state
+--------------
 
-* Neither level is routed. The top has a first clock tree only, and hold has
-  not been checked at either level.
-* Setup at the top fails at placement by 332 ps with ideal clocks (run C).
-  Flat timing across the hierarchy has not been run.
-* The spine's standard cells fill 69.2% of its rows after placement, against a
-  62% target.
-* The spine's static drop is estimated at 6.4% against its 1.5% share. The
-  drop inside the tile and the sign-off drop at the workload's activity are
-  not yet measured.
-* The top's own cell count of 73,538 is above the ceiling of 62,000 in its
-  sign-off limits.
-* DRC, LVS, antennas, extracted timing, equivalence of the final netlists and
-  the scan shift simulation have not been run. The four-state reset check has
-  no recorded result yet, and the top's testbench has not been run.
-* All SRAM timing rests on the kit's typical-only views and is an estimate.
+The tile is signed off (SIGNOFF PASS, Sign-off of both levels, first top
+run). The top's first whole sign-off run passed every check but the static
+drop, which reads 1.61% on VDD and 1.62% on VSS against the top's 1.5% share,
+at the centres of the east column's tiles. The cause and the runs behind it
+are in that record, and the miss stands in ``signoff/pending``. The block is
+therefore not signed off.
+
+* Setup at SS +5.2 ps and hold at FF +7.8 ps at sign-off, with the tiles timed
+  by their Liberty views. Flat timing with both levels' netlists gives
+  +4.5 ps and +10.5 ps.
+* Equivalence of both levels' last netlists with their RTL, the scan shift
+  through all 11 chains and the four-state reset check pass in CI.
+* All SRAM timing and power rest on the kit's typical-only views and are
+  estimates.
+* Capture at speed is not signed off, and ``scan_en``'s settling time between
+  shift and capture is not measured.

@@ -153,3 +153,58 @@ records beside this table give the paths and the reasons.
      - 613
      - 106,087 cells, SLVT 17.9%
      - Top clock tree and routing, first run
+   * - Top route, second run
+     - 88805ca with the rows, scan pins and SRAM pins of 623f74d
+     - top
+     - detailed route (not clean)
+     - -16.4 (global-route wires)
+     - -0.34
+     - 10.9
+     - 21
+     - 1,373
+     - 
+     - Top routing, second series
+   * - Top route, third run
+     - 623f74d
+     - top
+     - detailed route (not clean)
+     - -7.6 (extracted)
+     - -0.02
+     - 2.0
+     - 25
+     - 3
+     - 99,606 cells
+     - Top routing, second series
+   * - Top route, fifth run, with its ECO
+     - 6239ff4
+     - top
+     - ECO (clean)
+     - +9.8 (extracted)
+     - 0
+     - 6.6
+     - 10
+     - 0
+     - 102,997 cells, 16,102 um2, SLVT 13.1%
+     - Top routing, second series
+   * - Top route, sixth run, with its ECO
+     - fdd91a9
+     - top
+     - ECO (clean)
+     - +0.1 (extracted)
+     - 0
+     - 8.0
+     - 9
+     - 0
+     - 105,838 cells, 16,325 um2, SLVT 13.6%
+     - Top routing, second series
+   * - Tile sign-off, second whole run
+     - 6239ff4 (tile unchanged since d6ee9ca)
+     - tile
+     - SIGNOFF PASS
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - 50,869 synthesized
+     - Sign-off of both levels, first top run

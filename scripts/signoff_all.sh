@@ -35,7 +35,7 @@ mkdir -p "$log_dir"
 
 # Layout of every level to GDS
 step tile make tile tile-timing
-step top make top-route top-gds
+step top make top-eco top-gds top-views
 
 # Sign-off, one level at a time, the tile first
 step signoff_tile signoff run signoff/dmm_tile.toml --out build/signoff/dmm_tile
