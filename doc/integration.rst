@@ -215,11 +215,13 @@ Sign-off state
 --------------
 
 The tile is signed off (SIGNOFF PASS, Sign-off of both levels, first top
-run). The top's first whole sign-off run passed every check but the static
-drop, which reads 1.61% on VDD and 1.62% on VSS against the top's 1.5% share,
-at the centres of the east column's tiles. The cause and the runs behind it
-are in that record, and the miss stands in ``signoff/pending``. The block is
-therefore not signed off.
+run). The top's first whole sign-off run passed 24 checks, DRC, LVS, setup,
+hold, electrical and gate-level simulation among them. The static drop reads
+1.61% on VDD and 1.62% on VSS against the top's 1.5% share, at the centres of
+the east column's tiles. The clocks, sdc, constrained and exceptions checks
+gave no answer, because their timing audit ran out of its time-out. The
+causes and the runs behind them are in that record, and each miss stands in
+``signoff/pending``. The block is therefore not signed off.
 
 * Setup at SS +5.2 ps and hold at FF +7.8 ps at sign-off, with the tiles timed
   by their Liberty views. Flat timing with both levels' netlists gives

@@ -208,3 +208,14 @@ records beside this table give the paths and the reasons.
      - 0
      - 50,869 synthesized
      - Sign-off of both levels, first top run
+   * - Top sign-off, first whole run
+     - eb40d74
+     - top
+     - SIGNOFF FAIL (ir; four timing checks timed out; record)
+     - +5.2
+     - 0
+     - 7.8
+     - 
+     - 0
+     - 80,982 synthesized, 16,342 um2 of cells
+     - Sign-off of both levels, first top run

@@ -51,7 +51,43 @@ Top, second try
 
 ``signoff run signoff/gorgonea_dmm.toml -j 6`` on route 6:
 
-RESULTS_TABLE
+It took 88 minutes and ended SIGNOFF FAIL. A CI run and DRC windows shared
+the machine during it.
+
+::
+
+  PASS  structure    7 of 7 items passed, 110 s
+  PASS  crossings    7 of 7 items passed, 360 s
+  PASS  electrical   13 of 13 items passed, 1087 s
+  PASS  slack        42 of 42 items passed, 1112 s
+  PASS  coverage     8 of 8 items passed, 1471 s
+  PASS  lvs          7 of 7 items passed, 2021 s
+  PASS  routing      6 of 6 items passed, 2454 s
+  FAIL  ir           0 of 2 items passed, 2942 s
+  PASS  gatesim      24 of 24 items passed, 3487 s
+  ERROR sdc          0 of 1 items passed, 5283 s
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+  ERROR exceptions, constrained, clocks (the same time-out)
+  PASS  mutants      2 of 2 items passed, 5766 s
+  PASS  drc          3 of 3 items passed, 8226 s
+  PASS  levels       1 of 1 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for gorgonea_dmm: run once with --record, and commit it
+  SIGNOFF FAIL gorgonea_dmm (not signed off): 24 passed; failed: ir, clocks, sdc, constrained, exceptions, record
+
+Its figures: setup slack +5.2 ps and hold slack +7.8 ps (``func``, tiles by
+their Liberty views), ``shift`` setup +4,184 ps, 379.7 mW with each tile at
+its own run's 30.7 mW, die 159,290 um2, 16,342 um2 of cells, 1.13 m of wire.
+Lock, size, design, placement, grid, equiv, parasitics, corners, rtl, power,
+macros, bench and goals passed as well.
+
+Four timing checks gave no answer. They share one audit session of ``func``
+at SS, which had written 7.5 MB of results when the default 60-minute
+time-out stopped it. Its log is full of ``No common period was found between
+clocks clk and cfg_clk`` (714 ps and 4 ns). The top's configuration now sets
+``patience = 3``. These checks have not been rerun, and they stand in
+``signoff/pending``. The record check fails until a top run with
+``--record`` writes the top's row.
 
 The static drop misses the top's share:
 
@@ -84,9 +120,19 @@ time:
 
 The M6 run from the nearest top M7 via (1.2 um from the tile centre) to the
 midpoint sets most of the drop. The tile's own sign-off puts its internal
-drop at 0.25%. A top M7 strap pair over each tile's centre would take the
-current in at the midpoint. This has not been tried, and the miss stands in
-``signoff/pending``.
+drop at 0.25%.
+
+We then tried M7 pairs that straddle each tile's centre line, with the M7
+pitch changed from 5.4 um to 5.372 um so that a whole number of pitches fits
+between the two columns' centre lines. On the floorplan alone, with the
+sign-off's solver script and the same instance powers, the drop went from
+1.61% to 0.92% on VDD and to 1.34% on VSS. The same floorplan baseline gave
+1.61%, as the sign-off run did, because the tiles set the drop. The whole top
+flow on that grid (a scratch run, not committed) routed clean after its ECO,
+but setup missed by 14.4 ps at ``e_hit_ready`` (placement varied, hold
++4.8 ps). That grid is therefore not in the committed flow, and the miss
+stands in ``signoff/pending``. The next run should take the centred M7 pairs
+together with a fix for the ``e_hit_ready`` input path.
 
 Not run
 -------

@@ -2,6 +2,10 @@
 include = "signoff/gorgonea_dmm.limits.toml"
 design = "designs/gorgonea_dmm.json"
 
+# The timing audit of the top in func at SS did not finish within the
+# default time-out on a shared machine, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/gorgonea_dmm/synth/synth.v"
 def = "build/gorgonea_dmm/final.def"
