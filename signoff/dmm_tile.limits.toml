@@ -27,3 +27,9 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Tile outline at RTL freeze: about 3:1, cells at 68% of the core
+# (Gorgonea-DMM floorplan, Tile outline: 196.872 x 67.512 um).
+[[goal]]
+figure = "die_area_um2"
+max = 13300

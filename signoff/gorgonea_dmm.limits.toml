@@ -74,3 +74,10 @@ top_supply_layer = "M9"
 figure = "l3_lane_cycles"
 value = "bench_l3_batch_cycles * bench_lanes_per_tile"
 max = 128
+
+# Die outline at RTL freeze: the tile columns at 68%, the spine's cells at 62%
+# of the rows that its twelve SRAMs leave, channels of at most 10 um
+# (Gorgonea-DMM floorplan, Die and channels: 530.064 x 300.51 um).
+[[goal]]
+figure = "die_area_um2"
+max = 159300
