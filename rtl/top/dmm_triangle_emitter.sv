@@ -77,13 +77,17 @@ module dmm_triangle_emitter
   // Fetch of the vertex that the next state reads: the first new vertex of a
   // pass is point (0,1) of row 1; an inverted triangle reads row j, an
   // upright one row j+1, and the last upright of a row the vertex after it.
+  // Once no step follows, we read entry 0: the closing step of a level-3
+  // pass would otherwise look past the apex, the store's last entry.
   always_comb begin
     if (start) begin
       read_bank = start_bank;
       read_addr = 6'((1 << start_level) + 2);
     end else begin
       read_bank = pass_bank;
-      if (!upright) begin
+      if (!continuing) begin
+        read_addr = 6'd0;
+      end else if (!upright) begin
         read_addr = next_high;
       end else if (!row_end) begin
         read_addr = next_low;
@@ -186,6 +190,13 @@ module dmm_triangle_emitter
     st_data[ST_VERTEX +: 48] = vertex_a;
     st_data[ST_VERTEX + 48 +: 48] = vertex_b;
     st_data[ST_VERTEX + 96 +: 48] = vertex_c;
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      fetch_in_store: assert (read_addr < 6'd45);
+    end
   end
 
 endmodule

@@ -141,10 +141,15 @@ module dmm_vertex_generator (
   logic [5:0] s1_two;
   logic [5:0] s1_negate;
 
+  // Indices past the last code read zero, so that every read is defined
+  logic [63:0][10:0] code_table;
+
+  assign code_table = 704'(codes);
+
   dmm_booth_digits #(
     .B_W (12)
   ) u_code_digits (
-    .b      ({1'b0, codes[11*code_index +: 11]}),
+    .b      ({1'b0, code_table[code_index]}),
     .one    (code_one),
     .two    (code_two),
     .negate (code_negate)
@@ -360,5 +365,12 @@ module dmm_vertex_generator (
   assign write_last = point[STAGES-1].last;
   assign write_bank = point[STAGES-1].bank;
   assign write_addr = point[STAGES-1].addr;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      code_in_table: assert (!valid[0] || code_index < 6'd45);
+    end
+  end
 
 endmodule

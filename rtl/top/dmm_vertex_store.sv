@@ -24,8 +24,10 @@ module dmm_vertex_store (
 );
 
   localparam int ENTRIES = 45;
+  localparam int SLOTS = 64;
 
-  logic [47:0] entry [2][ENTRIES];
+  // Addresses past the last entry read zero, so that every read is defined
+  logic [47:0] entry [2][SLOTS];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -48,6 +50,10 @@ module dmm_vertex_store (
       end
 
       assign entry[bank][e] = value;
+    end
+
+    for (genvar e = ENTRIES; e < SLOTS; e++) begin : g_empty
+      assign entry[bank][e] = '0;
     end
   end
 
