@@ -18,10 +18,10 @@ TOP := build/gorgonea_dmm
 TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 
 .PHONY: all synth tile top views sizing early check clean signoff
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route top-synth top-floorplan top-place top-clock top-route
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route tile-eco top-synth top-floorplan top-place top-clock top-route
 all: tile top
 synth: tile-synth top-synth
-tile: tile-route views tile-gds
+tile: tile-eco views tile-gds
 top: top-place
 tile-synth: $(TILE)/synth/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -103,8 +103,10 @@ $(TOP)/synth/counts.txt: $(TOP)/synth/synth.v $(TILE_VIEWS) flow/common/netlist_
 
 # Tile layout
 # Each stage reads the database of the one before and writes its own, with a
-# DEF beside it for the open tools.
+# DEF beside it for the open tools. The scripts take the tile's folder from
+# TILE_BUILD, so that TILE given to make moves them too.
 TILE_FLOW := $(COMMON_FLOW) flow/common/reports.tcl flow/dmm_tile/setup.tcl
+export TILE_BUILD := $(TILE)
 
 $(TILE)/floorplan.odb: LOG = $(TILE)/floorplan.log
 $(TILE)/floorplan.odb: $(TILE)/synth/synth.v constraints/dmm_tile.sdc $(TILE_FLOW) flow/common/scan.tcl \
@@ -126,11 +128,22 @@ $(TILE)/route.odb: LOG = $(TILE)/route.log
 $(TILE)/route.odb: $(TILE)/clock.odb $(TILE_FLOW) flow/dmm_tile/route.tcl
 	$(ROUTER) flow/dmm_tile/route.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TILE)/route_timing.txt $(TILE)/route_area.txt
+$(TILE)/route.spef: $(TILE)/route.odb ;
 
-# GDS of the routed tile
+# ECO on the routed tile: repair on the route's extracted wires and the
+# router again where it changed. It writes the tile's final DEF, netlist and
+# SPEF, unchanged from the route where nothing needed repair.
+.PHONY: tile-eco
+tile-eco: $(TILE)/eco.odb
+$(TILE)/eco.odb: LOG = $(TILE)/eco.log
+$(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/route.spef $(TILE_FLOW) flow/common/routing.tcl flow/dmm_tile/eco.tcl
+	$(ROUTER) flow/dmm_tile/eco.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TILE)/reports/eco_timing.txt
+
+# GDS of the tile after its ECO
 .PHONY: tile-gds
 tile-gds: $(TILE)/final.gds
-$(TILE)/final.gds: $(TILE)/route.odb flow/common/gds.tcl flow/common/platform.tcl
+$(TILE)/final.gds: $(TILE)/eco.odb flow/common/gds.tcl flow/common/platform.tcl
 	tclsh flow/common/gds.tcl dmm_tile $(TILE)/final.def $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
 
 # Timing of a stage at one corner a session, as sign-off reads it
@@ -142,13 +155,13 @@ $(TILE)/%_slow_timing.txt $(TILE)/%_fast_timing.txt: $(TILE)/%.odb $(TILE_FLOW) 
 	done
 
 .PHONY: tile-timing
-tile-timing: $(TILE)/route_slow_timing.txt
+tile-timing: $(TILE)/eco_slow_timing.txt
 
 # Tile views for the top: a LEF and one Liberty file a corner, each corner in
 # a session of its own, from the routed tile
 views: $(TILE_VIEWS)
 $(TILE)/views/dmm_tile_%.lib: LOG = $(TILE)/views/abstract_$*.log
-$(TILE)/views/dmm_tile_%.lib: $(TILE)/route.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl
+$(TILE)/views/dmm_tile_%.lib: $(TILE)/eco.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl
 	@mkdir -p $(@D)
 	FLOW_CORNER=$* $(ROUTER) flow/dmm_tile/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
 $(TILE)/views/dmm_tile.lef: $(TILE)/views/dmm_tile_slow.lib
@@ -208,7 +221,8 @@ include scripts/flat.mk
 .PHONY: top-route
 top-route: $(TOP)/route.odb
 $(TOP)/route.odb: LOG = $(TOP)/route.log
-$(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow/gorgonea_dmm/routing.tcl
+$(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow/gorgonea_dmm/routing.tcl \
+    flow/common/routing.tcl
 	$(ROUTER) flow/gorgonea_dmm/route.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TOP)/reports/route_timing.txt
 
@@ -217,7 +231,8 @@ $(TOP)/route.odb: $(TOP)/clock.odb $(TOP_SETUP) flow/gorgonea_dmm/route.tcl flow
 .PHONY: top-eco
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.odb: LOG = $(TOP)/eco.log
-$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_SETUP) flow/gorgonea_dmm/eco.tcl flow/gorgonea_dmm/routing.tcl
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_SETUP) flow/gorgonea_dmm/eco.tcl flow/gorgonea_dmm/routing.tcl \
+    flow/common/routing.tcl
 	$(ROUTER) flow/gorgonea_dmm/eco.tcl > /dev/null || { tail -20 $(LOG); false; }
 	@cat $(TOP)/reports/eco_timing.txt
 

@@ -68,7 +68,7 @@ fault-vt:
 .PHONY: check-slices fault-slices
 checks: check-slices
 check-faults: fault-slices
-SLICE_DB ?= $(TILE)/route.odb
+SLICE_DB ?= $(TILE)/eco.odb
 SLICE_DEF ?= $(TILE)/final.def
 
 check-slices: LOG = $(CHECKS)/slices/check.log

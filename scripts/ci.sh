@@ -1,7 +1,7 @@
 #!/bin/bash
 # Continuous-integration steps, from the repository root: sign-off's function
 # and early checks at both levels, the flow of both levels at full size
-# through detailed routing, and the project's own checks. Prints
+# through detailed routing and the ECO, and the project's own checks. Prints
 # 'ci: N passed, M failed'.
 set -u
 cd "$(dirname "$0")/.."
@@ -52,9 +52,9 @@ step lock signoff lock
 ) &
 function_checks=$!
 
-# Tile: synthesis to detailed routing
-step tile_flow make tile-route tile-timing
-step tile_flow_gate python3 scripts/flow_gate.py dmm_tile route
+# Tile: synthesis to detailed routing and the ECO on the routed database
+step tile_flow make tile-eco tile-timing
+step tile_flow_gate python3 scripts/flow_gate.py dmm_tile eco
 step tile_early signoff run signoff/dmm_tile.toml --early build/dmm_tile/place.def --out build/ci/signoff_tile_early
 
 # Top: synthesis to detailed routing and the ECO on the routed database
@@ -68,8 +68,8 @@ step top_function replay top_function
 
 # Own checks, and each on its deliberate bad input
 step floorplan_check make check-floorplan
-step own_checks make checks SLICE_DB=build/dmm_tile/route.odb SLICE_DEF=build/dmm_tile/final.def
-step own_check_faults make check-faults SLICE_DB=build/dmm_tile/route.odb SLICE_DEF=build/dmm_tile/final.def
+step own_checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
+step own_check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step flow_gate_fault bash -c '! python3 scripts/flow_gate.py case place --build tests/cases/flow_gate'
 
 # Flat timing of the routed top with its eight routed tiles

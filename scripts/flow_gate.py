@@ -5,7 +5,7 @@ signoff/pending does not list.
 usage: flow_gate.py LEVEL STAGE [--build DIR] [--pending FILE]
 
 The stage's reports come from the layout scripts: STAGE_timing.txt (or, after
-routing, route_slow_timing.txt and route_fast_timing.txt for the tile and
+routing, STAGE_slow_timing.txt and STAGE_fast_timing.txt for the tile and
 reports/route_timing.txt or reports/eco_timing.txt for the top) with wns_ps
 and hold_wns_ps lines, and STAGE_drc.rpt (or reports/STAGE_drc.rpt) after
 routing and the ECO. A pending row
@@ -72,8 +72,8 @@ def main():
     if routed and not (folder / f"{args.stage}_slow_timing.txt").is_file() and top_report.is_file():
         reports = {"slow and fast": top_report}
     elif routed:
-        reports = {"slow": folder / "route_slow_timing.txt",
-                   "fast": folder / "route_fast_timing.txt"}
+        reports = {"slow": folder / f"{args.stage}_slow_timing.txt",
+                   "fast": folder / f"{args.stage}_fast_timing.txt"}
     else:
         reports = {"slow": folder / f"{args.stage}_timing.txt"}
 

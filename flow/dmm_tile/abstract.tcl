@@ -5,7 +5,7 @@
 source flow/dmm_tile/setup.tcl
 source flow/common/setup.tcl
 
-set stage route
+set stage eco
 if {[info exists ::env(ABSTRACT_SOURCE)]} {
   set stage $::env(ABSTRACT_SOURCE)
 }
@@ -32,7 +32,7 @@ if {$stage ne "place"} {
 }
 read_sdc $views/abstract.sdc
 source $rc_script
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $views/dmm_tile_$corner.spef
   read_spef $views/dmm_tile_$corner.spef

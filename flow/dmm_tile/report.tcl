@@ -8,7 +8,7 @@ source flow/common/setup.tcl
 set stage $::env(STAGE)
 read_db $build/$stage.odb
 source $rc_script
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/${stage}_$corner.spef
   read_spef $build/${stage}_$corner.spef
@@ -17,7 +17,7 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc
-if {$stage ne "route"} {
+if {$stage ni {route eco}} {
   estimate_parasitics -placement
 }
 

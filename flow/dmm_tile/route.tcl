@@ -28,8 +28,8 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 0
 
 # The database goes out before extraction, which drops the router's patches
 write_db $build/route.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_def $build/route.def
+write_verilog $build/route.v
 
 # Reports, on extracted wires and with the port delays taken again from the
 # registers' mean clock arrival on them

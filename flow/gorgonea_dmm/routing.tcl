@@ -1,28 +1,6 @@
 # Procedures of the top's routing and ECO stages
 
-# Summary of one stage: setup at SS in the functional mode, hold at FF
-# without a mode, so that the shift paths count too
-proc report_stage {stage} {
-  global report_dir sdc_file
-  unset -nocomplain ::env(SIGNOFF_MODE)
-  unset_case_analysis [get_ports scan_en]
-  read_sdc $sdc_file
-  set handle [open $report_dir/${stage}_timing.txt w]
-  puts $handle [format "hold_wns_ps %.1f" [worst_slack -min -corner fast]]
-  puts $handle [format "hold_tns_ps %.1f" [total_negative_slack -min -corner fast]]
-  report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 \
-    > $report_dir/${stage}_hold_paths.txt
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $sdc_file
-  puts $handle [format "wns_ps %.1f" [worst_slack -max -corner slow]]
-  puts $handle [format "tns_ps %.1f" [total_negative_slack -max -corner slow]]
-  close $handle
-  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths.txt
-  report_clock_skew -clocks clk -digits 1 -include_internal_latency > $report_dir/${stage}_skew.txt
-  report_clock_skew -clocks clk -hold -digits 1 -include_internal_latency >> $report_dir/${stage}_skew.txt
-  report_clock_latency -clocks clk -digits 1 -include_internal_latency >> $report_dir/${stage}_skew.txt
-}
+source $repo_dir/flow/common/routing.tcl
 
 # Overflow: tracks over capacity summed over the congestion report
 proc overflow {file} {
@@ -35,17 +13,6 @@ proc overflow {file} {
   }
   close $handle
   return $total
-}
-
-# Violations in a detailed-route report, none where the router wrote none
-proc count_violations {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-  return $count
 }
 
 # M5 is kept off the strip over each SRAM's pin edge. The router otherwise
