@@ -85,7 +85,15 @@ set spine_w_rows [expr {3 * $ray_w + $table_w + $sram_lane + $sram_wide_lane + 2
 set edge_rows 4
 set spine_w_area [expr {($cell_area / $spine_util + $sram_blocked) / ($die_h - 2 * $edge_rows * $row_h)}]
 set grid_x 0.432
-set spine_w [snap [expr {max($spine_w_rows, $spine_w_area)}] $grid_x]
+set spine_w_rule [snap [expr {max($spine_w_rows, $spine_w_area)}] $grid_x]
+
+# The die outline has been frozen since the RTL freeze, as the specification's
+# die-area goal, so the spine keeps the width that the rule gave then. The
+# rule is still reported, and a spine that the rows can't hold stops here.
+set spine_w 124.848
+if {$spine_w < $spine_w_rows} {
+  error "floorplan: the SRAM rows need [format %.3f $spine_w_rows] um, more than the frozen spine"
+}
 
 # Die width: tile, channel, spine, channel, tile
 set west_x 0.0
@@ -97,8 +105,8 @@ set die_w [snap [expr {$east_x + $tile_w}] $grid_x]
 puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um" $tile_w $tile_h $die_w $die_h]
 puts [format "floorplan: %d cells (%d flops), %.0f um2 with scan, SRAMs block %.0f um2" \
   $cell_count $flop_count $cell_area $sram_blocked]
-puts [format "floorplan: spine %.3f um wide (%.3f for 62%%, %.3f for the SRAM rows)" \
-  $spine_w $spine_w_area $spine_w_rows]
+puts [format "floorplan: spine %.3f um wide, frozen (rule %.3f: %.3f for 62%%, %.3f for the SRAM rows)" $spine_w $spine_w_rule \
+  $spine_w_area $spine_w_rows]
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site $site
 source $platform_dir/openRoad/make_tracks.tcl

@@ -10,17 +10,39 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 pairs over the tile columns
+# Each tile draws its current through the midpoints of its M6 supply straps,
+# and the M6 run from there to the nearest M7 via of the same net set most of
+# the top's drop. So one VSS and VDD pair straddles the strap midpoints of
+# each tile column: the pitch is the distance between the two columns'
+# midpoints in whole steps of at least 5.4 um, and the first strap is VSS.
+set m7_width 0.544
+proc strap_midpoint {inst} {
+  set box [[$inst findITerm VDD] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+set tile_midpoints [lsort -real [lmap inst [tile_insts] {strap_midpoint $inst}]]
+set west_midpoint [lindex $tile_midpoints 0]
+set east_midpoint [lindex $tile_midpoints end]
+set m7_steps [expr {int(($east_midpoint - $west_midpoint) / 5.4)}]
+set m7_pitch [format %.3f [expr {($east_midpoint - $west_midpoint) / $m7_steps}]]
+set m7_offset [format %.3f [expr {fmod($west_midpoint - $m7_width, $m7_pitch)}]]
+puts [format "pdn: tile strap midpoints at %.3f and %.3f um, M7 pairs every %s um from %s um" \
+  $west_midpoint $east_midpoint $m7_pitch $m7_offset]
+
 # Spine and die
 # The spine's M5 straps stand twice as close as the tile's: its rows of flops
 # drew enough current that the M1 and M2 rails between straps set the drop
-# (4.2% at 5.4 um, 2.6% at 2.7 um, in the placement's estimate).
+# (4.2% at 5.4 um, 2.6% at 2.7 um, in the placement's estimate). The M8 pairs
+# stand every 5.4 um, so that the M7 run from a tile strap up to M8 is at most
+# 2.7 um.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 
 # Via pitches above M6 follow the cut spacing of the design rules, which is
