@@ -22,11 +22,9 @@ EQUIVALENCE_RUN = python3 tools/equivalence.py --threads $(EQ_THREADS) --wall $(
 # scan outputs are compared nowhere, because the layout stitches them.
 EQ_TILE_OPTIONS = --top dmm_tile --clock clk --hold scan_en=0 --scan-output scan_out
 # The top's clocks are asynchronous to each other, so the control rule is off
-# (glitches and crossings stay unchecked). Two reads can pass the end of an
-# array (vertex generator codes, vertex store entries), where the RTL gives x
-# and the netlist any value, so an x of the reference takes any value.
+# (glitches and crossings stay unchecked). An x of the reference is free.
 EQ_TOP_OPTIONS = --top gorgonea_dmm --blackbox dmm_tile --clock clk --clock cfg_clk --hold scan_en=0 \
-  --scan-output scan_out --control-rule off --golden-x dont_care
+  --scan-output scan_out --control-rule off --golden-x free
 
 .PHONY: check-equivalence check-equivalence-tile check-equivalence-top
 .PHONY: fault-equivalence fault-equivalence-tile fault-equivalence-top
