@@ -95,6 +95,13 @@ module dmm_tile_tb;
   int next_ray_id = 0;
   int hr_stall_percent = 25;
 
+  // Records owed by the tile, counted from the last word of their pass
+  int records_due[longint];
+  int records_due_after_reset[longint];
+  int records_in_tile = 0;
+  int records_queued = 0;
+  int records_queued_most = 0;
+
   // Far origins and shears on multiples of 1/16, which make rounding ties
   logic wide_rays = 1'b0;
 
@@ -194,6 +201,13 @@ module dmm_tile_tb;
 
     foreach (words[n]) begin
       stream_at[start + n] = words[n];
+    end
+    if (rays.size() != 0) begin
+      if (after_reset) begin
+        records_due_after_reset[start + words.size() - 1] = rays.size();
+      end else begin
+        records_due[start + words.size() - 1] = rays.size();
+      end
     end
     last_start = start;
     schedule_end = start + words.size();
@@ -607,6 +621,9 @@ module dmm_tile_tb;
         records_lost = expected.size();
         expected = expected_after_reset;
         expected_after_reset.delete();
+        records_due = records_due_after_reset;
+        records_due_after_reset.delete();
+        records_in_tile = 0;
       end
       if (n == reset_end) begin
         rst_n <= 1'b1;
@@ -618,6 +635,9 @@ module dmm_tile_tb;
         st_in <= stream_at[n];
       end else begin
         st_in <= '0;
+      end
+      if (records_due.exists(n)) begin
+        records_in_tile += records_due[n];
       end
       if (load_at.exists(n)) begin
         ld_valid <= 1'b1;
@@ -658,6 +678,20 @@ module dmm_tile_tb;
       end
       if (hr_valid && hr_ready) begin
         check_record(hr_data);
+      end
+
+      // Queue in front of the output register. Two records fill both holding
+      // registers, and a third would overwrite one before it is read
+      // (specification, Data flow).
+      records_queued = records_in_tile - int'(hr_valid);
+      if (records_queued > 2) begin
+        fail($sformatf("%0d records queued in the tile, more than its two holding registers", records_queued));
+      end
+      if (records_queued > records_queued_most) begin
+        records_queued_most = records_queued;
+      end
+      if (hr_valid && hr_ready) begin
+        records_in_tile--;
       end
     end
     hr_held <= rst_n && hr_valid && !hr_ready;
@@ -757,7 +791,8 @@ module dmm_tile_tb;
       fail($sformatf("%0d records never returned, first for ray %0d", expected.size(),
                      expected[0][HIT_RAY_ID +: 8]));
     end
-    $display("%0d records checked, %0d lost in the reset", checked, records_lost);
+    $display("%0d records checked, %0d lost in the reset, at most %0d queued in the tile", checked, records_lost,
+             records_queued_most);
     if (errors == 0 && checked > 0) begin
       $display("BENCH PASS");
     end else begin
