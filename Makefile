@@ -201,9 +201,10 @@ check:
 	signoff run signoff/gorgonea_dmm.toml --only lock,design,bench --out build/signoff/check_gorgonea_dmm
 
 # Every level from an empty build folder to GDS, the sign-off command on each
-# and the project's own checks; outside CI
+# and the project's own checks; outside CI. With RECORD=1 both sign-off runs
+# write their figures into runs/signoff.csv.
 signoff:
-	scripts/signoff_all.sh
+	RECORD=$(RECORD) scripts/signoff_all.sh
 
 # Protocol models, outside CI
 .PHONY: model

@@ -38,18 +38,24 @@ step tile make tile tile-timing
 step top make top-eco top-gds top-views
 
 # Sign-off, one level at a time, the tile first
-step signoff_tile signoff run signoff/dmm_tile.toml --out build/signoff/dmm_tile
-step signoff_top signoff run signoff/gorgonea_dmm.toml -j 4 --out build/signoff/gorgonea_dmm
+# With RECORD=1 each run also writes its figures into runs/signoff.csv.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+step signoff_tile signoff run signoff/dmm_tile.toml "${record[@]}" --out build/signoff/dmm_tile
+step signoff_top signoff run signoff/gorgonea_dmm.toml -j 6 "${record[@]}" --out build/signoff/gorgonea_dmm
 
 # Own checks
 step flow_gate_tile python3 scripts/flow_gate.py dmm_tile eco
-step flow_gate_top python3 scripts/flow_gate.py gorgonea_dmm route
+step flow_gate_top python3 scripts/flow_gate.py gorgonea_dmm eco
 step floorplan make check-floorplan
 step checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step flat_timing make flat-timing
 step scan_shift make check-scan
 step equivalence make check-equivalence
+step equivalence_fault make fault-equivalence
 
 echo
 echo "failed steps: ${failures[*]:-none}"
