@@ -190,6 +190,20 @@ stitch_chain [serpentine [scan_flops_of cfg_clk] $strip_width] {*}[lindex $chain
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Setup repair removes a port buffer wherever the port could drive the logic
+# itself (s_req_valid, in the run after the M8 change). The nets between the
+# ports and their buffers are kept as they are, so that a buffer can be
+# resized but never removed, and no other cell joins those nets.
+set port_nets {}
+foreach port [$block getBTerms] {
+  if {[$port getName] ni {clk cfg_clk} && [[$port getNet] getSigType] eq "SIGNAL"} {
+    lappend port_nets [[$port getNet] getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
+puts "place: [llength $port_nets] port nets kept"
+
 repair_design
 detailed_placement
 optimize_mirroring
