@@ -202,9 +202,10 @@ check:
 
 # Every level from an empty build folder to GDS, the sign-off command on each
 # and the project's own checks; outside CI. With RECORD=1 both sign-off runs
-# write their figures into runs/signoff.csv.
+# write their figures into runs/signoff.csv, and with RELEASE=1 they judge
+# the release bars.
 signoff:
-	RECORD=$(RECORD) scripts/signoff_all.sh
+	RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff_all.sh
 
 # Protocol models, outside CI
 .PHONY: model

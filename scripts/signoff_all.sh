@@ -38,13 +38,17 @@ step tile make tile tile-timing
 step top make top-eco top-gds top-views
 
 # Sign-off, one level at a time, the tile first
-# With RECORD=1 each run also writes its figures into runs/signoff.csv.
-record=()
+# With RECORD=1 each run also writes its figures into runs/signoff.csv, and
+# with RELEASE=1 it judges the release bars, where nothing may be open.
+options=()
 if [ "${RECORD:-0}" = 1 ]; then
-    record=(--record)
+    options+=(--record)
 fi
-step signoff_tile signoff run signoff/dmm_tile.toml "${record[@]}" --out build/signoff/dmm_tile
-step signoff_top signoff run signoff/gorgonea_dmm.toml -j 6 "${record[@]}" --out build/signoff/gorgonea_dmm
+if [ "${RELEASE:-0}" = 1 ]; then
+    options+=(--release)
+fi
+step signoff_tile signoff run signoff/dmm_tile.toml "${options[@]}" --out build/signoff/dmm_tile
+step signoff_top signoff run signoff/gorgonea_dmm.toml -j 6 "${options[@]}" --out build/signoff/gorgonea_dmm
 
 # Own checks
 step flow_gate_tile python3 scripts/flow_gate.py dmm_tile eco
