@@ -140,6 +140,12 @@ that they give is the die-area goal.
      - 530.064 x 300.51 um
      - 159,290 um2
 
+Since the freeze the outline stays as it is. The floorplan keeps the spine at
+124.848 um and reports the width rule beside it. After the feeder's read fix
+(298acbb) the rule asked for 125.280 um (81,071 cells, 13,762 um2 with scan
+twins), one grid step more, which would have put the die over its goal. The
+spine's cells then fill 62.2% of its rows at the floorplan.
+
 The die-area goal is therefore 159,290 um2 for the top (die_area_um2) and
 13,291 um2 for the tile. The tile figure is the die area that the tile's
 sign-off run reports. The top's rows stop four rows (1.08 um) short of the
@@ -400,11 +406,11 @@ pins. Vias join M1 to M2, M2 to M5 and M5 to M6.
      - spine
    * - M7
      - 0.544, 0.544
-     - 5.4
+     - 5.461
      - die, joins the tiles' M6 straps
    * - M8
-     - 1.6, 1.6
-     - 10.8
+     - 1.6, 1.1
+     - 5.4
      - die
    * - M9
      - 1.6, 1.6
@@ -417,49 +423,83 @@ M4 supply pins join the M5 straps that cross them. The spine's M5 pitch is
 half the tile's because, at 5.4 um, the rails between straps set the spine's
 drop (below).
 
+Grid over the tiles
+~~~~~~~~~~~~~~~~~~~
+
+The top's grid is designed from the tile's supply straps. Each tile has ten
+VDD and ten VSS straps on M6, 0.288 um wide and 194.67 um long, whose
+midpoints lie 98.415 um from the tile's west edge (east edge for the R180
+column). The tile draws 30.73 mW in its sign-off run, 43.9 mA a rail at 0.7
+V, or 4.4 mA a strap, and the sign-off's drop solver draws each strap's share
+at its midpoint. The current then runs along M6 to the nearest M7 strap of
+its net, up M7 to the nearest M8 strap, along M8 to an M9 strap, which is a
+supply pin.
+
+The M6 run is the most resistive part (0.38 ohm a square on a 0.288 um
+strap, 1.3 ohm an um), so one VSS and one VDD M7 strap straddle the
+midpoint line of each tile column, their centres 0.544 um to either side.
+The two columns' midpoint lines are 333.114 um apart, and the M7 pitch is
+that distance in whole steps of at least 5.4 um: 61 steps of 5.461 um. The
+M8 pairs stand every 5.4 um, so no M7 run up to M8 is longer than 2.7 um.
+``flow/gorgonea_dmm/pdn.tcl`` derives the pitch and offset from the tiles'
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Via array
+     - Cuts
+   * - M6 tile strap and M7
+     - 4 x 7, 78 nm pitch
+     - 28
+   * - M7 and M8
+     - 21 x 7, 78 nm pitch
+     - 147
+   * - M8 and M9
+     - 14 x 14, 114 nm pitch
+     - 196
+
+Each tile is crossed by 36 M7 pairs, so each of its straps has 36 via arrays
+to the top's grid. The two arrays nearest a strap's midpoint carry most of
+its 4.4 mA, about 0.6 mV across 28 cuts of 8.2 ohm each.
+
 Static drop
 ~~~~~~~~~~~
 
-The block's limit is 2% of 0.63 V, 12.6 mV per rail. The drop inside a tile
-adds to the top's drop at the tile's supply straps, so the limit is split
-between the levels: 0.5% (3.2 mV) inside the tile and 1.5% (9.5 mV) in the
-top's grid, measured from the M9 straps. Every SRAM is assumed to draw 1.5 mW.
+The block's limit is 2% of the supply per rail. The drop inside a tile adds
+to the top's drop at the tile's supply straps, so the limit is split between
+the levels: 0.5% inside the tile and 1.5% in the top's grid, measured from
+the M9 straps. Every SRAM is assumed to draw 1.5 mW. The sign-off computes
+the drop at its power corner (typical, 0.7 V) with the workload's activity,
+and each tile draws the power of its own sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Where
-     - Grid and load
+     - Grid
      - Budget
-     - Estimate at placement
+     - Figure
+     - Run
    * - Inside the tile
      - tile grid
      - 0.5%
-     - not yet measured
-   * - Top, at the tiles' supply straps
-     - M7 every 10.8 um
+     - 0.25%
+     - tile sign-off, 623f74d
+   * - Top
+     - M7 every 5.4 um, M8 every 10.8 um
      - 1.5%
-     - 2.2%
-   * - Top, at the tiles' supply straps
-     - M7 every 5.4 um, 236 mW a tile
+     - 1.61% VDD, 1.62% VSS, at the east tiles
+     - top sign-off, eb40d74
+   * - Top
+     - M7 pairs over the tile columns every 5.461 um, M8 every 5.4 um
      - 1.5%
-     - 0.8%
-   * - Spine cells, run A
-     - M5 every 5.4 um
-     - 1.5%
-     - 4.2%
-   * - Spine cells, run A
-     - M5 every 2.7 um
-     - 1.5%
-     - 2.6%
-   * - Spine cells, run C
-     - M5 every 2.7 um
-     - 1.5%
-     - 6.4%
+     - 0.67% VDD, 0.74% VSS (5.21 mV), at the commit register files
+     - top sign-off ``--only slack,electrical,ir``, 5655fee
 
-The estimate draws 236 mW per tile, which is the placed tile's figure at
-SS with the timer's default activity. In run C the worst spine cells sit in
-the narrow rows of the east edge lane beside the third request-table SRAM,
-where the drivers of the load bus and the east port gather. The grid there is
-complete, so the figure follows their estimated activity. The sign-off drop at
-the workload's activity has not been run, and the spine's 1.5% is not met.
+With the grid over the tiles designed from their straps, the worst drop has
+moved to the spine, beside the commit register files of banks 0 and 1. The
+placement stage also writes its own estimate (``reports/place_ir_*.csv``),
+with 236 mW a tile at SS and the timer's default activity, which reads about
+1.1% on both nets; only the sign-off figure counts.
