@@ -31,8 +31,8 @@ periods and leave ``scan_en`` free, so its buffer tree is built and repaired
 along with the rest. In both modes the setup uncertainty is 20 ps, the hold
 uncertainty is 8 ps, and a 5% derate is applied early and late. The kit has
 only a typical view of each SRAM, so the SRAMs' cell delays are derated by 10%
-both ways and their setup checks by another 10%. All SRAM timing is therefore
-an estimate.
+both ways in place of 5%, and their setup checks by 10% as well. All SRAM
+timing is therefore an estimate.
 
 Stage budget
 ------------
@@ -66,10 +66,11 @@ merges into the next stage. A 16-bit multiplier with its adder takes about
 SLVT share stays at or below 28% (DR-9).
 
 The commit's compare-and-replace is the tightest loop. The register file's
-read takes 218 ps typical, or 240 ps with the late derate, and its 50 ps setup
-becomes 55 ps. That leaves (714 - 20 - 55 - 240) / 1.05, about 380 ps, for the
-bypass, the compare and the write enable. For this reason the compare drives
-only the write enable (DR-11).
+read takes 218 ps in its typical-only view, or 240 ps with the late derate,
+and its 50 ps setup becomes 55 ps, so these figures are estimates. That leaves
+(714 - 20 - 55 - 240) / 1.05, about 380 ps, for the bypass, the compare and
+the write enable. For this reason the compare drives only the write enable
+(DR-11).
 
 In run C of the first top placements (Top placement, first runs), setup failed
 by 332 ps at SS with ideal clocks. The worst paths have their causes in the
@@ -97,8 +98,8 @@ top and the tiles are timed flat.
      - 40%
      - wire to the tile's stream register and each lane's copy of it
    * - ``st_out``
-     - 72%
-     - 28%
+     - 65%
+     - 35%
      - the stream register's clock-to-output and the wire to the north edge
    * - ``ld_valid``, ``ld_lane``, ``ld_data``
      - 45%
@@ -117,18 +118,19 @@ top and the tiles are timed flat.
      - 50%
      -
 
-From tile to tile, the stream uses 28% of the period inside the launching tile
-and 40% inside the capturing tile. The remaining 32% (228 ps) covers the
-4.32 um channel and the clock skew between the two tiles. Each tile's check
-also subtracts the 20 ps setup uncertainty, which flat timing subtracts only
-once, so the hop has another 20 ps to spare.
+From tile to tile, the stream uses 35% of the period inside the launching tile
+and 40% inside the capturing tile. The remaining 25% (178 ps, Tile layout)
+covers the 4.32 um channel and the clock skew between the two tiles. Each
+tile's check also subtracts the 20 ps setup uncertainty, which flat timing
+subtracts only once, so the hop has another 20 ps to spare.
 
 From the spine to a tile, the feeder output register and the turn register
-are held to the same 28% as a tile's ``st_out``. The same 32% then covers the
-100 to 160 um of wire from these registers to the tile pins (Gorgonea-DMM
-floorplan, Die and channels) and the skew between the spine and the tile. On
-the way from tile 3 to the turn register, 72% of the period remains for the
-wire and the turn register's setup.
+drive the 100 to 160 um of wire to the tile pins (Gorgonea-DMM floorplan, Die
+and channels). Their clock-to-output, that wire and the skew between the
+spine and the tile must fit in the 60% that the tile leaves outside its
+``st_in``. On the way from tile 3 to the turn register, the 65% outside the
+tile's ``st_out`` covers the wire and the turn register's setup. No
+constraint splits these paths. Flat timing checks them whole.
 
 For the load bus, the spine's 45% covers the loader's output register and the
 bus along the spine edge. The loader keeps one output register for each tile
@@ -140,7 +142,9 @@ timing when each side meets its share and the mean clock arrivals at the
 spine's and the tile's registers differ by less than the 20 ps that the two
 checks together subtract twice. The top's clock tree must deliver that
 (below). In flat timing of the top's ECO netlist the two means differ by
-7.8 ps at SS, and the worst path of the whole block met setup by 4.5 ps.
+7.8 ps at SS, and the worst path of the whole block, an SRAM read and so an
+estimate, met setup by 4.5 ps (Top routing, second series, run 6). On run 1
+of Top closure, first series, flat timing gave +3.6 ps.
 
 Top port budgets
 ----------------
@@ -177,10 +181,11 @@ the 20 ps uncertainty.
      - 45%
      - 2.18 ns
      - none reported
-   * - Scan, in ``shift`` (chain 10 on ``cfg_clk``)
+   * - Scan (chain 10 on ``cfg_clk``)
      - 50%
-     - 4.98 ns
-     - not timed at placement, which uses ``func``
+     - 337 ps (chain 10: 1.98 ns) in ``func``, 4.98 ns in ``shift``
+     - none; ``scan_out[0]`` and ``scan_out[7]`` worst at +0.7 ps (Top
+       placement, third run)
 
 Register port crossing
 ----------------------
@@ -268,13 +273,14 @@ Inside each tile, the tile's tree distributes the clock. The top's arrival
 at a tile's clock pin plus the tile's insertion delay must equal the mean
 arrival at the spine's flops, because the tile port budgets above only add up
 under that condition. The top's tree is therefore built on tile views
-written from the routed tile. In those views, the clock pin shows the tile's
-root buffer, and the timing arcs include the insertion delay (246 ps at SS
-and 137 ps at FF in the tile's sign-off run).
+written from the tile's final layout, the database of its ECO stage. In those
+views, the clock pin shows the tile's root buffer, and the timing arcs include
+the insertion delay (246 ps at SS in Tile sign-off, first whole run).
 
 The flat timing script (``make flat-timing``) measures the arrival at every
 register clock pin with both levels' netlists and parasitics. On the top's
-ECO netlist (Top routing, second series):
+ECO netlist of run 6 (Top routing, second series, fdd91a9), the last run
+whose record gives the arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +347,9 @@ crossing.
 
 The scan shift check (``make check-scan``) traces every chain in the netlist
 and shifts a pseudo-random pattern through it in a zero-delay gate
-simulation. With the routed tile in every tile, it gave these lengths:
+simulation. With the routed tile in every tile, it gave these lengths, which
+add up to the 108,985 flops that it shifted on the ECO netlist of run 6 (Top
+routing, second series, fdd91a9):
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +375,8 @@ follows its traced inversions, not its length alone. The simulation checks no
 timing, so hold in shift rests on the sign-off timing of the shift mode.
 
 Shift runs at 100 MHz on both clocks. The scan ports get 50% of the 10 ns
-period outside the block. Because ``scan_en`` is a constant in both modes, its
-transition is not timed. In run A, when it was timed at the core clock, its
-17,000 loads failed by up to 100 ps. Capture at speed is not signed off.
+period outside the block, and 50% of their clock's period in ``func`` as well,
+where the tile chains' ports are timed as feedthroughs to the tiles. Because
+``scan_en`` is a constant in both modes, its transition is not timed. In
+run A, when it was timed at the core clock, its 17,000 loads failed by up to
+100 ps. Capture at speed is not signed off.

@@ -121,7 +121,8 @@ checking page.
      - Every multiplier takes two cycles, about 14 lane stages.
      - Tile layout: the routed tile meets 714 ps at SS (+4.9 ps) with 20.8%
        SLVT. The top meets it at sign-off (+5.2 ps at SS, 13.6% SLVT after its
-       ECO; Sign-off of both levels, first top run).
+       ECO; Sign-off of both levels, first top run), where the SRAM paths
+       rest on typical-only views and are estimates.
    * - DR-10
      - The lane's partial products alone need 12,000 to 15,000 cells, so a
        two-lane tile is 52,000 to 64,000 cells, not 38,000.
@@ -192,3 +193,62 @@ checking page.
        Register port).
      - Top testbench ``reg_in_reset`` (BASE written, addresses wrap modulo
        2^42) and every run's check of each read's address, passing.
+
+Known risks
+-----------
+
+The requirements name four known risks. Each row gives the design's answer
+and what covers it. "Every test" of the tile testbench means all six:
+``+test=random +seed=1``, ``+test=random +seed=2``, ``+test=back_to_back
++seed=3``, ``+test=wide_rays +seed=5``, ``+test=directed`` and ``+test=reset
++seed=4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Risk
+     - Answer
+     - Covered by
+   * - Shared stream register: the lanes' multipliers hang off one forwarded
+       stream register.
+     - One lane a tile (DR-10). The tile's stream register only forwards the
+       word, and each lane registers its own copy of ``st_in`` in the same
+       cycle (specification, Tile ports).
+     - Tile testbench, every test: ``st_out`` must repeat the previous
+       cycle's ``st_in``, and every lane's records are checked, passing in
+       Tile sign-off, first whole run (d6ee9ca). Timing: Tile layout (route
+       at 7b251ca, where the lane now registers the enables that ``st_in``
+       drove), and +10.1 ps at SS in the tile's sign-off. The slice check
+       (``make check-slices``, run by ``make checks`` in CI) holds the stream
+       registers within two rows of their slots in the routed tile, and it
+       passed in the own checks of Top closure, first series (run 1,
+       5655fee).
+   * - M6 reservation: a third of the tile's M6 tracks are not available to
+       the slices.
+     - 352 of 1,055 tracks in 11 bands, closed to the tile's router and grid
+       (floorplan, Reserved M6 tracks).
+     - Tile layout: the route at 7b251ca has no router violation at 75%
+       utilization. Tile sign-off, first whole run (d6ee9ca): routing and
+       DRC pass. The top's buses cross the bands with no router violation in
+       Top routing, second series (run 6, fdd91a9) and Top closure, first
+       series (run 4, 8db0bb4). The slice check is as above.
+   * - Nine-cycle stream: a micro-triangle reaches tile 7's input register
+       at most nine cycles after the feeder output register.
+     - One register a hop: eight tiles and the turn register
+       (specification, Data flow).
+     - Tile testbench, every test: each tile's hop is one cycle. Flat timing
+       meets 714 ps on every path (Top routing, second series, run 6; Top
+       closure, first series, run 1). No test or run checks the nine cycles
+       end to end or the turn register's one cycle.
+   * - One-cycle commit: compare-and-replace, with the bypass of the previous
+       write to the same ray, never stalls on back-to-back hits.
+     - A pipelined read and compare in each bank, a bypass of the previous
+       result's compares, and no ready signal (specification, Hit order and
+       commit; DR-11).
+     - Top testbench ``+test=many_requests`` (six cases of one ray's results in
+       consecutive cycles of its bank), passing in Sign-off of both levels,
+       first top run (eb40d74). Commit model switches ``NO_BYPASS``,
+       ``BYPASS_WITHOUT_VALID`` and ``BYPASS_HELD`` fail. Timing: +5.2 ps at
+       SS in the same sign-off run, on the register files' typical-only view
+       (an estimate).

@@ -49,17 +49,29 @@ Reserved M6 tracks
 ~~~~~~~~~~~~~~~~~~
 
 A third of the tile's M6 tracks are left for the top, which uses them to take
-the east and west buses across the tile columns. A 67.0 um tile has about
-1,047 horizontal M6 tracks at the 64 nm pitch. A third of that, rounded up, is
-349. The floorplan spreads this share over round(67.0 / 6.1) = 11 equal bands
-of 32 tracks each, 352 tracks in all (33.6%). Each band is about 2.0 um tall,
-and the bands are centred at equal steps over the height. A tile turned by
-180 degrees therefore offers the same bands.
+the east and west buses across the tile columns. The frozen tile is
+67.512 um tall and has 1,055 horizontal M6 tracks at the 64 nm pitch. A third
+of that, rounded up, is 352. The floorplan spreads this share over
+round(67.512 / 6.1) = 11 equal bands of 32 tracks each, 352 tracks in all
+(33.4%). Each band is about 2.0 um tall, and the bands are centred at equal
+steps over the height. A tile turned by 180 degrees therefore offers the same
+bands.
 
 During the tile's layout, each band is a routing obstruction on M6 across
 the whole width, so the tile's router and its power grid stay out of the bands.
 The abstract step removes these obstructions before it writes the LEF, and the
 top's router then sees the bands as free M6 tracks over the tile.
+
+The requirements name this reservation as a risk to the routing that the
+tile's slices need. The tile routed with the bands closed, at 75%
+utilization and with no router violation (Tile layout, route at 7b251ca), and
+its sign-off passed routing and DRC (Tile sign-off, first whole run,
+d6ee9ca). The slice check, which holds the stream, sheared-vertex and
+edge-function registers within two rows of their slots in the routed tile,
+passed in the own checks of Top closure, first series (run 1). On the top's
+side, no buffer can stand on a band, so each east or west port is one long
+M6 wire to its buffer in the spine (Gorgonea-DMM integration notes, Reserved
+M6 bands).
 
 .. figure:: figures/dmm_tile_routed.png
    :width: 100%
@@ -93,7 +105,7 @@ Pins
 Pins are placed two tracks apart (96 nm on M4 and on M5). The 185 stream pins
 use 17.8 um in the middle of each long edge. Because ``st_out[k]`` of one tile
 faces ``st_in[k]`` of the next, each stream hop is a straight M5 wire across
-the channel. The 354 pins on the east edge use 34.0 um of its 67.0 um.
+the channel. The 354 pins on the east edge use 34.0 um of its 67.512 um.
 
 Top
 ---
@@ -103,7 +115,7 @@ Die and channels
 
 The die is as tall as a tile column and as wide as two tiles, the spine and
 the two channels beside it. Every channel is at most 10 um wide. The figures
-below are those of the frozen RTL (Top layout, second run), and the die area
+below are those of the frozen RTL (Top routing, second series), and the die area
 that they give is the die-area goal.
 
 .. list-table:: Die outline at RTL freeze
@@ -142,15 +154,17 @@ that they give is the die-area goal.
 
 Since the freeze the outline stays as it is. The floorplan keeps the spine at
 124.848 um and reports the width rule beside it. After the feeder's read fix
-(298acbb) the rule asked for 125.280 um (81,071 cells, 13,762 um2 with scan
-twins), one grid step more, which would have put the die over its goal. The
-spine's cells then fill 62.2% of its rows at the floorplan.
+(298acbb) the rule asked for 125.280 um, one grid step more, which would have
+put the die over its goal (Top closure, first series). The floorplan then
+counted 81,071 standard cells, 13,762 um2 with scan twins, and synthesis
+81,091 cells, the tiles and SRAMs included. The spine's cells fill 62.2% of
+its rows at the floorplan.
 
 The die-area goal is therefore 159,290 um2 for the top (die_area_um2) and
 13,291 um2 for the tile. The tile figure is the die area that the tile's
 sign-off run reports. The top's rows stop four rows (1.08 um) short of the
 south and north die edges, because a row at the edge put its rail's via
-stack up to M5 beside the pins there (Top layout, second run).
+stack up to M5 beside the pins there (Top routing, second series).
 
 The end channels (DR-13) take the stream to and from the columns:
 
@@ -191,7 +205,9 @@ the SRAM row needs, so the cells set the width. An area of 116.2 x 298.4 um
 less the SRAMs leaves about 19,600 um2 of rows. The cells, about 12,100 um2,
 filled 61.8% of them at the floorplan. Placement and repair raised this to
 69.2%. The CI check accepts that figure (its ceiling is 70%), but it is above
-the 62% target, so DR-8 stays open.
+the 62% target. In the frozen layout the cells fill 62.2% at the floorplan and
+65.8% once placed (Top routing, second series, run 6), so DR-8 is met at the
+floorplan only.
 
 The first arrangement (run A) had all three request-table SRAMs in one row.
 That row held the spine to 140.8 um and left its cells at 48%. With the third
@@ -212,48 +228,49 @@ Tile positions
    * - 0
      - west (0)
      - R0
-     - 8.6
+     - 8.640
      - from the feeder output register
    * - 1
      - west
      - R0
-     - 80.0
+     - 80.448
      - from tile 0
    * - 2
      - west
      - R0
-     - 151.3
+     - 152.304
      - from tile 1
    * - 3
      - west
      - R0
-     - 222.6
+     - 224.112
      - from tile 2, on to the turn register
    * - 4
-     - east (324.0)
+     - east (333.072)
      - R180
-     - 222.6
+     - 224.112
      - from the turn register
    * - 5
      - east
      - R180
-     - 151.3
+     - 152.304
      - from tile 4
    * - 6
      - east
      - R180
-     - 80.0
+     - 80.448
      - from tile 5
    * - 7
      - east
      - R180
-     - 8.6
+     - 8.640
      - from tile 6
 
-The tiles are spaced 71.32 um apart (67.0 + 4.32). After placement, each tile
-is moved by less than one track pitch so that its ``clk`` pin lies on an M4
-track and ``st_in[0]`` on an M5 track. The tile columns and channels are
-placement blockages, and the top has rows only in the spine.
+The tiles are spaced 71.832 um apart (67.512 + 4.32), starting 8.64 um from
+the south edge. After placement, each tile is moved by less than one track
+pitch so that its ``clk`` pin lies on an M4 track and ``st_in[0]`` on an M5
+track. The table gives the positions after that move. The tile columns and
+channels are placement blockages, and the top has rows only in the spine.
 
 SRAM rows
 ~~~~~~~~~
@@ -346,12 +363,18 @@ Top pins
 
 Pins on the south and north edges are placed at least two tracks apart and
 ordered by the cells that they connect to. The South pins are the tightest
-fit: 1,028 pins at 96 nm need 98.7 um of the spine's 116.2 um. The east and
+fit: 1,028 pins at 96 nm need 98.7 um of the spine's 124.848 um. The east and
 west buses leave the spine over the tile columns on the reserved M6 tracks.
 Their pins use every second track of each band, which is 16 a band and 176 a
 tile, so the two tiles of each bus offer 352 tracks. The tracks nearest the
 die's middle height, where the commit and the register port sit, are taken
 first.
+
+Every signal port, 1,578 in all, gets a buffer of its own at placement. Setup
+repair removed such a buffer wherever the port could drive its logic
+directly, so the placement keeps the nets between the ports and their buffers
+from repair: a buffer can be resized but not removed, and no other cell joins
+the net (Top closure, first series, run 4).
 
 Routing layers
 --------------
@@ -380,10 +403,10 @@ Power grid
 ----------
 
 The tile's grid has M1 and M2 rails (18 nm), M5 straps (0.12 um wide, 72 nm
-apart, every 5.4 um) and one VDD and VSS pair of M6 straps (0.288 um wide, 96
-nm apart) halfway between two neighbouring reserved bands. That makes ten
-pairs in a tile with eleven bands, and these M6 straps are the tile's supply
-pins. Vias join M1 to M2, M2 to M5 and M5 to M6.
+apart, every 2.7 um, centred on the core) and one VDD and VSS pair of M6
+straps (0.288 um wide, 96 nm apart) halfway between two neighbouring reserved
+bands. That makes ten pairs in a tile with eleven bands, and these M6 straps
+are the tile's supply pins. Vias join M1 to M2, M2 to M5 and M5 to M6.
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +442,10 @@ pins. Vias join M1 to M2, M2 to M5 and M5 to M6.
 
 A halo around each tile reaches across the channels. It keeps the spine's M5
 and M6 straps out of the channels and off the reserved M6 tracks. The SRAMs'
-M4 supply pins join the M5 straps that cross them. The spine's M5 pitch is
-half the tile's because, at 5.4 um, the rails between straps set the spine's
-drop (below).
+M4 supply pins join the M5 straps that cross them. The spine's M5 straps
+stand 2.7 um apart, as the tile's do, because at 5.4 um the rails between
+straps set the spine's drop (4.2% against 2.6% in the placement estimate of
+run A, Top placement, first runs).
 
 Grid over the tiles
 ~~~~~~~~~~~~~~~~~~~
@@ -472,7 +496,9 @@ to the top's drop at the tile's supply straps, so the limit is split between
 the levels: 0.5% inside the tile and 1.5% in the top's grid, measured from
 the M9 straps. Every SRAM is assumed to draw 1.5 mW. The sign-off computes
 the drop at its power corner (typical, 0.7 V) with the workload's activity,
-and each tile draws the power of its own sign-off run.
+and each tile draws the power of its own sign-off run. The top's figures rest
+on the SRAM assumption and on the SRAMs' typical-only views, so they are
+estimates. The tile has no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -490,12 +516,13 @@ and each tile draws the power of its own sign-off run.
    * - Top
      - M7 every 5.4 um, M8 every 10.8 um
      - 1.5%
-     - 1.61% VDD, 1.62% VSS, at the east tiles
+     - 1.61% VDD, 1.62% VSS, at the east tiles (estimate)
      - top sign-off, eb40d74
    * - Top
      - M7 pairs over the tile columns every 5.461 um, M8 every 5.4 um
      - 1.5%
      - 0.67% VDD, 0.74% VSS (5.21 mV), at the commit register files
+       (estimate)
      - top sign-off ``--only slack,electrical,ir``, 5655fee
 
 With the grid over the tiles designed from their straps, the worst drop has

@@ -2,91 +2,227 @@ Gorgonea-DMM integration notes
 ==============================
 
 Gorgonea-DMM is delivered as one hard block, ``gorgonea_dmm``, and the GPU
-places one per ray-tracing core. The block contains eight placements of one
-hardened tile (``dmm_tile``) and twelve SRAMs. With the frozen RTL it
-measures 530.064 x 300.51 um (159,290 um2), which is the die-area goal
-(Gorgonea-DMM floorplan, Die and channels). The block is not signed off yet
-(see the last section).
+places one in each ray-tracing core. The block contains eight placements of one
+hardened tile (``dmm_tile``) and twelve SRAMs. Its ports, registers and the
+rules that L1 and traversal must keep are in the Gorgonea-DMM interface.
 
-Hand-over
----------
+Views
+-----
+
+``make handoff`` collects the final layouts of both levels into
+``build/handoff/`` and writes a hand-off SDC for each level and mode. The
+tile's files come with the top's, because the top's netlist, DEF and SPEF hold
+the eight tiles as instances of ``dmm_tile``. The targets are in
+``scripts/handoff.mk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Level
-     - Built by
-   * - Routed database
-     - tile, top
-     - ``make tile-route`` (``build/dmm_tile/route.odb``), ``make top-eco``
-       (``build/gorgonea_dmm/eco.odb``, the routed top after its ECO)
-   * - GDS
-     - tile, top
-     - ``make tile-gds``, ``make top-gds`` (``final.gds``; the top merges the
-       tile's GDS into its own)
-   * - LEF abstract
-     - tile
-     - ``make views``, from the routed tile, with the reserved M6 bands left
-       open for the top
-   * - LEF abstract
-     - top
-     - ``make top-views``, from the routed top
-   * - Liberty, slow, typical and fast
-     - tile, top
-     - ``make views`` and ``make top-views``, one corner a session, from
-       extracted wires and a copy of the constraints without the input
-       drivers
-   * - Netlist
-     - tile, top
-     - ``final.v`` of the tile's route stage and of the top's ECO stage
-   * - SPEF
-     - tile, top
-     - the tile's views (``dmm_tile_CORNER.spef``) and the top's ECO stage
-       (``final.spef``)
-   * - SDC
-     - tile, top
-     - the constraints by mode (``constraints/``), and the copy for the views
-       without input drivers (``views/abstract.sdc``)
+   * - Files (tile, top)
+     - Contents
+     - Made by
+   * - ``dmm_tile.odb``, ``gorgonea_dmm.odb``
+     - routed database of the final layout
+     - each level's ECO stage (``make tile-eco``, ``make top-eco``)
+   * - ``dmm_tile.def``, ``gorgonea_dmm.def``
+     - final layout
+     - the same ECO stage
+   * - ``dmm_tile.v``, ``gorgonea_dmm.v``
+     - netlist of the final layout
+     - the same ECO stage
+   * - ``dmm_tile.spef``, ``gorgonea_dmm.spef``
+     - extracted parasitics, one file for all three corners, because the
+       kit has one set of RC rules
+     - the same ECO stage
+   * - ``dmm_tile.gds``, ``gorgonea_dmm.gds``
+     - GDS, the top's with the tile's merged in
+     - ``make tile-gds``, ``make top-gds``
+   * - ``dmm_tile.lef``, ``gorgonea_dmm.lef``
+     - abstract
+     - ``make views``, ``make top-views``
+   * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
+     - Liberty timing view of each corner
+     - ``make views``, ``make top-views``, one corner a session
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - hand-off SDC of each mode
+     - ``scripts/handoff_sdc.tcl``
+   * - ``MANIFEST.txt``
+     - list of the folder
+     - ``scripts/handoff_manifest.py``
 
-The constraints take the mean clock arrival at the block's registers from a
-procedure of the sign-off installation. The hand-off SDC must therefore be
-written with plain delays.
+The tile's ECO stage leaves the routed tile unchanged when no repair is
+needed, and its final files are then the route's. With
+``TILE_FINAL_DB=build/dmm_tile/route.odb`` the tile's route is handed off
+instead.
+
+The Liberty views are written from each level's final database with its
+extracted wires and propagated clocks, at the functional periods, so the
+clock arcs include the block's insertion delay. They are made from a copy of
+the constraints without the input drivers, because a driving cell on the
+clock port would be counted into every arc. No view covers the shift mode,
+which is timed with the netlist, the SPEF and the shift SDC. The tile's LEF is
+closed over its core on every routing layer except the reserved M6 bands and
+its supply pins.
+
+Each hand-off SDC stands alone, with every value written out.
+``scripts/handoff_sdc.tcl`` reads the level's final netlist and SPEF at the
+slow corner into the sign-off's timer, applies the sign-off constraints of the
+mode and writes the clocks, the mode's constant on ``scan_en``, the crossing
+and reset exceptions, the derates, the drivers and loads and the port budgets
+as plain commands. The port budgets are the only part that changes in form
+(Port budgets, below). ``MANIFEST.txt`` names every file with its size and
+contents, the file in the build folder it was copied or generated from, that
+file's date, and the commit that the hand-off was made at, marked when the
+working tree held uncommitted changes. ``make check-handoff-sdc`` times each
+level and mode at the slow corner under the sign-off SDC and under the
+hand-off SDC and compares the slacks, and ``make fault-handoff-sdc`` gives it
+the top's ``func`` SDC with the east output budget at 40% instead of 50%,
+which it must reject. No run record holds a hand-off or these checks yet.
 
 Outline, pins and layers
 ------------------------
 
-The block is a rectangle. Its pins are on all four edges
-(Gorgonea-DMM floorplan, Top pins):
+The block is a rectangle of 530.064 x 300.51 um, or 159,290 um2 (Sign-off of
+both levels, first top run, eb40d74). Two columns of four tiles stand beside a
+central spine 124.848 um wide, which holds all of the block's own logic and
+SRAMs (Gorgonea-DMM floorplan, Die and channels). Signals are routed on M2 to
+M7 and clocks on M4 to M7. M8 and M9 carry only the power grid. No routing
+layer is left free over the block, so the parent must not route signals across
+it, and the block is timed with no wire above it.
 
-* South: the ``s_*`` ports, on M5, over the spine.
-* North: the ``n_*`` ports, ``clk``, ``rst_n``, ``scan_en`` and the spine's
-  scan chains, on M5, over the spine.
-* Scan chains of the tiles: on M5 at the south edge for tiles 0, 1, 6 and 7 and
-  at the north edge for tiles 2 to 5, at the spine's end beside the tile.
-* East: the ``e_*`` ports, on M6 at the die edge.
-* West: the ``w_*`` ports, ``cfg_clk`` and ``cfg_rst_n``, on M6 at the die
-  edge.
+.. list-table::
+   :header-rows: 1
 
-Signals use M2 to M7. M8 and M9 carry only power. Inside the block, no layer
-is left free for the chip. The block's timing assumes that no chip wires pass
-over it, so the chip must not route signals over the block.
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+   * - ``s_req_*``, ``s_ray_*``
+     - south, over the spine
+     - M5
+     - 1,028
+   * - ``n_rd_*``, ``n_ret_*``
+     - north, over the spine
+     - M5
+     - 316
+   * - ``clk``, ``rst_n``
+     - north, within 4 um of the spine's middle
+     - M5
+     - 2
+   * - ``scan_in[k]``, ``scan_out[k]`` of tile k
+     - south for tiles 0, 1, 6 and 7, north for tiles 2 to 5, within 24 um of
+       the spine's end on the tile's side
+     - M5
+     - 16
+   * - ``scan_en``, ``scan_in[10:8]``, ``scan_out[10:8]``
+     - north, over the spine
+     - M5
+     - 7
+   * - ``e_hit_*``
+     - east die edge, at the height of tiles 5 and 6
+     - M6
+     - 130
+   * - ``w_*``, ``cfg_clk``, ``cfg_rst_n``
+     - west die edge, at the height of tiles 1 and 2
+     - M6
+     - 81
+   * - ``VDD``, ``VSS``
+     - M9 straps over the whole die (Power, below)
+     - M9
+     - 49 pairs
+
+Every signal port, 1,578 in all, drives or is driven by a buffer of its own
+inside the block. The placement keeps the net between a port and its buffer
+out of repair, so the buffer can be resized but never removed (Top closure,
+first series, run 4, 8db0bb4).
+
+Reserved M6 bands
+-----------------
+
+Each tile keeps a third of its M6 tracks free for the top: 352 of its 1,055
+horizontal tracks, in 11 bands of 32 tracks spread evenly over its height
+(Tile layout, route at 7b251ca). The tile's wires and power grid stay out of
+the bands, and the tile's LEF leaves them open. The top takes the east and
+west buses from the spine across the tile columns on these bands, one pin on
+every second track, which gives 16 pins a band and 176 a tile. The tracks
+nearest the die's middle height are used first (Gorgonea-DMM floorplan,
+Reserved M6 tracks and Top pins). The bands are part of the block, and none of
+their tracks is left for the parent.
+
+No buffer can stand over a tile, so each east and west net is one M6 wire
+from its pin across the tile column to its buffer in the spine. The wire of
+``e_hit_ready`` loads 25 fF, and its input buffer sees 112 ps of slew. That
+path met its budget only after the ECO resized the buffer to a BUFx4, at
++30.9 ps on extracted wires (Top closure, first series, run 4, 8db0bb4), so
+its margin rests on that buffer.
 
 Power
 -----
 
-The block's supply pins are its M9 straps. Each is a VDD and VSS pair, 1.6 um
-wide and 1.6 um apart, repeated every 10.8 um (from 5.4 um off the west edge)
-across the full width and running the full height of the die. Under them, M8
-straps of the same size run east-west. The chip's grid must connect to each M9
-pair. The block's static drop limit of 2% per rail is measured from these
-straps: 0.5% inside the tiles and 1.5% in the top's grid (Gorgonea-DMM
-floorplan, Static drop). Any drop in the chip's grid up to the straps belongs
-to the chip's budget.
+The block's supply pins are its M9 straps, which run the full height of the
+die. Under them, M8 straps run east-west across the whole width and join every
+M9 strap. M7 pairs carry the supply down to the tiles' M6 straps and to the
+spine's grid. The parent's grid must connect to every M9 pair. Only the M9
+straps are pins in the DEF. The LEF abstract also shows the ends of the M8
+straps at the west and east die edges as pin shapes, but the parent should
+connect at M9.
 
-The supply is 0.63 V at SS. The drop estimate assumes 1.5 mW in each SRAM and
-236 mW in each tile, the placed tile's figure at the timer's default
-activity. The spine's power and the block's total are not yet measured.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width, spacing (um)
+     - Pitch (um)
+     - First strap
+     - Extent
+   * - M9
+     - 1.6, 1.6
+     - 10.8
+     - VSS centred 5.4 um from the west edge, then VDD
+     - full height, the supply pins
+   * - M8
+     - 1.6, 1.1
+     - 5.4
+     - VSS centred 2.7 um from the south edge, then VDD
+     - full width
+   * - M7
+     - 0.544, 0.544
+     - 5.461
+     - a pair straddling each tile column's strap midpoints
+     - full height, inside the block
+
+The block's static drop limit is 2% of the supply per rail, measured from the
+M9 straps. The block holds the whole 2% itself: 0.5% inside the tiles and 1.5%
+in the top's grid (Gorgonea-DMM floorplan, Static drop). The parent's grid
+must therefore deliver the full supply at the M9 straps, and any drop on the
+way there belongs to the parent's budget. The top's figures rest on the
+assumption of 1.5 mW in every SRAM and on the SRAMs' typical-only power
+views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Figure
+     - Run
+   * - Inside a tile
+     - 0.5%
+     - 0.25%
+     - Tile sign-off, first whole run (d6ee9ca)
+   * - Top grid, from the M9 straps
+     - 1.5%
+     - 0.67% VDD, 0.74% VSS (estimate)
+     - Top closure, first series, run 1 (5655fee), sign-off ``--only
+       slack,electrical,ir``
+   * - Block power at the workload's activity
+     -
+     - 379.7 mW, each tile 30.7 mW (estimate)
+     - Sign-off of both levels, first top run (eb40d74)
+
+The drop is computed at the power corner (typical, 0.7 V). The M8 gaps were
+widened from 1.0 to 1.1 um after run 1, and the drop of runs 2 to 4 is not
+recorded.
 
 Clocks and resets
 -----------------
@@ -94,141 +230,208 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Function mode
-     - Shift mode
-     - What the chip provides
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Drives
    * - ``clk``
-     - 1.4 GHz (714 ps)
-     - 100 MHz
-     - the core clock
+     - 714 ps (1.4 GHz)
+     - 10 ns
+     - the spine, the SRAMs and the tiles
    * - ``cfg_clk``
-     - 250 MHz (4 ns)
-     - 100 MHz
-     - the register port's clock, asynchronous to ``clk``
+     - 4 ns (250 MHz)
+     - 10 ns
+     - the configuration side of the register port
+
+The two clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized on
+     - Resets
    * - ``rst_n``
-     - 
-     - 
-     - core reset, active low, asynchronous at the pin
+     - ``clk``
+     - every core register, and the tiles
    * - ``cfg_rst_n``
-     - 
-     - 
-     - configuration reset, active low, asynchronous at the pin
+     - ``cfg_clk``, and ``clk`` for the core end of the register crossing
+     - the register port
 
-Either reset may be asserted alone, at any time. Each is synchronized inside
-the block, and the block is held in reset until two clock edges after the pin
-rises. ``clk`` must run for a core reset to take effect. For a configuration
-reset, both ``clk`` and ``cfg_clk`` must run, because the core end of the
-register crossing resets on ``clk``. What each reset does alone is given in
-the Gorgonea-DMM interface (Resets).
+Both resets are active low and asynchronous at the pins, and either may be
+asserted alone at any time. Each two-flop synchronizer clears as soon as its
+pin falls and releases two clock edges after the pin rises. ``clk`` must run
+for a core reset to take effect, and a configuration reset needs both clocks,
+because the core end of the register crossing resets on ``clk``. The paths
+from the reset pins to the synchronizers are bounded to one ``clk`` period
+without clock latency and have no hold check. What each reset does alone is in
+the Gorgonea-DMM interface (Resets). The setup uncertainty is 20 ps and the
+hold uncertainty 8 ps on both clocks.
 
-The port budgets are counted from the mean clock arrival at the block's
-registers. The chip must therefore allow for the block's clock insertion
-delay when it times its side of the ports. That delay is not yet
-measured.
+The clock insertion delay was last measured by flat timing of both levels'
+netlists and parasitics on run 6 of Top routing, second series (fdd91a9). The
+arrivals at the register clock pins, counted from the ``clk`` pin, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - Spine flops
+     - 516.0 / 527.2 / 550.8
+     - 241.0 / 249.2 / 263.0
+   * - Tile flops, all eight tiles
+     - 493.3 / 519.4 / 539.8
+     - 236.9 / 253.3 / 268.0
+
+The flops of ``clk`` therefore span 57.5 ps at SS. Inside one tile, its
+own tree adds 246 ps at SS with 23 ps of skew (Tile sign-off, first whole run,
+d6ee9ca). The closure series (Top closure, first series) changed the top's
+grid and placement and did not measure the arrivals again, and no run record
+gives the insertion delay of ``cfg_clk``. The Liberty views of the delivered
+layout carry both clocks' insertion delays as clock-tree-path arcs, so a tree
+builder that reads them balances the block against the parent's own
+registers.
 
 Port budgets
 ------------
 
-Each share is the part of the port clock's period that the chip may use
-outside the block. It applies to both directions of the interface's handshake
-(a ready output on the south side, for example, is held to 40% as well). The
-block's side is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and
-4 fF on each output.
+Each share is the part of the port clock's period that the parent may use
+outside the block. It holds in both directions of the interface's handshake,
+so a ready output on the south side is held to 40% as well. The minimum delays
+are zero. The block's side is timed with a ``BUFx4_ASAP7_75t_R`` driving each
+input and 4 fF on each output, and a weaker driver or a larger load comes out
+of the parent's share. The shares are those of ``constraints/gorgonea_dmm.sdc``.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Ports
+     - Inputs
+     - Outputs
      - Clock
      - Share
-     - Time outside
+     - Outside in ``func``
    * - South
-     - ``s_req_*``, ``s_ray_*``
+     - ``s_req_valid``, ``s_req_data``, ``s_ray_valid``, ``s_ray_data``
+     - ``s_req_ready``, ``s_ray_ready``
      - ``clk``
      - 40%
-     - 286 ps
+     - 285.6 ps
    * - North
-     - ``n_rd_*``, ``n_ret_*``
+     - ``n_rd_ready``, ``n_ret_valid``, ``n_ret_data``
+     - ``n_rd_valid``, ``n_rd_data``, ``n_ret_ready``
      - ``clk``
      - 55%
-     - 393 ps
+     - 392.7 ps
    * - East
-     - ``e_hit_*``
+     - ``e_hit_ready``
+     - ``e_hit_valid``, ``e_hit_data``
      - ``clk``
      - 50%
      - 357 ps
    * - West
-     - ``w_*``
+     - ``w_req``, ``w_write``, ``w_addr``, ``w_wdata``
+     - ``w_ack``, ``w_rdata``
      - ``cfg_clk``
      - 45%
      - 1.8 ns
-   * - Scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk``, or ``cfg_clk`` for chain 10, in shift
+   * - Scan, chains 0 to 9
+     - ``scan_en``, ``scan_in[9:0]``
+     - ``scan_out[9:0]``
+     - ``clk``
      - 50%
-     - 5 ns
+     - 357 ps, 5 ns in ``shift``
+   * - Scan, chain 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - ``cfg_clk``
+     - 50%
+     - 2 ns, 5 ns in ``shift``
 
-Obligations of L1 and traversal
--------------------------------
+The sign-off counts every budget from the clock's arrival at one reference
+register of the block, the one nearest the mean arrival of the block's
+registers at both corners. For ``clk`` the mean over the spine's flops was
+527.2 ps at SS and 249.2 ps at FF (Top routing, second series, run 6,
+fdd91a9). A 40% input budget therefore means that the parent's launch, wire
+and pin must deliver the data within 285.6 ps after the block's own registers
+are clocked, not after the edge at the ``clk`` pin. The parent's registers
+that face the block should be clocked at about the block's mean arrival, and
+any difference comes out of the parent's share. The reference register can sit
+tens of picoseconds off the mean at SS, because latency does not scale evenly
+from FF to SS (36 ps in Top clock tree and routing, first run, 633e623).
 
-The block relies on its neighbours to keep the following rules (Gorgonea-DMM
-interface, Ray, Request and Displacement read and return). The block cannot
-detect every break of them.
+The hand-off SDC writes the reference register's arrival into every port
+delay. The late arrival is added to each ``-max`` input delay and taken from
+each ``-max`` output delay, and the early arrival does the same for ``-min``.
+The file names the reference register of each clock and both arrivals in a
+comment. These values hold at the slow corner only.
 
-L1 (north port):
-
-* L1 is reset with the core. When ``rst_n`` falls it drops every read that it
-  holds, and it sends no beat of such a read afterwards.
-* L1 may repeat a beat of a read only until it has sent both of that read's
-  beats, and sends nothing for that read after that. A tag is freed and may
-  be issued again at once, so a late beat would be taken as the new read's
-  data.
-
-Traversal (south port):
-
-* Traversal picks kz as the axis of the ray's largest direction component, so
-  that Sx and Sy are at most 1 in magnitude.
-* It keeps every ray origin, moved into the request's box frame, within the
-  Q24.4 range of the fixed origin (magnitude below 2^24 box units). The block
-  saturates beyond that (Gorgonea-DMM specification, Ray transform).
-* To finish a ray whose last request did not carry its last flag, traversal
-  sends a flush request that names the ray with last set.
+``n_ret_data[263]`` is a reserved bit that nothing reads, and it is the one
+unconstrained endpoint (Top routing, second series, run 6, fdd91a9).
 
 Scan
 ----
 
-The block has 11 chains, each with a ``scan_in`` and a ``scan_out`` bit.
-Chains 0 to 7 run through tiles 0 to 7 and have their ports on the edge
-nearest their tile. Chains 8 and 9 run through the spine's ``clk`` flops and
-chain 10 through the register port's configuration side on ``cfg_clk``. Their
-ports are on the north edge. For shift, ``scan_en`` is high and both clocks
-run at 100 MHz. Chain 9 returns the pattern inverted and the others return it
-as shifted in. The lengths are given in the Gorgonea-DMM clocking page
-(Scan). ``scan_en`` is not timed as a
-transition: the tester must leave time for its tree (17,000 loads in the
-spine) to settle between shift and capture, and that time is not yet measured.
-Capture at speed is not signed off (Gorgonea-DMM clocking, Scan).
+The block has 11 chains. Each stays within one clock domain, and each has a
+``scan_in`` and a ``scan_out`` bit. For shift, ``scan_en`` is high and both
+clocks run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Pins
+   * - 0 to 7
+     - ``clk``
+     - 10,982 each, every flop of tile k
+     - edge nearest tile k (Outline, pins and layers)
+   * - 8
+     - ``clk``
+     - 10,522, spine
+     - north
+   * - 9
+     - ``clk``
+     - 10,521, spine
+     - north
+   * - 10
+     - ``cfg_clk``
+     - 86, configuration side of the register port
+     - north
+
+The scan shift check (``make check-scan``) traced and shifted all 11 chains,
+108,985 flops, on the ECO netlist of run 6 (Top routing, second series,
+fdd91a9), and all 11 chains again on run 1 of Top closure, first series
+(5655fee). The kit's scan flops have only a QN output, so each link inverts,
+and timing repair can add inverter pairs. Whether a chain returns the pattern
+inverted therefore follows the inversions traced in the delivered netlist,
+not the chain's length (Gorgonea-DMM clocking, Scan). The seven flops of the
+reset synchronizers and the port readies' reset copy are on no chain.
+
+``scan_en`` is a constant in both modes, so its transition is not timed. The
+tester must leave time for its tree (17,000 loads in the spine) to settle
+between shift and capture, and that time has not been measured. Capture at
+speed is not signed off.
+
+Register port
+-------------
+
+The west port configures the block and reads its status. The host raises
+``w_req`` with ``w_write``, ``w_addr`` (12-bit byte address) and ``w_wdata``
+(32 bits) stable, waits for ``w_ack``, takes ``w_rdata`` on a read, lowers
+``w_req`` and waits for ``w_ack`` to fall. All of it runs on ``cfg_clk`` with
+45% of its period outside the block. ID and CFG_STATUS answer from the
+configuration domain. Every other register lives on ``clk``, and its access
+crosses into the core through two-flop synchronizers with the address and
+data held, which takes about six cycles of each clock. The paths between the
+two clocks are bounded to one ``clk`` period without clock latency and have no
+hold check, and both hand-off SDCs carry these exceptions. The register map
+is in the Gorgonea-DMM interface (Register port).
 
 Sign-off state
 --------------
 
-The tile is signed off (SIGNOFF PASS, Sign-off of both levels, first top
-run). The top's first whole sign-off run passed 24 checks, DRC, LVS, setup,
-hold, electrical and gate-level simulation among them. The static drop reads
-1.61% on VDD and 1.62% on VSS against the top's 1.5% share, at the centres of
-the east column's tiles. The clocks, sdc, constrained and exceptions checks
-gave no answer, because their timing audit ran out of its time-out. The
-causes and the runs behind them are in that record, and each miss stands in
-``signoff/pending``. The block is therefore not signed off.
-
-* Setup at SS +5.2 ps and hold at FF +7.8 ps at sign-off, with the tiles timed
-  by their Liberty views. Flat timing with both levels' netlists gives
-  +4.5 ps and +10.5 ps.
-* Equivalence of both levels' last netlists with their RTL, the scan shift
-  through all 11 chains and the four-state reset check pass in CI.
-* All SRAM timing and power rest on the kit's typical-only views and are
-  estimates.
-* Capture at speed is not signed off, and ``scan_en``'s settling time between
-  shift and capture is not measured.
+The block's sign-off state is given in the README.

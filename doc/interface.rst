@@ -72,12 +72,13 @@ until the transfer. Ready may depend on valid in no port.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 11, 11
      - in, in, out
-     - clk, cfg_clk
-     - shift mode only
+     - clk, cfg_clk (chain 10)
+     - 50%, used in shift only
 
 Both resets are active low and asynchronous at the pins. Each is synchronized
-into its own domain with two flops, and the logic uses the synchronized reset
-synchronously.
+with two flops into every domain that it resets (``cfg_rst_n`` into
+``cfg_clk`` and, for the core end of the register crossing, into ``clk``), and
+the logic uses the synchronized reset synchronously.
 
 Ray (``s_ray_data``, 384 bits)
 ------------------------------

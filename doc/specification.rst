@@ -68,7 +68,9 @@ tile, where the requirements expected about 40%.
 The die-area goal is derived from these measured areas in the Gorgonea-DMM
 floorplan (Die and channels). At RTL freeze the tile has 50,869 synthesized
 cells and the top's own netlist 80,982, and the die is 530.064 x 300.51 um
-(159,290 um2).
+(159,290 um2). The feeder's read fix after the freeze (below, Data flow) took
+the top to 81,091 cells (Top closure, first series), and the die kept its
+outline.
 
 Data flow
 ---------
@@ -101,6 +103,21 @@ pass copies each lane's shadow ray into its active ray. Every lane with an
 active ray sends exactly one result for the pass, a hit or a miss, to its
 tile's result unit, which adds the barycentrics and returns it to the spine's
 collector. The commit merges it into the ray's record.
+
+The tile testbench checks in each of its tests that ``st_out`` repeats the
+previous cycle's ``st_in``, so every tile's hop takes one cycle, and flat
+timing of both levels meets 714 ps on every path, the hops included (Top
+routing, second series, run 6; Top closure, first series, run 1). No test or
+run checks the nine cycles from the feeder output register to tile 7 as a
+whole, or the single cycle of the turn register. Both rest on the RTL, which
+the equivalence check carries to each level's netlist.
+
+The feeder's vertex store holds 45 entries a bank, and the generator reads
+one of 45 displacement codes a point. Both reads return zero past the last
+entry, and the emitter reads entry 0 whenever no walk step follows, so no
+read in the feeder gives x in simulation (Top closure, first series, commit
+298acbb). The assertions ``fetch_in_store`` (emitter) and ``code_in_table``
+(generator) check both indices.
 
 The 64-cycle pass spacing bounds the result rate. It spaces pass starts, not
 pass ends, so a one-word pass can end one cycle after a 64-word pass and a lane
@@ -249,6 +266,18 @@ its east read comes at a later edge. When the request table raises a ray's
 count and the commit lowers it in the same cycle, both apply, and the ray
 finishes only when the sum is zero and a last flag has been seen.
 
+A bank has no ready signal, so a result never waits in it, and two results
+for one ray in consecutive cycles are merged through the bypass. The top
+testbench's ``many_requests`` test (``+test=many_requests``) makes one ray's
+two results enter its bank in consecutive cycles in six cases, with misses
+and with a second hit that is nearer or farther than the stored one, and
+checks each record. It passed in the bench check of Sign-off of both levels,
+first top run (eb40d74). The commit model fails with the bypass removed or
+mishandled (Gorgonea-DMM model checking, switches ``NO_BYPASS``,
+``BYPASS_WITHOUT_VALID`` and ``BYPASS_HELD``). The compare-and-replace loop
+met 714 ps at sign-off (+5.2 ps at SS, same run), but its read comes from the
+register files' typical-only view, so that margin is an estimate.
+
 Tile ports
 ----------
 
@@ -283,6 +312,14 @@ Tile ports
      - 1
      - in, in, out
      - one scan chain
+
+The tile's stream register only forwards the word on ``st_out``. Each lane
+registers its own copy of ``st_in`` in the same cycle, so ``st_in`` drives
+only registers and no lane's multipliers hang off the forwarded register. The
+tile testbench checks the forwarding in each of its tests (``st_out`` equal
+to the previous cycle's ``st_in``) and each lane's records against the
+reference model. The tile's bench check passed in Tile sign-off, first whole
+run (d6ee9ca), and the tile met setup there by +10.1 ps at SS.
 
 Stream word: bit 0 valid, 1 first, 2 last, 8:3 index, 40:9 base_id, 184:41
 vertices (vertex k axis a at 41 + 16(3k + a)). Lane ray: 7:0 ray ID, 9:8 kx,
