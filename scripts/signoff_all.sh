@@ -39,7 +39,13 @@ step top make top-eco top-gds top-views
 
 # Sign-off, one level at a time, the tile first
 # With RECORD=1 each run also writes its figures into runs/signoff.csv, and
-# with RELEASE=1 it judges the release bars, where nothing may be open.
+# with RELEASE=1 it judges the release bars, where nothing may be open. A
+# release compares its figures with the committed record, so the two are
+# never asked of one run.
+if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
+    echo "signoff-all: RECORD=1 and RELEASE=1 exclude each other; record first, commit runs/signoff.csv, then release"
+    exit 2
+fi
 options=()
 if [ "${RECORD:-0}" = 1 ]; then
     options+=(--record)
