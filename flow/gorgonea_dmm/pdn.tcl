@@ -31,9 +31,9 @@ puts [format "pdn: tile strap midpoints at %.3f and %.3f um, M7 pairs every %s u
   $west_midpoint $east_midpoint $m7_pitch $m7_offset]
 
 # Spine and die
-# The spine's M5 straps stand twice as close as the tile's: its rows of flops
-# drew enough current that the M1 and M2 rails between straps set the drop
-# (4.2% at 5.4 um, 2.6% at 2.7 um, in the placement's estimate). The M8 pairs
+# The spine's M5 straps stand every 2.7 um, as the tile's do: its rows of
+# flops drew enough current that the M1 and M2 rails between straps set the
+# drop (4.2% at 5.4 um, 2.6% at 2.7 um, in the placement's estimate). The M8 pairs
 # stand every 5.4 um, so that the M7 run from a tile strap up to M8 is at most
 # 2.7 um.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
