@@ -219,3 +219,36 @@ records beside this table give the paths and the reasons.
      - 0
      - 80,982 synthesized, 16,342 um2 of cells
      - Sign-off of both levels, first top run
+   * - Top closure, run 1, with its ECO
+     - 5655fee
+     - top
+     - ECO (clean); sign-off ``--only slack,electrical,ir``
+     - +1.3 (extracted); +2.8 at sign-off
+     - 0
+     - 10.5; +10.3 at sign-off
+     - 27
+     - 0
+     - drop 0.67% VDD, 0.74% VSS at sign-off; s_req_valid unbuffered
+     - Top closure, first series
+   * - Top closure, run 2, with its ECO
+     - f22f5bb
+     - top
+     - ECO (clean)
+     - +5.9 (extracted)
+     - 0
+     - 8.1
+     - 29
+     - 0
+     - 
+     - Top closure, first series
+   * - Top closure, run 4, with its ECO
+     - 8db0bb4
+     - top
+     - ECO (clean)
+     - +1.0 (extracted)
+     - 0
+     - 11.7
+     - 5
+     - 0
+     - every signal port buffered
+     - Top closure, first series
