@@ -219,6 +219,7 @@ clean:
 include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 .PHONY: top-route
 top-route: $(TOP)/route.odb
