@@ -10,7 +10,7 @@ Views
 -----
 
 ``make handoff`` collects the final layouts of both levels into
-``build/handoff/`` and writes a hand-off SDC for each level and mode. The
+``build/handoff/`` and writes a hand-off SDC for each level, mode and corner. The
 tile's files come with the top's, because the top's netlist, DEF and SPEF hold
 the eight tiles as instances of ``dmm_tile``. The targets are in
 ``scripts/handoff.mk``.
@@ -43,8 +43,9 @@ the eight tiles as instances of ``dmm_tile``. The targets are in
    * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
      - Liberty timing view of each corner
      - ``make views``, ``make top-views``, one corner a session
-   * - ``*_func.sdc``, ``*_shift.sdc``
-     - hand-off SDC of each mode
+   * - ``*_func_slow.sdc``, ``*_func_fast.sdc``, ``*_shift_slow.sdc``,
+       ``*_shift_fast.sdc``
+     - hand-off SDC of each mode and corner
      - ``scripts/handoff_sdc.tcl``
    * - ``MANIFEST.txt``
      - list of the folder
@@ -65,19 +66,26 @@ closed over its core on every routing layer except the reserved M6 bands and
 its supply pins.
 
 Each hand-off SDC stands alone, with every value written out.
-``scripts/handoff_sdc.tcl`` reads the level's final netlist and SPEF at the
-slow corner into the sign-off's timer, applies the sign-off constraints of the
-mode and writes the clocks, the mode's constant on ``scan_en``, the crossing
+``scripts/handoff_sdc.tcl`` reads the level's final netlist and SPEF at one
+corner into OpenROAD's timer, applies the sign-off constraints of the mode
+and writes the clocks, the mode's constant on ``scan_en``, the crossing
 and reset exceptions, the derates, the drivers and loads and the port budgets
 as plain commands. The port budgets are the only part that changes in form
 (Port budgets, below). ``MANIFEST.txt`` names every file with its size and
 contents, the file in the build folder it was copied or generated from, that
 file's date, and the commit that the hand-off was made at, marked when the
-working tree held uncommitted changes. ``make check-handoff-sdc`` times each
-level and mode at the slow corner under the sign-off SDC and under the
-hand-off SDC and compares the slacks, and ``make fault-handoff-sdc`` gives it
-the top's ``func`` SDC with the east output budget at 40% instead of 50%,
-which it must reject. No run record holds a hand-off or these checks yet.
+working tree held uncommitted changes. The budgets' reference arrival moves
+by about 100 ps between the slow and fast corners (top ``clk``: 438.0 ps
+early and 505.8 ps late at SS, 246.2 and 282.8 ps at FF), so each corner has
+its own file, and there is no typical one. ``make check-handoff-sdc`` times
+each level, mode and corner under the sign-off SDC and under the hand-off SDC
+and compares the worst setup and hold slacks, the worst 20 ends of every path
+group and the slack at every port that a path passes. On the layouts of
+8db0bb4 the largest difference was 0.001 ps in all eight cases (top ``func``
+at SS: +1.299 ps setup, +33.095 ps hold under both). ``make
+fault-handoff-sdc`` gives it a copy of the top's ``func`` SDC with the east
+output budget at 40% instead of 50%, which it rejects (129 ports, up to
+71.4 ps apart). Neither check is in CI; the check takes about 27 minutes.
 
 Outline, pins and layers
 ------------------------
@@ -366,7 +374,7 @@ The hand-off SDC writes the reference register's arrival into every port
 delay. The late arrival is added to each ``-max`` input delay and taken from
 each ``-max`` output delay, and the early arrival does the same for ``-min``.
 The file names the reference register of each clock and both arrivals in a
-comment. These values hold at the slow corner only.
+comment. Each file's values hold at its own corner.
 
 ``n_ret_data[263]`` is a reserved bit that nothing reads, and it is the one
 unconstrained endpoint (Top routing, second series, run 6, fdd91a9).
