@@ -193,3 +193,29 @@ states loosely. Where a switch is named, the model fails without the rule.
   and its east read comes at a later edge (``EAST_READ_SAME_EDGE``).
 * An increment from the request table and a decrement from the commit on one
   count at one edge are added, and the ray finishes only when the sum is zero.
+
+Equivalent mutants
+------------------
+
+Two mutants survive the sign-off's mutant check, and both are equivalent to
+the design, so no test can catch them. ``make -C model mutant-proofs`` proves
+each on copies of its module that ``model/mutants/copies.py`` writes from the
+RTL, one renamed as the original and one with the mutant's change, compared
+in a miter by SymbiYosys.
+
+* The top's subtractor, ``far_carry = up_add_carry & sum1[25]`` with
+  ``sum1[25]`` stuck at 0. In an addition ``sum1`` is two 24-bit mantissas
+  plus 1, at most 2^25 - 1, so bit 25 is always 0. k-induction at depth 6 and
+  ABC's PDR both prove the miter. The same miter with the bit stuck at 1 fails
+  at step 4.
+* The tile's result unit, ``if (winner_valid[l])`` stuck at 1 for
+  ``hold_bary_q``, which then takes a value every cycle. The write lands only
+  in a holding register that is empty or whose record the dividers have
+  already taken, as long as a winner never finds both holding registers
+  full. With the RTL's own overflow assertion as an assumption, and
+  invariants that describe the two registers as a two-entry queue,
+  k-induction at depth 2 proves the miter. Without the assumption the
+  induction step fails. The tile testbench checks that no more than two
+  records ever wait in the tile, so the assumption holds in every test.
+
+All five runs took 24 s in all.

@@ -1,4 +1,5 @@
-# Murphi models of the North return protocol and the commit pipeline
+# Murphi models of the North return protocol and the commit pipeline, and the
+# proofs of the equivalent mutants
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -29,7 +30,7 @@ COUNTEREXAMPLES := \
   commit:NO_RECORD_VALID \
   commit:EAST_READ_SAME_EDGE
 
-.PHONY: model counterexamples rumur clean $(MODELS)
+.PHONY: model counterexamples mutant-proofs rumur clean $(MODELS)
 model: $(MODELS)
 
 rumur:
@@ -68,6 +69,11 @@ counterexamples: | rumur
 	  fi; \
 	done; \
 	exit $$failed
+
+# The two mutants that survive sign-off's mutant check, proved equivalent on
+# copies of their modules, each beside a bad input that must not pass
+mutant-proofs:
+	mutants/prove.sh $(BUILD)/mutants
 
 clean:
 	rm -rf $(BUILD)
