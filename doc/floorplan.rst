@@ -521,12 +521,11 @@ estimates. The tile has no SRAM.
    * - Top
      - M7 pairs over the tile columns every 5.461 um, M8 every 5.4 um
      - 1.5%
-     - 0.67% VDD, 0.74% VSS (5.21 mV), at the commit register files
-       (estimate)
-     - top sign-off ``--only slack,electrical,ir``, 5655fee
+     - 0.93% VDD (6.49 mV, tile 2), 0.93% VSS (6.50 mV, tile 7) (estimate)
+     - top sign-off, recorded run of ``make signoff`` at 2b8bca8
 
-With the grid over the tiles designed from their straps, the worst drop has
-moved to the spine, beside the commit register files of banks 0 and 1. The
-placement stage also writes its own estimate (``reports/place_ir_*.csv``),
+With the grid over the tiles designed from their straps, the tiles' drop
+fell from 11.4 to 6.5 mV, and the spine's worst (beside the commit register
+files of banks 0 and 1) is about 5 mV. The placement stage also writes its own estimate (``reports/place_ir_*.csv``),
 with 236 mW a tile at SS and the timer's default activity, which reads about
 1.1% on both nets; only the sign-off figure counts.

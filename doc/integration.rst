@@ -220,17 +220,14 @@ views, so they are estimates.
      - Tile sign-off, first whole run (d6ee9ca)
    * - Top grid, from the M9 straps
      - 1.5%
-     - 0.67% VDD, 0.74% VSS (estimate)
-     - Top closure, first series, run 1 (5655fee), sign-off ``--only
-       slack,electrical,ir``
+     - 0.93% VDD, 0.93% VSS, at tiles 2 and 7 (estimate)
+     - recorded sign-off run of ``make signoff`` (2b8bca8)
    * - Block power at the workload's activity
      -
      - 379.7 mW, each tile 30.7 mW (estimate)
      - Sign-off of both levels, first top run (eb40d74)
 
-The drop is computed at the power corner (typical, 0.7 V). The M8 gaps were
-widened from 1.0 to 1.1 um after run 1, and the drop of runs 2 to 4 is not
-recorded.
+The drop is computed at the power corner (typical, 0.7 V).
 
 Clocks and resets
 -----------------

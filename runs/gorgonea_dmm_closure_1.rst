@@ -99,17 +99,27 @@ gave the sign-off's own figures (1.61% and 1.62%).
      - 0.92%
      - 0.93%
      - estimate, floorplan (run 1)
-   * - the same, on routed run 1
+   * - the same, on routed run 1, tiles drawing nothing
      - 0.67%
      - 0.74%
      - sign-off ``--only slack,electrical,ir`` at 5655fee
+   * - the same, on routed run 4
+     - 0.93%
+     - 0.93%
+     - sign-off, recorded run of ``make signoff`` at 2b8bca8
 
 The macro grid gave the M7 pairs an offset relative to each tile, but it
 placed the east column's pairs 0.43 um off their midpoints, so the VSS strap
 stayed 0.82 um away; a die-wide pitch derived from both columns holds them
-exactly. With the tiles relieved, the worst drop now lies at the spine's
+exactly.
+
+The sign-off run with ``--only`` on run 1 read its worst drop at the spine's
 commit register files (4.69 mV VDD at bank 1's ``u_record_low``, 5.21 mV VSS
-at bank 0's ``u_record_high``).
+at bank 0's ``u_record_high``). That run had no power figure of the tile's
+own run in its folder, and its solver script gave each tile 0 W, so its
+0.67% and 0.74% leave the tiles out and understate the drop. The recorded
+whole run, with each tile at 30.73 mW, read 6.49 mV (0.93%) on VDD at tile 2
+and 6.50 mV (0.93%) on VSS at tile 7, as the floorplan estimate had.
 
 Outline
 -------
@@ -211,6 +221,32 @@ slew and takes 105 to 115 ps, and the path then passes two AND gates into
 BUFx4 and the path reached +30.9 ps on extracted wires. Its margin rests on
 that buffer's size and on the capture flops standing at the spine's east
 edge.
+
+Timing audit
+------------
+
+The clocks, sdc, constrained and exceptions checks share one timing audit a
+mode. In the first top run the audit of ``func`` at SS ran out of the
+default 60 minutes. It was run again alone, with the committed patience of 3,
+on the same layout (``signoff run --only clocks,sdc,constrained,exceptions
+-j 3``). The ``func`` audit then finished after 87 minutes (16:58 to 18:25
+on a machine shared with layout runs), well inside its 180. Its log is the
+first run's, with the warning below repeated past its limit of 1,000:
+
+::
+
+  [WARNING STA-1010] No common period was found between clocks clk and cfg_clk.
+
+Stacks sampled with gdb during both audits were all in the timer's search
+for path ends (``Search::findPathEnds``, ``PathGroups::makeGroupPathEnds``,
+``VisitPathEnds::visitPathEnds``). The audit asks for the paths from and to
+each group of ports, once before and once after the exceptions, and every
+such query visits every timing end of the block, some 110,000 with the
+tiles' pins and the spine's scan flops. The early run on the placed top asks
+the same questions on a block without a clock tree or extracted wires, and
+answered in 5 minutes; which of the two makes each query slower on the
+routed top was not measured. The ``shift`` audit had run 69 minutes when it was stopped
+to leave memory to the recorded run, which answers both audits.
 
 Own checks on run 1
 -------------------

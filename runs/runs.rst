@@ -228,7 +228,7 @@ records beside this table give the paths and the reasons.
      - 10.5; +10.3 at sign-off
      - 27
      - 0
-     - drop 0.67% VDD, 0.74% VSS at sign-off; s_req_valid unbuffered
+     - s_req_valid unbuffered
      - Top closure, first series
    * - Top closure, run 2, with its ECO
      - f22f5bb
@@ -252,3 +252,25 @@ records beside this table give the paths and the reasons.
      - 0
      - every signal port buffered
      - Top closure, first series
+   * - Tile sign-off, recorded run of ``make signoff``
+     - 2b8bca8 (clean checkout)
+     - tile
+     - SIGNOFF PASS
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - 50,869 synthesized
+     - Sign-off of both levels, recorded run from a clean checkout
+   * - Top sign-off, recorded run of ``make signoff``
+     - 2b8bca8 (clean checkout)
+     - top
+     - SIGNOFF PASS
+     - +3.8
+     - 0
+     - 11.2
+     - 
+     - 0
+     - 81,071 synthesized, 16,297 um2 of cells, drop 0.93%
+     - Sign-off of both levels, recorded run from a clean checkout

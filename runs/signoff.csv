@@ -11,3 +11,19 @@ dmm_tile,setup_slack_ns,0.010064
 dmm_tile,synth_cells,50869
 dmm_tile,timed_endpoints,44000
 dmm_tile,wire_length_um,289087
+gorgonea_dmm,bench_l3_batch_cycles,128
+gorgonea_dmm,bench_lanes_per_tile,1
+gorgonea_dmm,cell_area_um2,16297
+gorgonea_dmm,core_area_um2,37248.4
+gorgonea_dmm,die_area_um2,159290
+gorgonea_dmm,excepted_endpoints,548
+gorgonea_dmm,exceptions,7
+gorgonea_dmm,hold_slack_ns,0.011151
+gorgonea_dmm,l3_lane_cycles,128
+gorgonea_dmm,max_delays_ns,10.714
+gorgonea_dmm,period_ns,0.714
+gorgonea_dmm,power_mw,379.667
+gorgonea_dmm,setup_slack_ns,0.00377
+gorgonea_dmm,synth_cells,81071
+gorgonea_dmm,timed_endpoints,95504
+gorgonea_dmm,wire_length_um,1.10537e+06

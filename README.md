@@ -12,44 +12,46 @@ twelve SRAMs.
 
 ![Routed top: two columns of four tiles (east column R180) beside the spine and its twelve SRAMs](doc/figures/gorgonea_dmm_routed.png)
 
-*The routed top after its ECO (run 6 of Top routing, second series, commit fdd91a9), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
+*The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: the tile is signed off; the block is not.** A whole sign-off run of
-`dmm_tile` gave SIGNOFF PASS at commit 623f74d (the tile is unchanged since
-d6ee9ca). The top is routed and clean after its ECO. Its first whole sign-off
-run on that layout (commit eb40d74) ended SIGNOFF FAIL: 24 checks passed,
-setup and hold among them, and the static drop missed the top's 1.5% share
-(1.61% on VDD, 1.62% on VSS). Four timing checks (clocks, sdc, constrained,
-exceptions) gave no answer because their audit session ran out of its
-time-out, and the record check needs a first `--record` run. Each of these
-stands in `signoff/pending` (Sign-off of both levels, first top run).
-The RTL is frozen at commit 3792a06, the last change to `rtl/`;
-later RTL changes need a reason from a report, a review or a failing test.
-The die-area goal derived from the frozen RTL is 159,290 um2 (530.064 x
-300.51 um, Gorgonea-DMM floorplan, Die and channels). The table gives each
-target with the run that measured it (runs are listed in
-[runs/runs.rst](runs/runs.rst)).
+**Status: both levels are signed off.** One `make signoff RECORD=1` from a
+clean checkout of commit 2b8bca8 with an empty build folder rebuilt both
+levels to GDS, ECOs included, and gave SIGNOFF PASS at `dmm_tile` (27
+checks, 21 minutes) and at `gorgonea_dmm` (29 checks, 150 minutes), each with
+`--record`; `runs/signoff.csv` holds their figures, and `signoff/pending` is
+empty (Sign-off of both levels, recorded run from a clean checkout). The
+project's own checks in the same run passed: the flow gates, the floorplan
+check (80 items), the threshold-voltage, slice and four-state reset checks
+with their bad inputs, flat timing (+1.0 ps setup at SS, +11.7 ps hold at
+FF), scan shift through all 11 chains, and the equivalence of both levels'
+final netlists with their RTL, with its bad inputs.
+The RTL has been frozen since 3792a06; its one later change, the feeder's
+read indices (298acbb), came from the equivalence review at the top. The
+release bars (`signoff run --release`) have not been run yet: a release
+compares with the committed record, and the top's whole run takes two and a
+half hours. The table gives each target with the run that measured it (runs
+are listed in [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | Tile sign-off, second whole run (623f74d) | met, signed off |
-| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | Tile sign-off, second whole run (623f74d) | met, signed off |
-| Core clock, setup at SS, top | slack >= 0 | +5.2 ps, sign-off (tiles by their Liberty views); +4.5 ps in flat timing | Sign-off of both levels, first top run (eb40d74) | met; the sign-off's clocks, sdc, constrained and exceptions checks timed out (pending) |
-| Hold at FF, top | slack >= 0 | +7.8 ps, sign-off; +10.5 ps in flat timing | Sign-off of both levels, first top run (eb40d74) | met |
-| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +5.2 / +4,184 ps, hold +7.8 ps | sign-off runs above | met |
-| SLVT share | at most 28% of cells | tile 20.8%; top 13.6% after its ECO | Tile route (7b251ca); Top routing, second series (fdd91a9) | met |
-| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 75.2% after routing | Tile sign-off, second whole run | met at floorplan |
-| Top utilization | 62% | spine 62.2% at floorplan, 65.8% placed | Top routing, second series (fdd91a9) | met at floorplan |
-| Channels | at most 10 um | 4.32 to 8.64 um | `make check-floorplan` (fdd91a9) | met |
-| Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile route (7b251ca); `make check-floorplan` | met |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 1.61% (VDD) and 1.62% (VSS) | Tile sign-off, second whole run; Sign-off of both levels, first top run (eb40d74) | met at the tile, missed at the top (pending) |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | `make signoff` (2b8bca8) | met, signed off |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | `make signoff` (2b8bca8) | met, signed off |
+| Core clock, setup at SS, top | slack >= 0 | +3.8 ps, sign-off (an SRAM-to-SRAM path on typical-only views, an estimate; tiles by their Liberty views); +1.0 ps in flat timing | `make signoff` (2b8bca8) | met, signed off |
+| Hold at FF, top | slack >= 0 | +11.2 ps, sign-off; +11.7 ps in flat timing | `make signoff` (2b8bca8) | met, signed off |
+| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +3.8 / +4,183 ps, hold +11.2 ps | `make signoff` (2b8bca8) | met, signed off |
+| SLVT share | at most 28% of cells | tile 20.8%; top 15.3% after its ECO | Tile route (7b251ca); Top closure, first series, run 4 (8db0bb4) | met |
+| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 75.2% after routing | `make signoff` (2b8bca8) | met at floorplan |
+| Top utilization | 62% | spine 62.2% at floorplan, 65.8% placed | Top closure, first series, run 4 (8db0bb4) | met at floorplan, over after placement |
+| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` in `make signoff` (2b8bca8) | met |
+| Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile layout; `make check-floorplan` | met |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (VDD) and 0.93% (VSS), 6.5 mV at tiles 2 and 7 (an estimate: SRAMs at 1.5 mW) | `make signoff` (2b8bca8) | met, signed off |
 | Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128 | bench workload run, in every sign-off run | met |
-| Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI | met |
-| Scan | chains per clock domain, every chain shifts | 11 chains, 108,985 flops, all shift in simulation | `make check-scan` on the top's ECO netlist (fdd91a9) | met |
-| Equivalence | last netlist of each level equal to its RTL | proved at both levels | `make check-equivalence` (fdd91a9), in CI | met |
-| Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check, in CI from the freeze | met |
-| Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 80,982 synthesized cells | synthesis of the frozen RTL | planned size corrected in the specification |
-| Die area | goal at RTL freeze | 159,290 um2 (tile 13,291 um2) | Gorgonea-DMM floorplan, Die and channels | derived |
+| Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make signoff` | met |
+| Scan | chains per clock domain, every chain shifts | 11 chains, 108,985 flops, all shift in simulation | `make check-scan` in `make signoff` (2b8bca8) | met |
+| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` in `make signoff` (2b8bca8), in CI | met |
+| Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check | met |
+| Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 81,071 synthesized cells | `make signoff` (2b8bca8) | planned size corrected in the specification |
+| Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | `make signoff` (2b8bca8) | met |
 
 ## Layout of the repository
 
@@ -63,7 +65,7 @@ target with the run that measured it (runs are listed in
 | `tools/` | tool commands, synthesis script and versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
 | `designs/` | design descriptions for sign-off |
-| `model/` | protocol models (`make model`, outside CI) |
+| `model/` | protocol models (`make model`) and the proofs of the equivalent mutants, outside CI |
 | `scripts/` | CI and the project's own checks |
 | `runs/` | run table and run records |
 
@@ -74,28 +76,36 @@ The test command, which CI runs from a clean checkout:
     bash scripts/ci.sh
 
 It runs sign-off's function checks (testbenches, coverage and mutants) on both
-levels beside the layout flow, both levels through detailed routing (the top
-also through its ECO stage), sign-off's early checks on both placed levels,
-the flow gate (negative slack or router violations not listed in
-`signoff/pending` fail), the floorplan, threshold-voltage, slice, four-state
-reset and scan shift checks, flat timing of the top with its eight routed
-tiles, the equivalence of each level's last netlist with its RTL, and each
-own check on its deliberate bad input. It ends with `ci: N passed, M failed`.
-From a clean clone at 3d163c5 it gave 16 passed, 0 failed in 29 minutes on
-15 cores, while a sign-off run shared the machine.
+levels beside the layout flow, both levels through detailed routing and their
+ECO stages, sign-off's early checks on both placed levels, the flow gate
+(negative slack or router violations not listed in `signoff/pending` fail),
+the floorplan, threshold-voltage, slice, four-state reset and scan shift
+checks, flat timing of the top with its eight routed tiles, the equivalence of
+each level's last netlist with its RTL, and each own check on its deliberate
+bad input. It ends with `ci: N passed, M failed`. From a clean clone at
+35efc1f it gave 16 passed, 0 failed in 41 minutes on 15 cores, while a
+sign-off run and two layout runs shared the machine.
 
 `make signoff` (outside CI) rebuilds every level from an empty build folder
-to GDS, runs the sign-off command on the tile and then the top, and runs the
-own checks. Its failures are the next work. It has not yet been run end to
-end; the runs in runs/ were made stage by stage.
+to GDS, ECOs included, runs the sign-off command on the tile and then the
+top, and runs the own checks. `RECORD=1` makes both sign-off runs write their
+figures into `runs/signoff.csv`; `RELEASE=1` judges the release bars instead,
+which compare with the committed record. Its failures are the next work.
 
-Other targets: `make tile` (routed tile, views and GDS), `make tile-timing`,
-`make top-eco` and `make top-gds` (the top's final layout), `make flat-timing`,
-`make check-scan`, `make check-equivalence`, `make check-floorplan`,
-`make checks`, `make check-faults`, `make early`, `make check`, `make model`.
-`build/` is a link to a folder under `/var/cache`, made by hand and never
-committed.
+`make handoff` builds the hand-off of both levels into `build/handoff/`
+(Gorgonea-DMM integration notes, Views), `make check-handoff-sdc` compares the
+timing of the hand-off SDC with the sign-off SDC, and `make fault-handoff-sdc`
+shows that check failing on a changed budget. `make -C model mutant-proofs`
+proves the two surviving mutants equivalent.
+
+Other targets: `make tile` (routed tile with its ECO, views and GDS),
+`make tile-timing`, `make top-eco`, `make top-gds` and `make top-views` (the
+top's final layout and views), `make flat-timing`, `make check-scan`,
+`make check-equivalence`, `make check-floorplan`, `make checks`,
+`make check-faults`, `make early`, `make check`, `make model`. `build/` is a
+link to a folder under `/var/cache`, made by hand and never committed.
 
 The project needs the `signoff` command (the sign-off), the four flow tools
-named in `tools/README.rst`, OpenROAD, Yosys, Verilator and KLayout. Only
-SIGNOFF PASS is signed off; the open items stand in `signoff/pending`.
+named in `tools/README.rst`, OpenROAD, Yosys, SymbiYosys, Verilator and
+KLayout. Only SIGNOFF PASS is signed off; the open items stand in
+`signoff/pending`.
