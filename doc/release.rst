@@ -2,9 +2,13 @@ Gorgonea-DMM release 1.0
 ========================
 
 Release 1.0 hands Gorgonea-DMM to chip integration as one hard block,
-``gorgonea_dmm``, with its hardened tile ``dmm_tile``. The release commit and
-the verdict of its clean ``make signoff`` run at each level are given in the
-README's release section.
+``gorgonea_dmm``, with its hardened tile ``dmm_tile``. It is prepared from
+commit 2b8bca8, where ``make signoff RECORD=1`` from a clean checkout gave
+SIGNOFF PASS at both levels (Sign-off of both levels, recorded run from a
+clean checkout). With that run's record committed, the tile's ``signoff run
+--release`` gave SIGNOFF PASS (28 checks). The top's release run was not
+finished when this note was written, so the release is not closed; the
+README's release section gives its state.
 
 Contents of the hand-off
 ------------------------

@@ -27,9 +27,8 @@ FF), scan shift through all 11 chains, and the equivalence of both levels'
 final netlists with their RTL, with its bad inputs.
 The RTL has been frozen since 3792a06; its one later change, the feeder's
 read indices (298acbb), came from the equivalence review at the top. The
-release bars (`signoff run --release`) have not been run yet: a release
-compares with the committed record, and the top's whole run takes two and a
-half hours. The table gives each target with the run that measured it (runs
+tile also passes the release bars; the top's release run is not finished
+(Release 1.0, below). The table gives each target with the run that measured it (runs
 are listed in [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
@@ -52,6 +51,21 @@ are listed in [runs/runs.rst](runs/runs.rst)).
 | Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check | met |
 | Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 81,071 synthesized cells | `make signoff` (2b8bca8) | planned size corrected in the specification |
 | Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | `make signoff` (2b8bca8) | met |
+
+## Release 1.0
+
+Release 1.0 is prepared from commit 2b8bca8. `make signoff RECORD=1` from a
+clean checkout of that commit gave SIGNOFF PASS at `dmm_tile` and at
+`gorgonea_dmm`, and its own checks passed (Sign-off of both levels, recorded
+run from a clean checkout). `make handoff` from a clean checkout of 058b4ce,
+which changes no flow input after 2b8bca8, built every view of both levels in
+26 minutes. The release bars, after runs/signoff.csv was committed
+(b6987d0): `signoff run signoff/dmm_tile.toml --release` gave `SIGNOFF PASS
+dmm_tile: 28 passed` in 20 minutes, its record check comparing 14 figures
+with the committed ones. The top's `--release` run was started at 9a569e0
+and had not ended when this was written, so release 1.0 is not yet closed. The release note
+([doc/release.rst](doc/release.rst)) lists the hand-off and every check that
+was skipped, estimated or left open.
 
 ## Layout of the repository
 
