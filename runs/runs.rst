@@ -274,3 +274,14 @@ records beside this table give the paths and the reasons.
      - 0
      - 81,071 synthesized, 16,297 um2 of cells, drop 0.93%
      - Sign-off of both levels, recorded run from a clean checkout
+   * - Tile release bars
+     - b6987d0 (record committed)
+     - tile
+     - SIGNOFF PASS (``--release``)
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - record within 2% on 14 figures
+     - Sign-off of both levels, recorded run from a clean checkout
