@@ -108,3 +108,10 @@ given.
      - over plan
      - 62.2% of the spine's rows at the floorplan, about 66% after
        placement, against 62%.
+   * - Supply pins at the die edge
+     - not fixed
+     - The top's M9 straps, which are its supply pins, run 9 nm past the
+       die's south and north edges as the grid generator draws them, and the
+       top's LEF abstract adds 40 nm pin slivers where the M8 straps and two
+       M6 VSS shapes meet the west and east edges. The sign-off accepts the
+       layout; an integrator's tools may flag the overhang.
