@@ -97,8 +97,8 @@ the floorplan, threshold-voltage, slice, four-state reset and scan shift
 checks, flat timing of the top with its eight routed tiles, the equivalence of
 each level's last netlist with its RTL, and each own check on its deliberate
 bad input. It ends with `ci: N passed, M failed`. From a clean clone at
-35efc1f it gave 16 passed, 0 failed in 41 minutes on 15 cores, while a
-sign-off run and two layout runs shared the machine.
+9a569e0, with an empty HOME, it gave 16 passed, 0 failed in 39 minutes on 15
+cores, while the sign-off of the tile's release bars shared the machine.
 
 `make signoff` (outside CI) rebuilds every level from an empty build folder
 to GDS, ECOs included, runs the sign-off command on the tile and then the
