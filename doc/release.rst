@@ -6,9 +6,8 @@ Release 1.0 hands Gorgonea-DMM to chip integration as one hard block,
 commit 2b8bca8, where ``make signoff RECORD=1`` from a clean checkout gave
 SIGNOFF PASS at both levels (Sign-off of both levels, recorded run from a
 clean checkout). With that run's record committed, the tile's ``signoff run
---release`` gave SIGNOFF PASS (28 checks). The top's release run was not
-finished when this note was written, so the release is not closed; the
-README's release section gives its state.
+--release`` gave SIGNOFF PASS (28 checks), and the top's gave SIGNOFF PASS
+(30 checks).
 
 Contents of the hand-off
 ------------------------

@@ -285,3 +285,14 @@ records beside this table give the paths and the reasons.
      - 0
      - record within 2% on 14 figures
      - Sign-off of both levels, recorded run from a clean checkout
+   * - Top release bars
+     - 9a569e0 (record committed at b6987d0)
+     - top
+     - SIGNOFF PASS (``--release``)
+     - +3.8
+     - 0
+     - 11.2
+     - 
+     - 0
+     - record: 18 of 18 items
+     - Sign-off of both levels, recorded run from a clean checkout

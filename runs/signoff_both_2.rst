@@ -166,7 +166,8 @@ The release bars come after this run's ``runs/signoff.csv`` was committed
 (b6987d0), because a release compares its figures with the committed record.
 ``signoff run signoff/dmm_tile.toml --release`` on the same tile then gave
 ``SIGNOFF PASS dmm_tile: 28 passed`` in 20 minutes, with ``record`` passing
-on 14 figures. The top's release run was started at 9a569e0 and is not
-reported here. Antennas are not judged for this kit, the DRC deck ran
+on 14 figures, and ``signoff run signoff/gorgonea_dmm.toml --release -j 8``
+on the same top gave ``SIGNOFF PASS gorgonea_dmm: 30 passed`` in 130
+minutes, with ``record`` passing all 18 items. Antennas are not judged for this kit, the DRC deck ran
 on 335 of the top's 1,674 windows and 36 of the tile's 140, and LVS traces
 metal and vias only.

@@ -27,8 +27,7 @@ FF), scan shift through all 11 chains, and the equivalence of both levels'
 final netlists with their RTL, with its bad inputs.
 The RTL has been frozen since 3792a06; its one later change, the feeder's
 read indices (298acbb), came from the equivalence review at the top. The
-tile also passes the release bars; the top's release run is not finished
-(Release 1.0, below). The table gives each target with the run that measured it (runs
+tile and the top also pass the release bars (Release 1.0, below). The table gives each target with the run that measured it (runs
 are listed in [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
@@ -62,8 +61,11 @@ which changes no flow input after 2b8bca8, built every view of both levels in
 26 minutes. The release bars, after runs/signoff.csv was committed
 (b6987d0): `signoff run signoff/dmm_tile.toml --release` gave `SIGNOFF PASS
 dmm_tile: 28 passed` in 20 minutes, its record check comparing 14 figures
-with the committed ones. The top's `--release` run was started at 9a569e0
-and had not ended when this was written, so release 1.0 is not yet closed. The release note
+with the committed ones. `signoff run signoff/gorgonea_dmm.toml --release`
+on the same top then gave `SIGNOFF PASS gorgonea_dmm: 30 passed` in 130
+minutes, its record check passing all 18 items.
+Release 1.0 is commit 2b8bca8, with the hand-off that `make handoff` builds
+from it. The release note
 ([doc/release.rst](doc/release.rst)) lists the hand-off and every check that
 was skipped, estimated or left open.
 
