@@ -3,12 +3,13 @@
 
 TILE ?= build/dmm_tile
 TOP ?= build/gorgonea_dmm
+TRIM ?= build/gorgonea_dmm_trim
 EQUIVALENCE_DIR := build/checks/eq
 
 # Netlists
-# The top moves to $(TOP)/final.v once its route is clean.
+# The top's is its final netlist, from the release 1.1 supply trim.
 EQ_TILE_NETLIST ?= $(TILE)/final.v
-EQ_TOP_NETLIST ?= $(TOP)/final.v
+EQ_TOP_NETLIST ?= $(TRIM)/final.v
 EQ_TILE_HINTS ?= $(TILE)/synth/stages
 EQ_TOP_HINTS ?= $(TOP)/synth/stages
 

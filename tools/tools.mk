@@ -22,5 +22,10 @@ EQUIVALENCE = eqcheck --config
 # and @TOP@ are filled in by scripts/scan_check.sh.
 SCAN_SIMULATE = $(SIMULATE) -f @SOURCES@ --top @TOP@ -nospecify --threads 4 --build-threads 4 --seed 1
 
+# Simulator command of the stream latency check (scripts/checks.mk): the top
+# bench with its stream probes. @SOURCES@ and @TEST@ are filled in by
+# scripts/stream_check.sh.
+STREAM_SIMULATE = $(SIMULATE) -f @SOURCES@ --top gorgonea_dmm_tb -D STREAM_CHECK --threads 4 --build-threads 4 --seed 1 +test=@TEST@
+
 # Tool versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
