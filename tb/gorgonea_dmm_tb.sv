@@ -977,6 +977,100 @@ module gorgonea_dmm_tb;
     end
   endtask
 
+`ifdef STREAM_CHECK
+  // Stream latency
+  // A valid word on the feeder's output register at one edge must be in tile
+  // 7's stream register, unchanged and in order, by the ninth edge after it.
+  // The turn register must show at each edge the word it took at the edge
+  // before, and tile 4 must take that word at the next edge, so every word
+  // stays exactly one cycle in the turn. The probes name registers inside the
+  // design, which sign-off's bench must not do because its netlist runs lack
+  // them, so only our own simulator runs define STREAM_CHECK.
+  localparam int STREAM_HOPS = 9;
+  logic [STREAM_W-1:0] stream_sent [$];
+  longint stream_sent_at [$];
+  int stream_arrived = 0;
+  int stream_turned = 0;
+  int stream_overdue = 0;
+  int stream_errors = 0;
+  logic stream_live = 1'b0;
+  logic [STREAM_W-1:0] turn_in_before = '0;
+  logic [STREAM_W-1:0] turn_out_before = '0;
+
+  function automatic void stream_fail(string message);
+    errors++;
+    stream_errors++;
+    if (stream_errors <= 10) begin
+      $error("stream: %s", message);
+    end
+  endfunction
+
+  function automatic string triangle_name(logic [STREAM_W-1:0] word);
+    return $sformatf("base_id %0d index %0d", word[ST_BASE_ID +: 32], word[ST_INDEX +: 6]);
+  endfunction
+
+  function automatic logic same_word(logic [STREAM_W-1:0] taken, logic [STREAM_W-1:0] shown);
+    return taken[ST_VALID] === shown[ST_VALID] && (!taken[ST_VALID] || taken === shown);
+  endfunction
+
+  always @(posedge clk) begin
+    // tile 7; a late triangle is reported once, when its time runs out
+    if (dut.u_tile7.stream_q[ST_VALID] === 1'b1) begin
+      if (stream_sent.size() == 0 || dut.u_tile7.stream_q !== stream_sent[0]) begin
+        stream_fail($sformatf("tile 7 took %s, which is not the next triangle that left the feeder",
+                              triangle_name(dut.u_tile7.stream_q)));
+      end else if (stream_overdue == 0) begin
+        stream_arrived++;
+      end
+      if (stream_sent.size() > 0) begin
+        void'(stream_sent.pop_front());
+        void'(stream_sent_at.pop_front());
+        stream_overdue = stream_overdue > 0 ? stream_overdue - 1 : 0;
+      end
+    end
+    if (stream_sent.size() > stream_overdue && cycle - stream_sent_at[stream_overdue] >= STREAM_HOPS) begin
+      stream_fail($sformatf("%s left the feeder at cycle %0d and was not in tile 7 within %0d cycles",
+                            triangle_name(stream_sent[stream_overdue]), stream_sent_at[stream_overdue], STREAM_HOPS));
+      stream_overdue++;
+    end
+
+    // turn register and tile 4
+    if (stream_live) begin
+      if (!same_word(turn_in_before, dut.u_stream_turn.st_out)) begin
+        stream_fail($sformatf("the turn register took %s but did not present it one cycle later",
+                              turn_in_before[ST_VALID] ? triangle_name(turn_in_before) : "no triangle"));
+      end else if (turn_in_before[ST_VALID]) begin
+        stream_turned++;
+      end
+      if (!same_word(turn_out_before, dut.u_tile4.stream_q)) begin
+        stream_fail($sformatf("tile 4 did not take %s from the turn register one cycle after it was presented",
+                              turn_out_before[ST_VALID] ? triangle_name(turn_out_before) : "no triangle"));
+      end
+    end
+    stream_live <= dut.core_rst_n === 1'b1;
+    turn_in_before <= dut.u_stream_turn.st_in;
+    turn_out_before <= dut.u_stream_turn.st_out;
+
+    // feeder; a core reset clears every stream register
+    if (dut.core_rst_n !== 1'b1) begin
+      stream_sent.delete();
+      stream_sent_at.delete();
+      stream_overdue = 0;
+    end else if (dut.u_feeder.st_data[ST_VALID] === 1'b1) begin
+      stream_sent.push_back(dut.u_feeder.st_data);
+      stream_sent_at.push_back(cycle);
+    end
+  end
+
+  function automatic void stream_summary();
+    $display("stream: %0d triangles reached tile 7 within %0d cycles, %0d passed the turn register in one cycle",
+             stream_arrived, STREAM_HOPS, stream_turned);
+    if (stream_arrived == 0) begin
+      stream_fail("no triangle reached tile 7, so the latency went unchecked");
+    end
+  endfunction
+`endif
+
   // Watchdog
   initial begin
     int limit;
@@ -1016,6 +1110,9 @@ module gorgonea_dmm_tb;
     check_counters();
     check_idle_status();
     reg_expect(REG_ERROR, {28'h0, model.error_bits}, "ERROR at the end");
+`ifdef STREAM_CHECK
+    stream_summary();
+`endif
     $display("test %s seed %0d: %0d records, %0d hits, %0d reads, %0d cycles", test_name, seed,
              records_seen, hit_records, request_reads, cycle);
     if (errors == 0 && records_seen > 0) begin
