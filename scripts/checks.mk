@@ -6,6 +6,7 @@ include tools/xprop.mk
 
 TILE ?= build/dmm_tile
 TOP ?= build/gorgonea_dmm
+TRIM ?= build/gorgonea_dmm_trim
 CHECKS := build/checks
 FAULTS := $(CHECKS)/faults
 
@@ -49,6 +50,34 @@ fault-xprop:
 	  fi; \
 	done; \
 	exit $$status
+
+# Stream latency
+# The top bench with its stream probes on, in every test of the bench. The
+# probes reach inside the design, which sign-off's bench rules forbid, so
+# sign-off runs the bench without them. The bad input adds a register
+# between tile 3 and the turn register.
+.PHONY: check-stream fault-stream
+checks: check-stream
+check-faults: fault-stream
+STREAM_TESTS := workload mixed east_stall errors core_reset cfg_reset reg_in_reset ray_late reuse flush \
+  short_batches many_requests
+
+check-stream:
+	@status=0; \
+	for test in $(STREAM_TESTS); do \
+	  scripts/stream_check.sh rtl $(CHECKS)/stream/$$test $$test -- $(STREAM_SIMULATE) || status=1; \
+	done; \
+	exit $$status
+
+fault-stream:
+	@copy=$(FAULTS)/stream_extra_stage; \
+	rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	if patch -s -p1 -d $$copy < tests/cases/stream_extra_stage.patch > $$copy/patch.log 2>&1; then \
+	  scripts/expect_failure.sh stream_extra_stage "stream: .* was not in tile 7 within 9 cycles" -- \
+	    scripts/stream_check.sh $$copy/rtl $$copy workload -- $(STREAM_SIMULATE); \
+	else \
+	  echo "fault stream_extra_stage: FAIL the patch no longer applies ($$copy/patch.log)"; exit 1; \
+	fi
 
 # SLVT share
 # Each placed level alone, and the top with its eight tiles
@@ -99,7 +128,7 @@ fault-floorplan: $(TOP)/place.odb
 
 # Scan shift
 # Every chain of the routed tile alone, then of the top with the routed tile
-# netlist in each tile. The top is its ECO netlist; SCAN_TOP_NETLIST=$(TOP)/place.v
+# netlist in each tile. The top is its final netlist; SCAN_TOP_NETLIST=$(TOP)/place.v
 # takes the placed one.
 # The hooks are variables, so that either can be left out (SCAN_CHECK=).
 .PHONY: check-scan fault-scan
@@ -110,7 +139,7 @@ check-faults: $(SCAN_FAULT)
 SCAN := $(CHECKS)/scan
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_TILE_NETLIST ?= $(TILE)/final.v
-SCAN_TOP_NETLIST ?= $(TOP)/final.v
+SCAN_TOP_NETLIST ?= $(TRIM)/final.v
 
 check-scan:
 	@status=0; \
@@ -140,4 +169,74 @@ fault-scan:
 	$(call scan_fault,enable_low,dmm_tile,$(SCAN_TILE_NETLIST),,SCAN FAIL chain 0: ); \
 	$(call scan_fault,clock_stuck,dmm_tile,$(SCAN_TILE_NETLIST),,SCAN FAIL chain 0: scan_out stays unknown); \
 	$(call scan_fault,chains_crossed,gorgonea_dmm,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),ends at scan_out\[[0-9]+\]); \
+	exit $$status
+
+# Outline
+# Every shape of the LEF, DEF and GDS of each level inside its outline: the
+# tile's and the top's final views, which the hand-off copies. The DEF is
+# read with the kit's LEFs for wire widths, vias and cell sizes, and the
+# top's also with the SRAM and tile abstracts. The views are read as they
+# lie, and make does not rebuild them here; OUTLINE_VIEWS=build/handoff
+# reads the hand-off's copies instead.
+.PHONY: check-outline fault-outline fault-outline-1.0
+checks: check-outline
+check-faults: fault-outline
+OUTLINE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+OUTLINE_LEFS := $(OUTLINE_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(OUTLINE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+OUTLINE_SRAM_LEFS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(OUTLINE_LEF_DIR)/$(name).lef)
+OUTLINE_CHECK := scripts/check_outline.py --gds-layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+ifdef OUTLINE_VIEWS
+outline_views = --lef $(OUTLINE_VIEWS)/$(1).lef --def $(OUTLINE_VIEWS)/$(1).def --gds $(OUTLINE_VIEWS)/$(1).gds
+OUTLINE_TILE := $(call outline_views,dmm_tile)
+OUTLINE_TOP := $(call outline_views,gorgonea_dmm)
+OUTLINE_TILE_LEF := $(OUTLINE_VIEWS)/dmm_tile.lef
+else
+OUTLINE_TILE := --lef $(TILE)/views/dmm_tile.lef --def $(TILE)/final.def --gds $(TILE)/final.gds
+OUTLINE_TOP := --lef $(TRIM)/views/gorgonea_dmm.lef --def $(TRIM)/final.def --gds $(TRIM)/final.gds
+OUTLINE_TILE_LEF := $(TILE)/views/dmm_tile.lef
+endif
+
+check-outline:
+	@status=0; \
+	$(OUTLINE_CHECK) $(OUTLINE_TILE) --lef-lib $(OUTLINE_LEFS) || status=1; \
+	$(OUTLINE_CHECK) $(OUTLINE_TOP) --lef-lib $(OUTLINE_LEFS) $(OUTLINE_SRAM_LEFS) $(OUTLINE_TILE_LEF) || status=1; \
+	exit $$status
+
+# The release 1.0 top, whose M9 straps and supply pins end 9 nm past its
+# south and north edges: the check must fail on each of its three views.
+fault-outline-1.0:
+	@status=0; \
+	for view in lef def gds; do \
+	  case $$view in \
+	    lef) files="--lef $(TOP)/views/gorgonea_dmm.lef";; \
+	    def) files="--def $(TOP)/final.def";; \
+	    gds) files="--gds $(TOP)/final.gds --def $(TOP)/final.def";; \
+	  esac; \
+	  scripts/expect_failure.sh outline_release_1.0_$$view "outline [^ ]+\.$$view: FAIL [0-9]+ shapes outside" -- \
+	    $(OUTLINE_CHECK) $$files --lef-lib $(OUTLINE_LEFS) $(OUTLINE_SRAM_LEFS) $(OUTLINE_TILE_LEF) || status=1; \
+	done; \
+	exit $$status
+
+# Bad input: a small block written by tests/cases/outline_pin_moved.py, with
+# its north pin 9 nm past the edge in one view at a time and the other two
+# views clean
+OUTLINE_FAULT := $(FAULTS)/outline
+
+fault-outline: tests/cases/outline_pin_moved.py scripts/check_outline.py
+	@mkdir -p $(OUTLINE_FAULT)
+	@tests/cases/outline_pin_moved.py $(OUTLINE_FAULT) > /dev/null
+	@status=0; \
+	$(OUTLINE_CHECK) $(foreach view,lef def gds,--$(view) $(OUTLINE_FAULT)/outline_clean.$(view)) --lef-lib $(OUTLINE_LEFS) \
+	  > $(OUTLINE_FAULT)/clean.log 2>&1 \
+	  || { echo "fault outline_pin_moved: FAIL the clean block fails too ($(OUTLINE_FAULT)/clean.log)"; status=1; }; \
+	for view in lef def gds; do \
+	  files=; \
+	  for kind in lef def gds; do \
+	    name=outline_clean; [ $$kind = $$view ] && name=outline_moved; \
+	    files="$$files --$$kind $(OUTLINE_FAULT)/$$name.$$kind"; \
+	  done; \
+	  scripts/expect_failure.sh outline_pin_moved_$$view "outline outline_moved\.$$view: FAIL 1 shape outside" -- \
+	    $(OUTLINE_CHECK) $$files --lef-lib $(OUTLINE_LEFS) || status=1; \
+	done; \
 	exit $$status
