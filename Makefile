@@ -15,6 +15,7 @@ COMMON_FLOW := flow/common/platform.tcl flow/common/setup.tcl $(ROUTER_FILES)
 
 TILE := build/dmm_tile
 TOP := build/gorgonea_dmm
+TRIM := build/gorgonea_dmm_trim
 TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
 
 .PHONY: all synth tile top views sizing early check clean signoff
@@ -213,7 +214,7 @@ model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf $(TILE) $(TOP) $(SIZING)
+	rm -rf $(TILE) $(TOP) $(TRIM) $(SIZING)
 
 # Own checks outside sign-off
 include scripts/checks.mk
@@ -256,3 +257,29 @@ top-gds: $(TOP)/final.gds
 $(TOP)/final.gds: $(TOP)/eco.odb $(TILE)/final.gds $(TILE_VIEWS) flow/common/gds.tcl flow/common/platform.tcl
 	tclsh flow/common/gds.tcl gorgonea_dmm $(TOP)/final.def $@ $(TILE)/views/dmm_tile.lef $(TILE)/final.gds \
 	  > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
+
+# Release 1.1 supply trim: a metal-only ECO on the final 1.0 top that cuts
+# the M9 straps and supply pins back to the die and takes the grid's edge
+# shapes off the supply pins. Its database, DEF, netlist, SPEF, views and GDS
+# are the top's final layout from release 1.1 on; the 1.0 top stays in $(TOP).
+.PHONY: top-trim trim-views trim-gds
+top-trim: $(TRIM)/eco.odb
+$(TRIM)/eco.odb: LOG = $(TRIM)/trim.log
+$(TRIM)/eco.odb: $(TOP)/eco.odb $(TOP_SETUP) eco/gorgonea_dmm_trim.tcl
+	@mkdir -p $(@D)
+	TOP_OUT=$(TRIM) $(ROUTER) eco/gorgonea_dmm_trim.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@cat $(TRIM)/trim_report.txt
+$(TRIM)/final.def $(TRIM)/final.v $(TRIM)/final.spef $(TRIM)/trim_report.txt: $(TRIM)/eco.odb ;
+
+TRIM_VIEWS := $(TRIM)/views/gorgonea_dmm.lef $(foreach corner,slow typical fast,$(TRIM)/views/gorgonea_dmm_$(corner).lib)
+trim-views: $(TRIM_VIEWS)
+$(TRIM)/views/gorgonea_dmm_%.lib: LOG = $(TRIM)/views/abstract_$*.log
+$(TRIM)/views/gorgonea_dmm_%.lib: $(TRIM)/eco.odb $(TOP_SETUP) flow/gorgonea_dmm/abstract.tcl
+	@mkdir -p $(@D)
+	TOP_OUT=$(TRIM) FLOW_CORNER=$* $(ROUTER) flow/gorgonea_dmm/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
+$(TRIM)/views/gorgonea_dmm.lef: $(TRIM)/views/gorgonea_dmm_slow.lib
+
+trim-gds: $(TRIM)/final.gds
+$(TRIM)/final.gds: $(TRIM)/eco.odb $(TILE)/final.gds $(TILE_VIEWS) flow/common/gds.tcl flow/common/platform.tcl
+	tclsh flow/common/gds.tcl gorgonea_dmm $(TRIM)/final.def $@ $(TILE)/views/dmm_tile.lef $(TILE)/final.gds \
+	  > $(TRIM)/gds.log 2>&1 || { tail -20 $(TRIM)/gds.log; false; }

@@ -46,7 +46,7 @@ step lock signoff lock
     signoff run signoff/dmm_tile.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/signoff_tile_function > build/ci/tile_function.out 2>&1
     echo $? > build/ci/tile_function.rc
-    signoff run signoff/gorgonea_dmm.toml --only lock,design,bench,coverage,mutants \
+    signoff run signoff/gorgonea_dmm_trim.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/signoff_top_function > build/ci/top_function.out 2>&1
     echo $? > build/ci/top_function.rc
 ) &
@@ -62,12 +62,16 @@ step top_flow make top-eco
 step top_flow_gate python3 scripts/flow_gate.py gorgonea_dmm eco
 step top_early signoff run signoff/gorgonea_dmm.toml --early build/gorgonea_dmm/place.def --out build/ci/signoff_top_early
 
+# Release 1.1 supply trim on the top's ECO database, and both levels' GDS
+step top_trim make top-trim trim-views trim-gds tile-gds
+
 wait "$function_checks"
 step tile_function replay tile_function
 step top_function replay top_function
 
 # Own checks, and each on its deliberate bad input
 step floorplan_check make check-floorplan
+step outline_check make check-outline
 step own_checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step own_check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step flow_gate_fault bash -c '! python3 scripts/flow_gate.py case place --build tests/cases/flow_gate'

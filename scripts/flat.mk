@@ -6,14 +6,15 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 # Inputs
-# The routed top after its ECO, on its extracted wires. Where a top has no
+# The top's final layout (the release 1.1 supply trim of the routed top), on
+# its extracted wires. Where a top has no
 # extraction, FLAT_TOP_SPEF= times it on wires estimated from FLAT_TOP_DB
 # (the placed top: FLAT_TOP_NETLIST=$(TOP)/place.v FLAT_TOP_DB=$(TOP)/place.odb).
 # With FLAT_CLOCKS=auto the clocks are propagated where the top netlist has a
 # clock tree and ideal where it has none.
-FLAT_TOP_NETLIST ?= $(TOP)/final.v
-FLAT_TOP_DB ?= $(TOP)/eco.odb
-FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_TOP_NETLIST ?= $(TRIM)/final.v
+FLAT_TOP_DB ?= $(TRIM)/eco.odb
+FLAT_TOP_SPEF ?= $(TRIM)/final.spef
 FLAT_TILE_NETLIST ?= $(TILE)/final.v
 FLAT_TILE_SPEF ?= $(TILE)/eco_@CORNER@.spef
 FLAT_CLOCKS ?= auto

@@ -8,13 +8,14 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 
 # Final layouts
-# Each level ends in its ECO stage, which writes final.def, final.v and
-# final.spef beside its database. With TILE_FINAL_DB=$(TILE)/route.odb the
-# tile's route is handed off instead, with route.def, route.v and route.spef.
+# Each level ends in its ECO stage, the top in its release 1.1 supply trim,
+# which writes final.def, final.v and final.spef beside its database. With
+# TILE_FINAL_DB=$(TILE)/route.odb the tile's route is handed off instead,
+# with route.def, route.v and route.spef.
 TILE_FINAL_DB ?= $(TILE)/eco.odb
 TILE_FINAL = $(TILE)/$(if $(filter route.odb,$(notdir $(TILE_FINAL_DB))),route,final)
-TOP_FINAL_DB := $(TOP)/eco.odb
-TOP_FINAL := $(TOP)/final
+TOP_FINAL_DB := $(TRIM)/eco.odb
+TOP_FINAL := $(TRIM)/final
 $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef: $(TILE_FINAL_DB)
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL_DB)
 
@@ -32,9 +33,9 @@ HANDOFF_COPIES := \
   gorgonea_dmm.def:$(TOP_FINAL).def \
   gorgonea_dmm.v:$(TOP_FINAL).v \
   gorgonea_dmm.spef:$(TOP_FINAL).spef \
-  gorgonea_dmm.gds:$(TOP)/final.gds \
-  gorgonea_dmm.lef:$(TOP)/views/gorgonea_dmm.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),gorgonea_dmm_$(corner).lib:$(TOP)/views/gorgonea_dmm_$(corner).lib)
+  gorgonea_dmm.gds:$(TRIM)/final.gds \
+  gorgonea_dmm.lef:$(TRIM)/views/gorgonea_dmm.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),gorgonea_dmm_$(corner).lib:$(TRIM)/views/gorgonea_dmm_$(corner).lib)
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))

@@ -34,8 +34,11 @@ rm -rf build/signoff build/checks
 mkdir -p "$log_dir"
 
 # Layout of every level to GDS
+# The top is built as released in 1.0, and the release 1.1 supply trim on
+# it gives the top's final layout.
 step tile make tile tile-timing
 step top make top-eco top-gds top-views
+step top_trim make top-trim trim-gds trim-views
 
 # Sign-off, one level at a time, the tile first
 # With RECORD=1 each run also writes its figures into runs/signoff.csv, and
@@ -54,12 +57,13 @@ if [ "${RELEASE:-0}" = 1 ]; then
     options+=(--release)
 fi
 step signoff_tile signoff run signoff/dmm_tile.toml "${options[@]}" --out build/signoff/dmm_tile
-step signoff_top signoff run signoff/gorgonea_dmm.toml -j 6 "${options[@]}" --out build/signoff/gorgonea_dmm
+step signoff_top signoff run signoff/gorgonea_dmm_trim.toml -j 6 "${options[@]}" --out build/signoff/gorgonea_dmm_trim
 
 # Own checks
 step flow_gate_tile python3 scripts/flow_gate.py dmm_tile eco
 step flow_gate_top python3 scripts/flow_gate.py gorgonea_dmm eco
 step floorplan make check-floorplan
+step outline make check-outline
 step checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step flat_timing make flat-timing
