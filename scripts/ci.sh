@@ -1,7 +1,8 @@
 #!/bin/bash
 # Continuous-integration steps, from the repository root: sign-off's function
 # and early checks at both levels, the flow of both levels at full size
-# through detailed routing and the ECO, and the project's own checks. Prints
+# through detailed routing and the ECO, the top's supply trim, and the
+# project's own checks. Prints
 # 'ci: N passed, M failed'.
 set -u
 cd "$(dirname "$0")/.."
@@ -62,8 +63,9 @@ step top_flow make top-eco
 step top_flow_gate python3 scripts/flow_gate.py gorgonea_dmm eco
 step top_early signoff run signoff/gorgonea_dmm.toml --early build/gorgonea_dmm/place.def --out build/ci/signoff_top_early
 
-# Release 1.1 supply trim on the top's ECO database, and both levels' GDS
-step top_trim make top-trim trim-views trim-gds tile-gds
+# Release 1.1 supply trim on the top's ECO database, and the GDS and views
+# of the tile, the 1.0 top and the trimmed top
+step top_trim make top-trim trim-views trim-gds tile-gds top-gds top-views
 
 wait "$function_checks"
 step tile_function replay tile_function
@@ -72,6 +74,7 @@ step top_function replay top_function
 # Own checks, and each on its deliberate bad input
 step floorplan_check make check-floorplan
 step outline_check make check-outline
+step outline_release_1_0 make fault-outline-1.0
 step own_checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step own_check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step flow_gate_fault bash -c '! python3 scripts/flow_gate.py case place --build tests/cases/flow_gate'

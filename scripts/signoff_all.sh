@@ -64,6 +64,7 @@ step flow_gate_tile python3 scripts/flow_gate.py dmm_tile eco
 step flow_gate_top python3 scripts/flow_gate.py gorgonea_dmm eco
 step floorplan make check-floorplan
 step outline make check-outline
+step outline_release_1_0 make fault-outline-1.0
 step checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
 step flat_timing make flat-timing
