@@ -27,3 +27,19 @@ gorgonea_dmm,setup_slack_ns,0.00377
 gorgonea_dmm,synth_cells,81071
 gorgonea_dmm,timed_endpoints,95504
 gorgonea_dmm,wire_length_um,1.10537e+06
+gorgonea_dmm_trim,bench_l3_batch_cycles,128
+gorgonea_dmm_trim,bench_lanes_per_tile,1
+gorgonea_dmm_trim,cell_area_um2,16297
+gorgonea_dmm_trim,core_area_um2,37248.4
+gorgonea_dmm_trim,die_area_um2,159290
+gorgonea_dmm_trim,excepted_endpoints,548
+gorgonea_dmm_trim,exceptions,7
+gorgonea_dmm_trim,hold_slack_ns,0.011151
+gorgonea_dmm_trim,l3_lane_cycles,128
+gorgonea_dmm_trim,max_delays_ns,10.714
+gorgonea_dmm_trim,period_ns,0.714
+gorgonea_dmm_trim,power_mw,379.667
+gorgonea_dmm_trim,setup_slack_ns,0.00377
+gorgonea_dmm_trim,synth_cells,81071
+gorgonea_dmm_trim,timed_endpoints,95504
+gorgonea_dmm_trim,wire_length_um,1.10537e+06
