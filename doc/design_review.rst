@@ -237,10 +237,18 @@ and what covers it. "Every test" of the tile testbench means all six:
        at most nine cycles after the feeder output register.
      - One register a hop: eight tiles and the turn register
        (specification, Data flow).
-     - Tile testbench, every test: each tile's hop is one cycle. Flat timing
+     - Top testbench with its stream probes (``make check-stream``, in
+       ``make checks``): in all 12 tests, every triangle that leaves the
+       feeder's output register is in tile 7's stream register, unchanged
+       and in order, at most nine cycles later, and the turn register
+       presents each word exactly one cycle after it took it (3,584
+       triangles in the workload test). ``make fault-stream`` adds a
+       register between tile 3 and the turn register in a copy, and the
+       workload test fails. Sign-off's own bench runs leave the probes out,
+       because its rules forbid a bench that reaches inside the design.
+       Tile testbench, every test: each tile's hop is one cycle. Flat timing
        meets 714 ps on every path (Top routing, second series, run 6; Top
-       closure, first series, run 1). No test or run checks the nine cycles
-       end to end or the turn register's one cycle.
+       closure, first series, run 1).
    * - One-cycle commit: compare-and-replace, with the bypass of the previous
        write to the same ray, never stalls on back-to-back hits.
      - A pipelined read and compare in each bank, a bypass of the previous

@@ -23,26 +23,27 @@ the eight tiles as instances of ``dmm_tile``. The targets are in
      - Made by
    * - ``dmm_tile.odb``, ``gorgonea_dmm.odb``
      - routed database of the final layout
-     - each level's ECO stage (``make tile-eco``, ``make top-eco``)
+     - the tile's ECO stage (``make tile-eco``), the top's supply trim
+       (``make top-trim``)
    * - ``dmm_tile.def``, ``gorgonea_dmm.def``
      - final layout
-     - the same ECO stage
+     - the same stage
    * - ``dmm_tile.v``, ``gorgonea_dmm.v``
      - netlist of the final layout
-     - the same ECO stage
+     - the same stage
    * - ``dmm_tile.spef``, ``gorgonea_dmm.spef``
      - extracted parasitics, one file for all three corners, because the
        kit has one set of RC rules
-     - the same ECO stage
+     - the same stage
    * - ``dmm_tile.gds``, ``gorgonea_dmm.gds``
      - GDS, the top's with the tile's merged in
-     - ``make tile-gds``, ``make top-gds``
+     - ``make tile-gds``, ``make trim-gds``
    * - ``dmm_tile.lef``, ``gorgonea_dmm.lef``
      - abstract
-     - ``make views``, ``make top-views``
+     - ``make views``, ``make trim-views``
    * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
      - Liberty timing view of each corner
-     - ``make views``, ``make top-views``, one corner a session
+     - ``make views``, ``make trim-views``, one corner a session
    * - ``*_func_slow.sdc``, ``*_func_fast.sdc``, ``*_shift_slow.sdc``,
        ``*_shift_fast.sdc``
      - hand-off SDC of each mode and corner
@@ -51,8 +52,11 @@ the eight tiles as instances of ``dmm_tile``. The targets are in
      - list of the folder
      - ``scripts/handoff_manifest.py``
 
-The tile's ECO stage leaves the routed tile unchanged when no repair is
-needed, and its final files are then the route's. With
+The top's final layout, from release 1.1 on, is the supply trim of its ECO
+database (``eco/gorgonea_dmm_trim.tcl``), which cuts the M9 straps and supply
+pins back to the die and changes nothing else (Power, below). The 1.0 top
+stays in ``build/gorgonea_dmm/``. The tile's ECO stage leaves the routed tile
+unchanged when no repair is needed, and its final files are then the route's. With
 ``TILE_FINAL_DB=build/dmm_tile/route.odb`` the tile's route is handed off
 instead.
 
@@ -168,12 +172,23 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run the full height of the
-die. Under them, M8 straps run east-west across the whole width and join every
-M9 strap. M7 pairs carry the supply down to the tiles' M6 straps and to the
-spine's grid. The parent's grid must connect to every M9 pair. Only the M9
-straps are pins in the DEF. The LEF abstract also shows the ends of the M8
-straps at the west and east die edges as pin shapes, but the parent should
-connect at M9.
+die, from the south edge to the north edge. Under them, M8 straps run
+east-west across the whole width and join every M9 strap. M7 pairs carry the
+supply down to the tiles' M6 straps and to the spine's grid. The parent's
+grid must connect to every M9 pair. The M9 straps are the only pin shapes of
+``VDD`` and ``VSS`` in the DEF, the LEF and the GDS, and no shape of any view
+lies outside the outline (``make check-outline``).
+
+Supply metal reaches the outline in three places, and the LEF shows it as
+obstruction: the M9 straps at the south and north edges, the M8 straps at the
+west and east edges, and the one M6 VSS strap that runs along the south edge
+(y 0.369 to 0.657 um) at the west and east edges. A neighbour that abuts the
+block must keep its own metal on these layers one spacing from the edge.
+
+In release 1.0 the M9 straps and their pins ran 9 nm past the south and north
+edges, and the supply pins also held a 40 nm shape at each end of every M8
+strap and a 32 nm shape at each end of the M6 VSS strap. The release 1.1
+supply trim removed both (Supply trim of the top, release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +202,7 @@ connect at M9.
      - 1.6, 1.6
      - 10.8
      - VSS centred 5.4 um from the west edge, then VDD
-     - full height, the supply pins
+     - full height, edge to edge, the supply pins
    * - M8
      - 1.6, 1.1
      - 5.4

@@ -1,5 +1,72 @@
-Gorgonea-DMM release 1.0
-========================
+Gorgonea-DMM releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's layout in one respect. Its M9 straps, which
+are the block's supply pins, now end exactly at the die's south and north
+edges, and the supply pins hold no shape but those straps. In 1.0 the straps
+and pins ran 9 nm past both edges, and the pins also held 40 nm shapes at
+the ends of the M8 straps and of one M6 VSS strap at the west and east edges.
+The change is a metal-only ECO, the supply trim, on the 1.0 top's final
+database (``eco/gorgonea_dmm_trim.tcl``, ``make top-trim``). It cuts 98 M9
+straps and 98 M9 pin shapes back to the die and takes 224 edge shapes off the
+pins. Cells, nets, placement, clock tree, signal pins, the outline and every
+wire and via from M1 to M8 are those of 1.0. The tile, the RTL and the
+constraints are unchanged, and ``make`` still rebuilds the 1.0 top in
+``build/gorgonea_dmm/`` with its configuration ``signoff/gorgonea_dmm.toml``.
+The cause and the checks are in the run record (Supply trim of the top,
+release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Top's final layout
+     - ``build/gorgonea_dmm/`` (ECO stage)
+     - ``build/gorgonea_dmm_trim/`` (supply trim of the ECO stage)
+   * - Top's sign-off configuration
+     - ``signoff/gorgonea_dmm.toml``
+     - ``signoff/gorgonea_dmm_trim.toml``, with a ``[frozen]`` table against
+       the 1.0 DEF
+   * - Shapes outside the outline (``make check-outline``)
+     - LEF 147, DEF 196, GDS 196, all M9
+     - none in any view of either level
+   * - Supply pin shapes of the top
+     - M9 straps, and 222 M8 and 2 M6 edge shapes
+     - M9 straps only
+   * - Nine-cycle stream
+     - no end-to-end check
+     - checked by the top bench's stream probes in all 12 tests
+       (``make check-stream``)
+
+Release 1.1 is prepared from commit 154c6c9. ``make signoff RECORD=1`` from
+a clean checkout of it, with an empty build folder, rebuilt the tile, the
+1.0 top and the supply trim and gave SIGNOFF PASS at ``dmm_tile`` (27 checks)
+and at ``gorgonea_dmm_trim`` (30 checks, its frozen check passing with no
+change to cells, nets, placement, clock tree, signal pins, outline or any
+wire and via from M1 to M8). Every own check of the run passed, the outline
+check failing as it must on the 1.0 top's views. The static drop is the
+same before and after the trim (0.927% VDD and 0.928% VSS), and so is every
+recorded figure of the top. With the record committed (fcb3b95), the release
+bars: the top's ``signoff run signoff/gorgonea_dmm_trim.toml --release`` runs on
+that build, and the tile's follows it. Neither verdict is in yet, so
+release 1.1 is not yet declared.
+
+Every known limitation of release 1.0 (below) stays open in 1.1, except two.
+The supply pins at the die edge are fixed. The nine-cycle stream is now
+checked end to end by the top bench's stream probes (``make check-stream``),
+which are our own check: sign-off's bench runs leave them out, because its
+rules forbid a bench that reaches inside the design.
+
+The hand-off is made as for 1.0 (``make handoff``), with the top's files from
+``build/gorgonea_dmm_trim/``.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Gorgonea-DMM to chip integration as one hard block,
 ``gorgonea_dmm``, with its hardened tile ``dmm_tile``. It is prepared from
@@ -10,7 +77,7 @@ clean checkout). With that run's record committed, the tile's ``signoff run
 (30 checks).
 
 Contents of the hand-off
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the hand-off of both levels from the final layouts
 into ``build/handoff/``. Nothing of it is committed, and ``MANIFEST.txt`` in
@@ -45,7 +112,7 @@ was made at. The Gorgonea-DMM integration notes describe each view.
 One SPEF serves every corner, because the kit has one set of RC rules.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 These checks were skipped, estimated or left open, each for the reason
 given.

@@ -296,3 +296,36 @@ records beside this table give the paths and the reasons.
      - 0
      - record: 18 of 18 items
      - Sign-off of both levels, recorded run from a clean checkout
+   * - Top supply trim, release 1.1 (``make top-trim``)
+     - 154c6c9 (clean checkout)
+     - top
+     - metal-only ECO on the ECO database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 98 M9 straps and 98 M9 pins cut to the die, 224 edge pin shapes removed
+     - Supply trim of the top, release 1.1
+   * - Tile sign-off, recorded run of ``make signoff``
+     - 154c6c9 (clean checkout)
+     - tile
+     - SIGNOFF PASS
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - 50,869 synthesized
+     - Supply trim of the top, release 1.1
+   * - Trimmed top sign-off, recorded run of ``make signoff``
+     - 154c6c9 (clean checkout)
+     - top
+     - SIGNOFF PASS, frozen 25 of 25
+     - +3.8
+     - 0
+     - 11.2
+     - 
+     - 0
+     - 81,071 synthesized, 16,297 um2 of cells, drop 0.93%
+     - Supply trim of the top, release 1.1

@@ -12,44 +12,70 @@ twelve SRAMs.
 
 ![Routed top: two columns of four tiles (east column R180) beside the spine and its twelve SRAMs](doc/figures/gorgonea_dmm_routed.png)
 
-*The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
+*The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, which the picture can't show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: both levels are signed off.** One `make signoff RECORD=1` from a
-clean checkout of commit 2b8bca8 with an empty build folder rebuilt both
-levels to GDS, ECOs included, and gave SIGNOFF PASS at `dmm_tile` (27
-checks, 21 minutes) and at `gorgonea_dmm` (29 checks, 150 minutes), each with
-`--record`; `runs/signoff.csv` holds their figures, and `signoff/pending` is
-empty (Sign-off of both levels, recorded run from a clean checkout). The
-project's own checks in the same run passed: the flow gates, the floorplan
-check (80 items), the threshold-voltage, slice and four-state reset checks
-with their bad inputs, flat timing (+1.0 ps setup at SS, +11.7 ps hold at
-FF), scan shift through all 11 chains, and the equivalence of both levels'
-final netlists with their RTL, with its bad inputs.
-The RTL has been frozen since 3792a06; its one later change, the feeder's
-read indices (298acbb), came from the equivalence review at the top. The
-tile and the top also pass the release bars (Release 1.0, below). The table gives each target with the run that measured it (runs
-are listed in [runs/runs.rst](runs/runs.rst)).
+**Status: both levels are signed off, the top after release 1.1's supply
+trim.** One `make signoff RECORD=1` from a clean checkout of commit 154c6c9
+with an empty build folder rebuilt both levels to GDS, ECOs and the supply
+trim included, and gave SIGNOFF PASS at `dmm_tile` (27 checks, 25 minutes)
+and at the trimmed top, `gorgonea_dmm_trim` (30 checks, 162 minutes, its
+frozen check passing), each with `--record`; it ended `signoff-all: 16
+passed, 0 failed` after 227 minutes. `runs/signoff.csv` holds their
+figures (committed in fcb3b95), and `signoff/pending` is empty (Supply trim
+of the top, release 1.1). The project's own checks in the same run passed:
+the flow gates, the floorplan check, the outline check of both levels' LEF,
+DEF and GDS (and its failure on the 1.0 top's views), the stream latency
+check in all 12 top tests, the threshold-voltage, slice and four-state reset
+checks with their bad inputs, flat timing (+1.0 ps setup at SS, +11.7 ps hold
+at FF), scan shift through all 11 chains, and the equivalence of both levels'
+final netlists with their RTL, with its bad inputs. The RTL has been frozen
+since 3792a06; its one later change, the feeder's read indices (298acbb),
+came from the equivalence review at the top. The release bars of 1.1 are
+under Release 1.1, below. The table gives each target with the run that
+measured it (runs are listed in [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | `make signoff` (2b8bca8) | met, signed off |
-| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | `make signoff` (2b8bca8) | met, signed off |
-| Core clock, setup at SS, top | slack >= 0 | +3.8 ps, sign-off (an SRAM-to-SRAM path on typical-only views, an estimate; tiles by their Liberty views); +1.0 ps in flat timing | `make signoff` (2b8bca8) | met, signed off |
-| Hold at FF, top | slack >= 0 | +11.2 ps, sign-off; +11.7 ps in flat timing | `make signoff` (2b8bca8) | met, signed off |
-| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +3.8 / +4,183 ps, hold +11.2 ps | `make signoff` (2b8bca8) | met, signed off |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | `make signoff` (154c6c9) | met, signed off |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | `make signoff` (154c6c9) | met, signed off |
+| Core clock, setup at SS, top | slack >= 0 | +3.8 ps, sign-off (an SRAM-to-SRAM path on typical-only views, an estimate; tiles by their Liberty views); +1.0 ps in flat timing | `make signoff` (154c6c9) | met, signed off |
+| Hold at FF, top | slack >= 0 | +11.2 ps, sign-off; +11.7 ps in flat timing | `make signoff` (154c6c9) | met, signed off |
+| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +3.8 / +4,183 ps, hold +11.2 ps | `make signoff` (154c6c9) | met, signed off |
 | SLVT share | at most 28% of cells | tile 20.8%; top 15.3% after its ECO | Tile route (7b251ca); Top closure, first series, run 4 (8db0bb4) | met |
-| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 75.2% after routing | `make signoff` (2b8bca8) | met at floorplan |
+| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 75.2% after routing | `make signoff` (154c6c9) | met at floorplan |
 | Top utilization | 62% | spine 62.2% at floorplan, 65.8% placed | Top closure, first series, run 4 (8db0bb4) | met at floorplan, over after placement |
-| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` in `make signoff` (2b8bca8) | met |
+| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` in `make signoff` (154c6c9) | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile layout; `make check-floorplan` | met |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (VDD) and 0.93% (VSS), 6.5 mV at tiles 2 and 7 (an estimate: SRAMs at 1.5 mW) | `make signoff` (2b8bca8) | met, signed off |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (VDD) and 0.93% (VSS), 6.5 mV at tiles 2 and 7 (an estimate: SRAMs at 1.5 mW) | `make signoff` (154c6c9) | met, signed off |
 | Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128 | bench workload run, in every sign-off run | met |
 | Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make signoff` | met |
-| Scan | chains per clock domain, every chain shifts | 11 chains, 108,985 flops, all shift in simulation | `make check-scan` in `make signoff` (2b8bca8) | met |
-| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` in `make signoff` (2b8bca8), in CI | met |
+| Scan | chains per clock domain, every chain shifts | 11 chains, 108,985 flops, all shift in simulation | `make check-scan` in `make signoff` (154c6c9) | met |
+| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` in `make signoff` (154c6c9), in CI | met |
 | Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check | met |
-| Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 81,071 synthesized cells | `make signoff` (2b8bca8) | planned size corrected in the specification |
-| Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | `make signoff` (2b8bca8) | met |
+| Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 81,071 synthesized cells | `make signoff` (154c6c9) | planned size corrected in the specification |
+| Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | `make signoff` (154c6c9) | met |
+| Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register (3,584 in the workload test) | `make check-stream` in `make signoff` (154c6c9), in CI | met, own check (sign-off's bench runs without the probes) |
+| Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` in `make signoff` (154c6c9), in CI | met |
+
+## Release 1.1
+
+Release 1.1 fixes the top's supply pins, which in 1.0 ran 9 nm past the die's
+south and north edges and held extra shapes at its west and east edges, by a
+metal-only ECO on the 1.0 top's final database (`eco/gorgonea_dmm_trim.tcl`,
+`make top-trim`), and adds an end-to-end check of the nine-cycle stream.
+Nothing else changed: the tile, the RTL, the constraints and the 1.0 top's
+flow are as released, and `make` still rebuilds the 1.0 top in
+`build/gorgonea_dmm/` with its configuration `signoff/gorgonea_dmm.toml`.
+The record is runs/gorgonea_dmm_trim_1.rst (Supply trim of the top, release
+1.1), and the release note [doc/release.rst](doc/release.rst) gives what
+changed and what stays open.
+
+Release 1.1 is prepared from commit 154c6c9, where `make signoff RECORD=1`
+from a clean checkout gave SIGNOFF PASS at `dmm_tile` and at
+`gorgonea_dmm_trim` (Status, above). The release bars, with that run's
+record committed (fcb3b95): the top's `signoff run signoff/gorgonea_dmm_trim.toml --release` runs on
+that build, and the tile's follows it. Neither verdict is in yet, so
+release 1.1 is not yet declared.
 
 ## Release 1.0
 
@@ -78,6 +104,7 @@ was skipped, estimated or left open.
 | `doc/` | specification, interface, floorplan, clocking, integration notes, design review, model checking |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout scripts: `flow/common/`, `flow/dmm_tile/`, `flow/gorgonea_dmm/` |
+| `eco/` | ECOs on released layouts: the release 1.1 supply trim of the top |
 | `tools/` | tool commands, synthesis script and versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
 | `designs/` | design descriptions for sign-off |
@@ -93,30 +120,36 @@ The test command, which CI runs from a clean checkout:
 
 It runs sign-off's function checks (testbenches, coverage and mutants) on both
 levels beside the layout flow, both levels through detailed routing and their
-ECO stages, sign-off's early checks on both placed levels, the flow gate
-(negative slack or router violations not listed in `signoff/pending` fail),
-the floorplan, threshold-voltage, slice, four-state reset and scan shift
-checks, flat timing of the top with its eight routed tiles, the equivalence of
-each level's last netlist with its RTL, and each own check on its deliberate
-bad input. It ends with `ci: N passed, M failed`. From a clean clone at
-9a569e0, with an empty HOME, it gave 16 passed, 0 failed in 39 minutes on 15
-cores, while the sign-off of the tile's release bars shared the machine.
+ECO stages, the top's supply trim with the GDS and views of both levels,
+sign-off's early checks on both placed levels, the flow gate (negative slack
+or router violations not listed in `signoff/pending` fail), the floorplan,
+outline, stream latency, threshold-voltage, slice, four-state reset and scan
+shift checks, flat timing of the top with its eight routed tiles, the
+equivalence of each level's last netlist with its RTL, and each own check on
+its deliberate bad input (the outline check also on the 1.0 top's views). It
+ends with `ci: N passed, M failed`. From a clean clone at 4b50aee, with an
+empty HOME, it gave 19 passed, 0 failed in 56 minutes on 15 cores, while the
+layout and the tile's sign-off of `make signoff` shared the machine (39
+minutes alone at 9a569e0, before the trim and the new checks).
 
 `make signoff` (outside CI) rebuilds every level from an empty build folder
-to GDS, ECOs included, runs the sign-off command on the tile and then the
-top, and runs the own checks. `RECORD=1` makes both sign-off runs write their
+to GDS, ECOs and the top's supply trim included, runs the sign-off command on
+the tile and then on the trimmed top (`signoff/gorgonea_dmm_trim.toml`), and
+runs the own checks. `RECORD=1` makes both sign-off runs write their
 figures into `runs/signoff.csv`; `RELEASE=1` judges the release bars instead,
 which compare with the committed record. Its failures are the next work.
 
-`make handoff` builds the hand-off of both levels into `build/handoff/`
-(Gorgonea-DMM integration notes, Views), `make check-handoff-sdc` compares the
+`make handoff` builds the hand-off of both levels, the top's from its
+supply trim, into `build/handoff/` (Gorgonea-DMM integration notes, Views), `make check-handoff-sdc` compares the
 timing of the hand-off SDC with the sign-off SDC, and `make fault-handoff-sdc`
 shows that check failing on a changed budget. `make -C model mutant-proofs`
 proves the two surviving mutants equivalent.
 
 Other targets: `make tile` (routed tile with its ECO, views and GDS),
 `make tile-timing`, `make top-eco`, `make top-gds` and `make top-views` (the
-top's final layout and views), `make flat-timing`, `make check-scan`,
+1.0 top's layout and views), `make top-trim`, `make trim-gds` and
+`make trim-views` (the top's final layout and views), `make check-outline`,
+`make fault-outline-1.0`, `make check-stream`, `make flat-timing`, `make check-scan`,
 `make check-equivalence`, `make check-floorplan`, `make checks`,
 `make check-faults`, `make early`, `make check`, `make model`. `build/` is a
 link to a folder under `/var/cache`, made by hand and never committed.
