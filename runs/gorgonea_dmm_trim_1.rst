@@ -33,11 +33,10 @@ and without parts of it:
 The grid generator grows the area it covers by half the width of the
 follow-pin rails (0.018 um, so 9 nm) past the core, so that the rails on
 the core's outer rows fit, and it runs the straps of the pin layer to that
-area's edge. The top's core spans the die's full height, so the M9 straps
-and pins end 9 nm outside it. It is no snap to a grid: 300.51 um is a whole
-number of 0.27 um rows, and the M9 straps land on the die edge once the
-rails are left out. Without the rails, the other layers' straps end inside
-the die as before.
+area's edge. The top's floorplan sets its core equal to its die
+(``initialize_floorplan -core_area`` in ``flow/gorgonea_dmm/floorplan.tcl``),
+so the M9 straps and pins end 9 nm outside the die. It is no snap to a grid:
+with the rails left out, the M9 straps end exactly on the die's edges.
 
 The same rebuild, from a database with no supply terminal, creates the
 terminals with 49 M9 pins each and adds a pin shape to them wherever a strap
@@ -46,7 +45,8 @@ of a lower layer meets the die edge: 110 M8 shapes in ``VDD``, 112 in
 pins. They lie inside the outline but invite a connection at the block's
 side edges, which the parent's grid must not make.
 
-The tile's core is inset from its die, and its grid has no pin layer, so its
+The tile's core is inset from its die on every side, so its grid's area,
+9 nm past the core, stays inside the die, and so do its M6 pin straps. Its
 views have no shape outside the outline (``make check-outline``, below).
 
 Fix
@@ -185,7 +185,8 @@ Drop before and after
 
 The drop is solved with each supply fed over its pin shapes, which were the
 49 M9 straps of each net in both releases, so the trim leaves it where it
-was. The 1.0 figures are from the top's release run at 2b8bca8.
+was. The 1.0 figures are from the 1.0 top's release run on the layout of
+2b8bca8 (Sign-off of both levels, recorded run from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +206,8 @@ path on typical-only views, an estimate), hold +11.2 ps at FF, clock latency
 467 ps and skew 34 ps, 379.7 mW, lines 100% and branches 99.7%, mutants
 96.7% and 95%. The DRC deck reported no violation. Its markers in the 17
 rules that stock blocks break too, which are not judged, went from 586,263
-in the 1.0 release run to 586,274 on the same 335 windows; we did not look
-into which 11 are new.
+in the 1.0 release run to 586,274, on 335 windows in both runs; we did not
+look into which 11 are new.
 
 Own checks
 ----------
@@ -234,4 +235,5 @@ Not checked
 -----------
 
 The outline check judges polygons and diagonal wires by their bounding box
-and does not read REGIONS, GROUPS, ROW or TRACKS. Antennas are not judged, because the kit has no antenna rules.
+and does not read REGIONS, GROUPS, ROW or TRACKS. Antennas are not judged,
+because the kit has no antenna rules.
