@@ -63,7 +63,9 @@ which are our own check: sign-off's bench runs leave them out, because its
 rules forbid a bench that reaches inside the design.
 
 The hand-off is made as for 1.0 (``make handoff``), with the top's files from
-``build/gorgonea_dmm_trim/``.
+``build/gorgonea_dmm_trim/``. On the build of the recorded run, at fcb3b95,
+it took 12 minutes, and the outline check passed on all six of its LEF, DEF
+and GDS files.
 
 Release 1.0
 -----------

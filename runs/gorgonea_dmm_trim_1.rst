@@ -231,6 +231,18 @@ supply straps on M6, M8 and M9 (Gorgonea-DMM integration notes, Power), four
 of the tiles, whose outlines meet the die edge, and the two placement
 blockages over the tile columns.
 
+Hand-off
+--------
+
+``make handoff`` on the same build, at fcb3b95 with the record committed,
+copied the views of the tile and of the trimmed top and wrote the eight
+hand-off SDC files in 12 minutes, beside the top's release run.
+``MANIFEST.txt`` gives ``build/gorgonea_dmm_trim/`` as the source of every
+top file. ``make check-outline OUTLINE_VIEWS=build/handoff`` then passed on
+all six files of the hand-off. ``make check-handoff-sdc`` was not run again:
+the trim changed no signal wire, and the SDC comes from the same netlist and
+extraction as in 1.0.
+
 Not checked
 -----------
 
