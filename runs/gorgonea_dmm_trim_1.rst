@@ -240,8 +240,10 @@ hand-off SDC files in 12 minutes, beside the top's release run.
 ``MANIFEST.txt`` gives ``build/gorgonea_dmm_trim/`` as the source of every
 top file. ``make check-outline OUTLINE_VIEWS=build/handoff`` then passed on
 all six files of the hand-off. ``make check-handoff-sdc`` was not run again:
-the trim changed no signal wire, and the SDC comes from the same netlist and
-extraction as in 1.0.
+the trim changed no signal wire, the netlist is the 1.0 top's, and its new
+extraction gives the same total capacitance on 113,601 of the 113,601 nets
+as the 1.0 top's, but for one net whose total differs in its last digit
+(0.00652717 against 0.00652718 pF).
 
 Not checked
 -----------
