@@ -241,9 +241,9 @@ hand-off SDC files in 12 minutes, beside the top's release run.
 top file. ``make check-outline OUTLINE_VIEWS=build/handoff`` then passed on
 all six files of the hand-off. ``make check-handoff-sdc`` was not run again:
 the trim changed no signal wire, the netlist is the 1.0 top's, and its new
-extraction gives the same total capacitance on 113,601 of the 113,601 nets
-as the 1.0 top's, but for one net whose total differs in its last digit
-(0.00652717 against 0.00652718 pF).
+extraction gives every one of its 113,601 nets the same total capacitance
+as the 1.0 top's but one, whose total differs in its last digit (0.00652717
+against 0.00652718 pF).
 
 Not checked
 -----------
