@@ -52,9 +52,11 @@ wire and via from M1 to M8). Every own check of the run passed, the outline
 check failing as it must on the 1.0 top's views. The static drop is the
 same before and after the trim (0.927% VDD and 0.928% VSS), and so is every
 recorded figure of the top. With the record committed (fcb3b95), the release
-bars: the top's ``signoff run signoff/gorgonea_dmm_trim.toml --release`` runs on
-that build, and the tile's follows it. Neither verdict is in yet, so
-release 1.1 is not yet declared.
+bars: ``signoff run signoff/gorgonea_dmm_trim.toml -j 8 --release`` on that
+build gave ``SIGNOFF PASS gorgonea_dmm_trim: 31 passed`` in 120 minutes, its
+record check passing all 18 items and its frozen check 25 of 25. The tile's
+``signoff run signoff/dmm_tile.toml --release`` follows it on the same build
+and had not ended when this was written, so release 1.1 is not yet declared.
 
 Every known limitation of release 1.0 (below) stays open in 1.1, except two.
 The supply pins at the die edge are fixed. The nine-cycle stream is now

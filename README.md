@@ -73,9 +73,11 @@ changed and what stays open.
 Release 1.1 is prepared from commit 154c6c9, where `make signoff RECORD=1`
 from a clean checkout gave SIGNOFF PASS at `dmm_tile` and at
 `gorgonea_dmm_trim` (Status, above). The release bars, with that run's
-record committed (fcb3b95): the top's `signoff run signoff/gorgonea_dmm_trim.toml --release` runs on
-that build, and the tile's follows it. Neither verdict is in yet, so
-release 1.1 is not yet declared.
+record committed (fcb3b95): `signoff run signoff/gorgonea_dmm_trim.toml -j 8 --release` on that
+build gave `SIGNOFF PASS gorgonea_dmm_trim: 31 passed` in 120 minutes, its
+record check passing all 18 items and its frozen check 25 of 25. The tile's
+`signoff run signoff/dmm_tile.toml --release` follows it on the same build
+and had not ended when this was written, so release 1.1 is not yet declared.
 
 ## Release 1.0
 
