@@ -54,9 +54,11 @@ same before and after the trim (0.927% VDD and 0.928% VSS), and so is every
 recorded figure of the top. With the record committed (fcb3b95), the release
 bars: ``signoff run signoff/gorgonea_dmm_trim.toml -j 8 --release`` on that
 build gave ``SIGNOFF PASS gorgonea_dmm_trim: 31 passed`` in 120 minutes, its
-record check passing all 18 items and its frozen check 25 of 25. The tile's
-``signoff run signoff/dmm_tile.toml --release`` follows it on the same build
-and had not ended when this was written, so release 1.1 is not yet declared.
+record check passing all 18 items and its frozen check 25 of 25. Then
+``signoff run signoff/dmm_tile.toml --release`` on the same build gave
+``SIGNOFF PASS dmm_tile: 28 passed`` in 19 minutes, its record check passing
+all 14 items. Release 1.1 is commit 154c6c9, with the hand-off that ``make
+handoff`` builds from it.
 
 Every known limitation of release 1.0 (below) stays open in 1.1, except two.
 The supply pins at the die edge are fixed. The nine-cycle stream is now

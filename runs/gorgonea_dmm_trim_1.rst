@@ -209,6 +209,25 @@ rules that stock blocks break too, which are not judged, went from 586,263
 in the 1.0 release run to 586,274, on 335 windows in both runs; we did not
 look into which 11 are new.
 
+Release bars
+------------
+
+With the record committed (fcb3b95), ``signoff run
+signoff/gorgonea_dmm_trim.toml -j 8 --release`` on the same build:
+
+::
+
+  PASS  frozen       25 of 25 items passed, 999 s
+  PASS  ir           2 of 2 items passed, 2791 s
+  PASS  drc          3 of 3 items passed, 7189 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS gorgonea_dmm_trim: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 120 minutes, with ``make handoff`` beside it for 12. Then
+``signoff run signoff/dmm_tile.toml --release`` on the same build gave
+``SIGNOFF PASS dmm_tile: 28 passed`` in 19 minutes, its record check passing
+all 14 items.
+
 Own checks
 ----------
 

@@ -329,3 +329,25 @@ records beside this table give the paths and the reasons.
      - 0
      - 81,071 synthesized, 16,297 um2 of cells, drop 0.93%
      - Supply trim of the top, release 1.1
+   * - Trimmed top release bars
+     - fcb3b95 (record committed)
+     - top
+     - SIGNOFF PASS (``--release``), frozen 25 of 25
+     - +3.8
+     - 0
+     - 11.2
+     - 
+     - 0
+     - record: 18 of 18 items
+     - Supply trim of the top, release 1.1
+   * - Tile release bars, release 1.1
+     - fcb3b95 (record committed)
+     - tile
+     - SIGNOFF PASS (``--release``)
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - record: 14 of 14 items
+     - Supply trim of the top, release 1.1

@@ -66,18 +66,19 @@ metal-only ECO on the 1.0 top's final database (`eco/gorgonea_dmm_trim.tcl`,
 Nothing else changed: the tile, the RTL, the constraints and the 1.0 top's
 flow are as released, and `make` still rebuilds the 1.0 top in
 `build/gorgonea_dmm/` with its configuration `signoff/gorgonea_dmm.toml`.
-The record is runs/gorgonea_dmm_trim_1.rst (Supply trim of the top, release
-1.1), and the release note [doc/release.rst](doc/release.rst) gives what
-changed and what stays open.
+Its run record is Supply trim of the top, release 1.1, and the release note
+([doc/release.rst](doc/release.rst)) gives what changed and what stays open.
 
 Release 1.1 is prepared from commit 154c6c9, where `make signoff RECORD=1`
 from a clean checkout gave SIGNOFF PASS at `dmm_tile` and at
 `gorgonea_dmm_trim` (Status, above). The release bars, with that run's
 record committed (fcb3b95): `signoff run signoff/gorgonea_dmm_trim.toml -j 8 --release` on that
 build gave `SIGNOFF PASS gorgonea_dmm_trim: 31 passed` in 120 minutes, its
-record check passing all 18 items and its frozen check 25 of 25. The tile's
-`signoff run signoff/dmm_tile.toml --release` follows it on the same build
-and had not ended when this was written, so release 1.1 is not yet declared.
+record check passing all 18 items and its frozen check 25 of 25. Then
+`signoff run signoff/dmm_tile.toml --release` on the same build gave
+`SIGNOFF PASS dmm_tile: 28 passed` in 19 minutes, its record check passing
+all 14 items. Release 1.1 is commit 154c6c9, with the hand-off that `make
+handoff` builds from it.
 
 ## Release 1.0
 
@@ -88,7 +89,7 @@ run from a clean checkout). `make handoff` from a clean checkout of 058b4ce,
 which changes no flow input after 2b8bca8, built every view of both levels in
 26 minutes. The release bars, after runs/signoff.csv was committed
 (b6987d0): `signoff run signoff/dmm_tile.toml --release` gave `SIGNOFF PASS
-dmm_tile: 28 passed` in 20 minutes, its record check comparing 14 figures
+dmm_tile: 28 passed` in 19 minutes, its record check comparing 14 figures
 with the committed ones. `signoff run signoff/gorgonea_dmm.toml --release`
 on the same top then gave `SIGNOFF PASS gorgonea_dmm: 30 passed` in 130
 minutes, its record check passing all 18 items.
