@@ -1,6 +1,7 @@
 # gorgonea_dmm, the top: what every layout of it is judged by, included by
-# signoff/gorgonea_dmm.toml (release 1.0) and signoff/gorgonea_dmm_trim.toml
-# (release 1.1)
+# signoff/gorgonea_dmm.toml (release 1.0), signoff/gorgonea_dmm_trim.toml
+# (release 1.1) and signoff/gorgonea_dmm_recover.toml (release 1.2). Each
+# names the tile's views that its layout was built with.
 design = "designs/gorgonea_dmm.json"
 
 # The timing audit of the top in func at SS did not finish within the
@@ -28,13 +29,6 @@ load_ff = 4
 name = ["scan_*"]
 input_pct = [0, 50]
 output_pct = [0, 50]
-
-# Hardened tile, with its views from the tile's own flow
-[[macro]]
-name = "dmm_tile"
-lef = "build/dmm_tile/views/dmm_tile.lef"
-gds = "build/dmm_tile/final.gds"
-lib = { slow = "build/dmm_tile/views/dmm_tile_slow.lib", typical = "build/dmm_tile/views/dmm_tile_typical.lib", fast = "build/dmm_tile/views/dmm_tile_fast.lib" }
 
 # SRAMs: the kit's views, with the project's simulation models
 [[macro]]

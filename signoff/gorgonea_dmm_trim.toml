@@ -7,6 +7,13 @@ synth = "build/gorgonea_dmm/synth/synth.v"
 def = "build/gorgonea_dmm_trim/final.def"
 gds = "build/gorgonea_dmm_trim/final.gds"
 
+# Hardened tile of releases 1.0 and 1.1, with its views from the tile's own flow
+[[macro]]
+name = "dmm_tile"
+lef = "build/dmm_tile/views/dmm_tile.lef"
+gds = "build/dmm_tile/final.gds"
+lib = { slow = "build/dmm_tile/views/dmm_tile_slow.lib", typical = "build/dmm_tile/views/dmm_tile_typical.lib", fast = "build/dmm_tile/views/dmm_tile_fast.lib" }
+
 # Metal-only ECO on the final 1.0 layout
 # Everything but the M9 supply metal and the supply pins stays as it was:
 # cells, nets, places, clock tree, ports, signal pins, outline, and every
