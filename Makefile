@@ -16,7 +16,11 @@ COMMON_FLOW := flow/common/platform.tcl flow/common/setup.tcl $(ROUTER_FILES)
 TILE := build/dmm_tile
 TOP := build/gorgonea_dmm
 TRIM := build/gorgonea_dmm_trim
+RTILE := build/dmm_tile_recover
+RTOP := build/gorgonea_dmm_recover
 TILE_VIEWS := $(TILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/dmm_tile_$(corner).lib)
+RTILE_VIEWS := $(RTILE)/views/dmm_tile.lef $(foreach corner,slow typical fast,$(RTILE)/views/dmm_tile_$(corner).lib)
+RTOP_VIEWS := $(RTOP)/views/gorgonea_dmm.lef $(foreach corner,slow typical fast,$(RTOP)/views/gorgonea_dmm_$(corner).lib)
 
 .PHONY: all synth tile top views sizing early check clean signoff
 .PHONY: tile-synth tile-floorplan tile-place tile-clock tile-route tile-eco top-synth top-floorplan top-place top-clock top-route
@@ -214,7 +218,7 @@ model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf $(TILE) $(TOP) $(TRIM) $(SIZING)
+	rm -rf $(TILE) $(TOP) $(TRIM) $(RTILE) $(RTOP) $(SIZING)
 
 # Own checks outside sign-off
 include scripts/checks.mk
@@ -283,3 +287,63 @@ trim-gds: $(TRIM)/final.gds
 $(TRIM)/final.gds: $(TRIM)/eco.odb $(TILE)/final.gds $(TILE_VIEWS) flow/common/gds.tcl flow/common/platform.tcl
 	tclsh flow/common/gds.tcl gorgonea_dmm $(TRIM)/final.def $@ $(TILE)/views/dmm_tile.lef $(TILE)/final.gds \
 	  > $(TRIM)/gds.log 2>&1 || { tail -20 $(TRIM)/gds.log; false; }
+
+# Release 1.2 power and area recovery
+# A scripted ECO on each level's 1.1 final layout, on sign-off's own
+# parasitics and endpoint slacks of that layout, which a partial sign-off run
+# writes first. The recovered tile's views and GDS feed the top's recovery,
+# and both recovered levels are the final layouts from release 1.2 on.
+RSTART := build/signoff/recover_start
+.PHONY: tile-recover top-recover
+
+$(RSTART)_dmm_tile/timing/func/FF/sta.tsv: $(TILE)/eco.odb $(TILE)/final.gds
+	@mkdir -p $(dir $(RSTART))
+	signoff run signoff/dmm_tile.toml --only parasitics,slack --out $(RSTART)_dmm_tile > $(RSTART)_dmm_tile.log 2>&1; \
+	  test -s $(RSTART)_dmm_tile/parasitics/SS.spef -a -s $@ || { tail -20 $(RSTART)_dmm_tile.log; false; }
+
+tile-recover: $(RTILE)/eco.odb $(RTILE_VIEWS) $(RTILE)/final.gds
+$(RTILE)/eco.odb: LOG = $(RTILE)/recover.log
+$(RTILE)/eco.odb: $(TILE)/eco.odb $(RSTART)_dmm_tile/timing/func/FF/sta.tsv $(TILE_FLOW) \
+    eco/recover.tcl eco/dmm_tile_recover.tcl
+	@mkdir -p $(@D)
+	RECOVER_SIGNOFF=$(RSTART)_dmm_tile RECOVER_OUT=$(RTILE) $(ROUTER) eco/dmm_tile_recover.tcl > /dev/null \
+	  || { tail -20 $(LOG); false; }
+	@head -12 $(RTILE)/recover_report.txt
+$(RTILE)/final.def $(RTILE)/final.v $(RTILE)/final.spef: $(RTILE)/eco.odb ;
+
+$(RTILE)/views/dmm_tile_%.lib: LOG = $(RTILE)/views/abstract_$*.log
+$(RTILE)/views/dmm_tile_%.lib: $(RTILE)/eco.odb $(TILE_FLOW) flow/dmm_tile/abstract.tcl
+	@mkdir -p $(@D)
+	TILE_BUILD=$(RTILE) FLOW_CORNER=$* $(ROUTER) flow/dmm_tile/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
+$(RTILE)/views/dmm_tile.lef: $(RTILE)/views/dmm_tile_slow.lib
+
+$(RTILE)/final.gds: $(RTILE)/eco.odb flow/common/gds.tcl flow/common/platform.tcl
+	tclsh flow/common/gds.tcl dmm_tile $(RTILE)/final.def $@ > $(RTILE)/gds.log 2>&1 || { tail -20 $(RTILE)/gds.log; false; }
+
+$(RSTART)_gorgonea_dmm/timing/func/FF/sta.tsv: $(TRIM)/eco.odb $(TRIM)/final.gds $(TILE_VIEWS)
+	@mkdir -p $(dir $(RSTART))
+	signoff run signoff/gorgonea_dmm_trim.toml --only parasitics,slack --out $(RSTART)_gorgonea_dmm \
+	  > $(RSTART)_gorgonea_dmm.log 2>&1; \
+	  test -s $(RSTART)_gorgonea_dmm/parasitics/SS.spef -a -s $@ || { tail -20 $(RSTART)_gorgonea_dmm.log; false; }
+
+top-recover: $(RTOP)/eco.odb $(RTOP_VIEWS) $(RTOP)/final.gds
+$(RTOP)/eco.odb: LOG = $(RTOP)/recover.log
+$(RTOP)/eco.odb: $(TRIM)/eco.odb $(RSTART)_gorgonea_dmm/timing/func/FF/sta.tsv $(RTILE_VIEWS) $(TOP_SETUP) \
+    eco/recover.tcl eco/gorgonea_dmm_recover.tcl
+	@mkdir -p $(@D)
+	TILE_LEF=$(RTILE)/views/dmm_tile.lef TILE_LIB=$(RTILE)/views/dmm_tile_@CORNER@.lib \
+	  RECOVER_START=$(TRIM)/eco.odb RECOVER_SIGNOFF=$(RSTART)_gorgonea_dmm TOP_OUT=$(RTOP) \
+	  $(ROUTER) eco/gorgonea_dmm_recover.tcl > /dev/null || { tail -20 $(LOG); false; }
+	@head -12 $(RTOP)/recover_report.txt
+$(RTOP)/final.def $(RTOP)/final.v $(RTOP)/final.spef: $(RTOP)/eco.odb ;
+
+$(RTOP)/views/gorgonea_dmm_%.lib: LOG = $(RTOP)/views/abstract_$*.log
+$(RTOP)/views/gorgonea_dmm_%.lib: $(RTOP)/eco.odb $(RTILE_VIEWS) $(TOP_SETUP) flow/gorgonea_dmm/abstract.tcl
+	@mkdir -p $(@D)
+	TILE_LEF=$(RTILE)/views/dmm_tile.lef TILE_LIB=$(RTILE)/views/dmm_tile_@CORNER@.lib TOP_OUT=$(RTOP) \
+	  FLOW_CORNER=$* $(ROUTER) flow/gorgonea_dmm/abstract.tcl > /dev/null || { tail -20 $(LOG); false; }
+$(RTOP)/views/gorgonea_dmm.lef: $(RTOP)/views/gorgonea_dmm_slow.lib
+
+$(RTOP)/final.gds: $(RTOP)/eco.odb $(RTILE)/final.gds $(RTILE_VIEWS) flow/common/gds.tcl flow/common/platform.tcl
+	tclsh flow/common/gds.tcl gorgonea_dmm $(RTOP)/final.def $@ $(RTILE)/views/dmm_tile.lef $(RTILE)/final.gds \
+	  > $(RTOP)/gds.log 2>&1 || { tail -20 $(RTOP)/gds.log; false; }

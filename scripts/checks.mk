@@ -7,6 +7,8 @@ include tools/xprop.mk
 TILE ?= build/dmm_tile
 TOP ?= build/gorgonea_dmm
 TRIM ?= build/gorgonea_dmm_trim
+RTILE ?= build/dmm_tile_recover
+RTOP ?= build/gorgonea_dmm_recover
 CHECKS := build/checks
 FAULTS := $(CHECKS)/faults
 
@@ -97,8 +99,8 @@ fault-vt:
 .PHONY: check-slices fault-slices
 checks: check-slices
 check-faults: fault-slices
-SLICE_DB ?= $(TILE)/eco.odb
-SLICE_DEF ?= $(TILE)/final.def
+SLICE_DB ?= $(RTILE)/eco.odb
+SLICE_DEF ?= $(RTILE)/final.def
 
 check-slices: LOG = $(CHECKS)/slices/check.log
 check-slices: $(SLICE_DB) scripts/check_slices.tcl flow/dmm_tile/slice.tcl
@@ -138,8 +140,8 @@ checks: $(SCAN_CHECK)
 check-faults: $(SCAN_FAULT)
 SCAN := $(CHECKS)/scan
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_TILE_NETLIST ?= $(TILE)/final.v
-SCAN_TOP_NETLIST ?= $(TRIM)/final.v
+SCAN_TILE_NETLIST ?= $(RTILE)/final.v
+SCAN_TOP_NETLIST ?= $(RTOP)/final.v
 
 check-scan:
 	@status=0; \
@@ -192,9 +194,9 @@ OUTLINE_TILE := $(call outline_views,dmm_tile)
 OUTLINE_TOP := $(call outline_views,gorgonea_dmm)
 OUTLINE_TILE_LEF := $(OUTLINE_VIEWS)/dmm_tile.lef
 else
-OUTLINE_TILE := --lef $(TILE)/views/dmm_tile.lef --def $(TILE)/final.def --gds $(TILE)/final.gds
-OUTLINE_TOP := --lef $(TRIM)/views/gorgonea_dmm.lef --def $(TRIM)/final.def --gds $(TRIM)/final.gds
-OUTLINE_TILE_LEF := $(TILE)/views/dmm_tile.lef
+OUTLINE_TILE := --lef $(RTILE)/views/dmm_tile.lef --def $(RTILE)/final.def --gds $(RTILE)/final.gds
+OUTLINE_TOP := --lef $(RTOP)/views/gorgonea_dmm.lef --def $(RTOP)/final.def --gds $(RTOP)/final.gds
+OUTLINE_TILE_LEF := $(RTILE)/views/dmm_tile.lef
 endif
 
 check-outline:

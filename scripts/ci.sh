@@ -1,8 +1,8 @@
 #!/bin/bash
 # Continuous-integration steps, from the repository root: sign-off's function
 # and early checks at both levels, the flow of both levels at full size
-# through detailed routing and the ECO, the top's supply trim, and the
-# project's own checks. Prints
+# through detailed routing and the ECO, the top's supply trim, the tile's
+# power recovery, and the project's own checks. Prints
 # 'ci: N passed, M failed'.
 set -u
 cd "$(dirname "$0")/.."
@@ -67,24 +67,29 @@ step top_early signoff run signoff/gorgonea_dmm.toml --early build/gorgonea_dmm/
 # of the tile, the 1.0 top and the trimmed top
 step top_trim make top-trim trim-views trim-gds tile-gds top-gds top-views
 
+# Release 1.2 power recovery of the tile, with its views and GDS. The top's
+# recovery is left to make signoff, since its partial sign-off run and
+# recovery would take CI well past its time; the own checks below read the
+# recovered tile and the 1.1 top after its supply trim.
+step tile_recover make tile-recover
 wait "$function_checks"
 step tile_function replay tile_function
 step top_function replay top_function
 
 # Own checks, and each on its deliberate bad input
 step floorplan_check make check-floorplan
-step outline_check make check-outline
+step outline_check make check-outline RTOP=build/gorgonea_dmm_trim
 step outline_release_1_0 make fault-outline-1.0
-step own_checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
-step own_check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
+step own_checks make checks RTOP=build/gorgonea_dmm_trim
+step own_check_faults make check-faults RTOP=build/gorgonea_dmm_trim
 step flow_gate_fault bash -c '! python3 scripts/flow_gate.py case place --build tests/cases/flow_gate'
 
 # Flat timing of the routed top with its eight routed tiles
-step flat_timing make flat-timing
+step flat_timing make flat-timing RTOP=build/gorgonea_dmm_trim
 
 # The flow's last netlist of each level against its RTL, and on bad copies
-step equivalence make check-equivalence
-step equivalence_fault make fault-equivalence
+step equivalence make check-equivalence RTOP=build/gorgonea_dmm_trim
+step equivalence_fault make fault-equivalence RTOP=build/gorgonea_dmm_trim
 
 echo
 echo "failed steps: ${failures[*]:-none}"

@@ -6,17 +6,17 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 # Inputs
-# The top's final layout (the release 1.1 supply trim of the routed top), on
-# its extracted wires. Where a top has no
+# The final layouts of both levels (their release 1.2 recovery), on their
+# extracted wires. Where a top has no
 # extraction, FLAT_TOP_SPEF= times it on wires estimated from FLAT_TOP_DB
 # (the placed top: FLAT_TOP_NETLIST=$(TOP)/place.v FLAT_TOP_DB=$(TOP)/place.odb).
 # With FLAT_CLOCKS=auto the clocks are propagated where the top netlist has a
 # clock tree and ideal where it has none.
-FLAT_TOP_NETLIST ?= $(TRIM)/final.v
-FLAT_TOP_DB ?= $(TRIM)/eco.odb
-FLAT_TOP_SPEF ?= $(TRIM)/final.spef
-FLAT_TILE_NETLIST ?= $(TILE)/final.v
-FLAT_TILE_SPEF ?= $(TILE)/eco_@CORNER@.spef
+FLAT_TOP_NETLIST ?= $(RTOP)/final.v
+FLAT_TOP_DB ?= $(RTOP)/eco.odb
+FLAT_TOP_SPEF ?= $(RTOP)/final.spef
+FLAT_TILE_NETLIST ?= $(RTILE)/final.v
+FLAT_TILE_SPEF ?= $(RTILE)/final.spef
 FLAT_CLOCKS ?= auto
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/flat_top_parasitics.tcl flow/common/platform.tcl
 FLAT_ESTIMATE = $(FLAT)/$(basename $(notdir $(FLAT_TOP_DB)))_estimate.spef
@@ -33,7 +33,7 @@ $(FLAT_ESTIMATE): FORCE
 	@mkdir -p $(@D)
 	@[ -f $(FLAT_TOP_DB) ] || { echo "flat: FAIL missing input $(FLAT_TOP_DB)"; exit 1; }
 	@[ $@ -nt $(FLAT_TOP_DB) ] || FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_ESTIMATE=$@ \
-	  FLAT_TILE_LEF=$(TILE)/views/dmm_tile.lef FLAT_TILE_LIB=$(TILE)/views/dmm_tile_@CORNER@.lib \
+	  FLAT_TILE_LEF=$(RTILE)/views/dmm_tile.lef FLAT_TILE_LIB=$(RTILE)/views/dmm_tile_@CORNER@.lib \
 	  $(ROUTER) scripts/flat_top_parasitics.tcl > /dev/null || { tail -20 $(LOG); false; }
 
 # The sessions only time, so the thread count does not change their results.

@@ -8,14 +8,12 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 
 # Final layouts
-# Each level ends in its ECO stage, the top in its release 1.1 supply trim,
-# which writes final.def, final.v and final.spef beside its database. With
-# TILE_FINAL_DB=$(TILE)/route.odb the tile's route is handed off instead,
-# with route.def, route.v and route.spef.
-TILE_FINAL_DB ?= $(TILE)/eco.odb
-TILE_FINAL = $(TILE)/$(if $(filter route.odb,$(notdir $(TILE_FINAL_DB))),route,final)
-TOP_FINAL_DB := $(TRIM)/eco.odb
-TOP_FINAL := $(TRIM)/final
+# Each level ends in its release 1.2 recovery, which writes final.def,
+# final.v and final.spef beside its database.
+TILE_FINAL_DB := $(RTILE)/eco.odb
+TILE_FINAL := $(RTILE)/final
+TOP_FINAL_DB := $(RTOP)/eco.odb
+TOP_FINAL := $(RTOP)/final
 $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef: $(TILE_FINAL_DB)
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL_DB)
 
@@ -26,16 +24,16 @@ HANDOFF_COPIES := \
   dmm_tile.def:$(TILE_FINAL).def \
   dmm_tile.v:$(TILE_FINAL).v \
   dmm_tile.spef:$(TILE_FINAL).spef \
-  dmm_tile.gds:$(TILE)/final.gds \
-  dmm_tile.lef:$(TILE)/views/dmm_tile.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),dmm_tile_$(corner).lib:$(TILE)/views/dmm_tile_$(corner).lib) \
+  dmm_tile.gds:$(RTILE)/final.gds \
+  dmm_tile.lef:$(RTILE)/views/dmm_tile.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),dmm_tile_$(corner).lib:$(RTILE)/views/dmm_tile_$(corner).lib) \
   gorgonea_dmm.odb:$(TOP_FINAL_DB) \
   gorgonea_dmm.def:$(TOP_FINAL).def \
   gorgonea_dmm.v:$(TOP_FINAL).v \
   gorgonea_dmm.spef:$(TOP_FINAL).spef \
-  gorgonea_dmm.gds:$(TRIM)/final.gds \
-  gorgonea_dmm.lef:$(TRIM)/views/gorgonea_dmm.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),gorgonea_dmm_$(corner).lib:$(TRIM)/views/gorgonea_dmm_$(corner).lib)
+  gorgonea_dmm.gds:$(RTOP)/final.gds \
+  gorgonea_dmm.lef:$(RTOP)/views/gorgonea_dmm.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),gorgonea_dmm_$(corner).lib:$(RTOP)/views/gorgonea_dmm_$(corner).lib)
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))
@@ -57,9 +55,9 @@ HANDOFF_TIMER = openroad -exit -no_splash -threads 4 -log $(LOG)
 # Each level by its netlist and extraction; the top reads the tile by its views
 HANDOFF_LOAD_dmm_tile = HANDOFF_DESIGN=dmm_tile HANDOFF_LAYOUT=$(TILE_FINAL).v HANDOFF_SPEF=$(TILE_FINAL).spef
 HANDOFF_LOAD_gorgonea_dmm = HANDOFF_DESIGN=gorgonea_dmm HANDOFF_LAYOUT=$(TOP_FINAL).v HANDOFF_SPEF=$(TOP_FINAL).spef \
-  HANDOFF_BLOCK_LEF=$(TILE)/views/dmm_tile.lef HANDOFF_BLOCK_LIB=$(TILE)/views/dmm_tile_@CORNER@.lib
+  HANDOFF_BLOCK_LEF=$(RTILE)/views/dmm_tile.lef HANDOFF_BLOCK_LIB=$(RTILE)/views/dmm_tile_@CORNER@.lib
 HANDOFF_INPUTS_dmm_tile = $(TILE_FINAL).v $(TILE_FINAL).spef
-HANDOFF_INPUTS_gorgonea_dmm = $(TOP_FINAL).v $(TOP_FINAL).spef $(TILE_VIEWS)
+HANDOFF_INPUTS_gorgonea_dmm = $(TOP_FINAL).v $(TOP_FINAL).spef $(RTILE_VIEWS)
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl flow/common/platform.tcl
 
 # Hand-off SDC

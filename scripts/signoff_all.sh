@@ -34,11 +34,13 @@ rm -rf build/signoff build/checks
 mkdir -p "$log_dir"
 
 # Layout of every level to GDS
-# The top is built as released in 1.0, and the release 1.1 supply trim on
-# it gives the top's final layout.
+# Both levels are built as released in 1.1, the top with its supply trim on
+# the 1.0 layout. The release 1.2 recovery on each gives the final layouts.
 step tile make tile tile-timing
 step top make top-eco top-gds top-views
 step top_trim make top-trim trim-gds trim-views
+step tile_recover make tile-recover
+step top_recover make top-recover
 
 # Sign-off, one level at a time, the tile first
 # With RECORD=1 each run also writes its figures into runs/signoff.csv, and
@@ -56,8 +58,8 @@ fi
 if [ "${RELEASE:-0}" = 1 ]; then
     options+=(--release)
 fi
-step signoff_tile signoff run signoff/dmm_tile.toml "${options[@]}" --out build/signoff/dmm_tile
-step signoff_top signoff run signoff/gorgonea_dmm_trim.toml -j 6 "${options[@]}" --out build/signoff/gorgonea_dmm_trim
+step signoff_tile signoff run signoff/dmm_tile_recover.toml "${options[@]}" --out build/signoff/dmm_tile_recover
+step signoff_top signoff run signoff/gorgonea_dmm_recover.toml -j 6 "${options[@]}" --out build/signoff/gorgonea_dmm_recover
 
 # Own checks
 step flow_gate_tile python3 scripts/flow_gate.py dmm_tile eco
@@ -65,8 +67,8 @@ step flow_gate_top python3 scripts/flow_gate.py gorgonea_dmm eco
 step floorplan make check-floorplan
 step outline make check-outline
 step outline_release_1_0 make fault-outline-1.0
-step checks make checks SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
-step check_faults make check-faults SLICE_DB=build/dmm_tile/eco.odb SLICE_DEF=build/dmm_tile/final.def
+step checks make checks
+step check_faults make check-faults
 step flat_timing make flat-timing
 step scan_shift make check-scan
 step equivalence make check-equivalence

@@ -1,0 +1,92 @@
+# Release 1.2 power recovery on the signed-off 1.1 tile
+#
+# Cells whose paths have setup slack to spare move to a higher threshold
+# voltage in place, on sign-off's own parasitics of the 1.1 layout. The clock
+# tree, the logic behind the ports (which the tile's timing views describe),
+# every place and every wire stay as they are.
+
+source [file join [file dirname [info script]] .. flow dmm_tile setup.tcl]
+set corners {slow fast}
+source flow/common/setup.tcl
+source eco/recover.tcl
+
+set start [setting RECOVER_START $build/eco.odb]
+set signoff_dir [setting RECOVER_SIGNOFF build/signoff/recover_start_dmm_tile]
+set out_dir [setting RECOVER_OUT build/dmm_tile_recover]
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+read_db $start
+set block [ord::get_db_block]
+foreach {corner tag} {slow SS fast FF} {
+  read_spef -corner $corner $signoff_dir/parasitics/$tag.spef
+}
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc
+
+# Guard band
+# The recovery's timer is compared with sign-off's at every endpoint. A
+# changed cell's paths must keep sign-off's worst slack between registers
+# (paths at the ports are left alone) plus the largest amount by which this
+# timer reads an endpoint better than sign-off does. Holding the worst slack
+# between registers keeps the tile's minimum period in its timing views.
+set band [guard_band $signoff_dir $report_dir/agreement.txt]
+set setup_floor [expr {[dict get $band internal_worst] + [dict get $band setup_optimism]}]
+set hold_floor [expr {[dict get $band hold_worst] + [dict get $band hold_optimism]}]
+puts [format "recover: setup floor %.2f ps, hold floor %.2f ps" $setup_floor $hold_floor]
+
+# Candidates
+# Every standard cell but the clock tree, the port cones and the registers
+# on a clock leaf that also clocks a port register
+set data_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk scan_en}} {
+    lappend data_ports [$bterm getName]
+  }
+}
+lassign [port_cones $data_ports] port_logic port_registers
+set scan_enable_logic [lindex [port_cones scan_en] 0]
+set protected_leaves [register_leaves $port_registers]
+build_alternatives
+set candidates {}
+set skipped {port_logic 0 port_registers 0 scan_enable 0 clock 0 leaf 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![dict exists $alternatives [$master getName]]} {
+    continue
+  }
+  if {[string match clkbuf* $name] || [clock_cell $inst]} {
+    dict incr skipped clock
+  } elseif {[dict exists $port_logic $name]} {
+    dict incr skipped port_logic
+  } elseif {[dict exists $port_registers $name]} {
+    dict incr skipped port_registers
+  } elseif {[dict exists $scan_enable_logic $name]} {
+    dict incr skipped scan_enable
+  } elseif {[sequential $inst] && [dict exists $protected_leaves [clock_leaf $inst]]} {
+    dict incr skipped leaf
+  } else {
+    lappend candidates $name
+  }
+}
+puts "recover: [llength $candidates] candidates, left out $skipped"
+
+set timing_before [timing_summary]
+set cells_before [cell_summary]
+set changes [recover $candidates $setup_floor $hold_floor]
+puts "recover: [llength $changes] cells changed"
+set timing_after [timing_summary]
+set cells_after [cell_summary]
+write_recovery_report $out_dir/recover_report.txt $changes $skipped $band $setup_floor $hold_floor \
+  $cells_before $cells_after $timing_before $timing_after
+
+# Every changed cell keeps its outline and pin shapes, so the wires, the
+# fill and the extraction stay as they were.
+write_db $out_dir/eco.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+source $rc_script
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/final.spef
