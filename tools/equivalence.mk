@@ -4,12 +4,14 @@
 TILE ?= build/dmm_tile
 TOP ?= build/gorgonea_dmm
 TRIM ?= build/gorgonea_dmm_trim
+RTILE ?= build/dmm_tile_recover
+RTOP ?= build/gorgonea_dmm_recover
 EQUIVALENCE_DIR := build/checks/eq
 
 # Netlists
-# The top's is its final netlist, from the release 1.1 supply trim.
-EQ_TILE_NETLIST ?= $(TILE)/final.v
-EQ_TOP_NETLIST ?= $(TRIM)/final.v
+# Each level's final netlist, from its release 1.2 recovery.
+EQ_TILE_NETLIST ?= $(RTILE)/final.v
+EQ_TOP_NETLIST ?= $(RTOP)/final.v
 EQ_TILE_HINTS ?= $(TILE)/synth/stages
 EQ_TOP_HINTS ?= $(TOP)/synth/stages
 
