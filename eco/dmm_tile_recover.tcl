@@ -26,13 +26,18 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc
 
 # Guard band
-# The recovery's timer is compared with sign-off's at every endpoint. A
-# changed cell's paths must keep sign-off's worst slack between registers
-# (paths at the ports are left alone) plus the largest amount by which this
-# timer reads an endpoint better than sign-off does. Holding the worst slack
-# between registers keeps the tile's minimum period in its timing views.
+# The recovery's timer is compared with sign-off's at every endpoint, and a
+# changed cell's paths must keep a floor plus the largest amount by which
+# this timer reads an endpoint better than sign-off does. The floor is the
+# larger of sign-off's worst slack between registers (paths at the ports are
+# left alone), which keeps the minimum period of the tile's timing views,
+# and what flat timing of the top needs: there a tile's endpoint read up to
+# 58.3 ps less than in the tile's own sign-off (release 1.1, the D pins of
+# all eight tiles), and flat timing must keep its 1.1 worst of +1.0 ps.
+set flat_worst 1.0
+set flat_gap 58.3
 set band [guard_band $signoff_dir $report_dir/agreement.txt]
-set setup_floor [expr {[dict get $band internal_worst] + [dict get $band setup_optimism]}]
+set setup_floor [expr {max([dict get $band internal_worst], $flat_worst + $flat_gap) + [dict get $band setup_optimism]}]
 set hold_floor [expr {[dict get $band hold_worst] + [dict get $band hold_optimism]}]
 puts [format "recover: setup floor %.2f ps, hold floor %.2f ps" $setup_floor $hold_floor]
 

@@ -23,13 +23,13 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 
 # Guard band
-# As at the tile, with a further allowance for flat timing: the 1.1 tiles'
-# worst path between registers read 20.6 ps in the tile's sign-off and
-# 10.8 ps in flat timing of the top, so a changed path also keeps 9.8 ps
-# beyond the top's own floor.
-set flat_allowance 9.8
+# As at the tile. In flat timing a spine endpoint read up to 29.4 ps less
+# than in the top's sign-off (release 1.1, every D pin of the spine), and
+# flat timing must keep its 1.1 worst of +1.0 ps.
+set flat_worst 1.0
+set flat_gap 29.4
 set band [guard_band $signoff_dir $report_dir/agreement.txt]
-set setup_floor [expr {[dict get $band internal_worst] + [dict get $band setup_optimism] + $flat_allowance}]
+set setup_floor [expr {max([dict get $band internal_worst], $flat_worst + $flat_gap) + [dict get $band setup_optimism]}]
 set hold_floor [expr {[dict get $band hold_worst] + [dict get $band hold_optimism]}]
 puts [format "recover: setup floor %.2f ps, hold floor %.2f ps" $setup_floor $hold_floor]
 

@@ -209,6 +209,33 @@ proc instance_slack {inst side} {
   return $worst
 }
 
+# Hold slack at the drivers of an instance's inputs, which a twin with
+# another input capacitance speeds up or slows down for their other loads
+proc driver_holds {inst} {
+  set holds {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        lappend holds [get_full_name $driver] [get_property $driver slack_min]
+      }
+    }
+  }
+  return $holds
+}
+
+proc drivers_keep_hold {holds bound} {
+  foreach {name before} $holds {
+    if {$before eq "" || $before > $bound} {
+      continue
+    }
+    set after [get_property [get_pins $name] slack_min]
+    if {$after < $before} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc limit_counts {} {
   list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
@@ -232,14 +259,19 @@ proc driven_slew {inst} {
 # Recovery
 # Each candidate takes the first twin under which its own paths keep the
 # setup floor, its hold slack stays at the hold floor (or where it was), the
-# nets it drives switch within the slew bound (or no slower than before),
-# and the worst setup and hold slack of the level stay where they were.
+# drivers of its inputs lose no hold slack where that is under the driver
+# bound, the nets it drives switch within the slew bound (or no slower than
+# before), and the worst setup and hold slack of the level stay where they
+# were. The driver bound is there because flat timing of the top reads hold
+# on the scan paths a few ps below sign-off, and a twin with a smaller input
+# capacitance speeds up the scan path that leaves the same driver.
 # Slew and load limits are also counted over the whole level after every
 # batch, and a batch that adds a violation is taken back whole.
 set slew_bound 100.0
+set driver_hold_bound 50.0
 
 proc recover {candidates setup_floor hold_floor} {
-  global alternatives slew_bound
+  global alternatives slew_bound driver_hold_bound
   set block [ord::get_db_block]
   set base_setup [worst_slack -max]
   set base_hold [worst_slack -min]
@@ -264,11 +296,13 @@ proc recover {candidates setup_floor hold_floor} {
     }
     set hold_before [instance_slack $inst min]
     set slew_before [driven_slew $inst]
+    set drivers [driver_holds $inst]
     foreach twin [dict get $alternatives $before] {
       replace_cell [get_cells $name] $twin
       set setup [instance_slack $inst max]
       set hold [instance_slack $inst min]
       if {$setup >= $setup_floor && $hold >= min($hold_floor, $hold_before)
+          && [drivers_keep_hold $drivers $driver_hold_bound]
           && [driven_slew $inst] <= max($slew_bound, $slew_before)
           && [worst_slack -max] >= $base_setup && [worst_slack -min] >= $base_hold} {
         lappend batch [list $name $before $twin]
