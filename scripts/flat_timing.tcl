@@ -257,6 +257,16 @@ foreach row $rows {
 }
 close $handle
 
+# Endpoint slacks under 200 ps, on request, for comparing flat timing with
+# the levels' own sign-off (scripts/flat_gap.py)
+if {[setting FLAT_ENDPOINTS 0]} {
+  set handle [open $prefix.endpoints w]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 200] {
+    puts $handle [format "%s %.3f" [get_full_name [$end endpoint]] [expr {[$end slack] * 1e12}]]
+  }
+  close $handle
+}
+
 # Verdict
 set key gorgonea_dmm-flat-$check
 set listed {}
