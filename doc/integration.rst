@@ -23,8 +23,8 @@ the eight tiles as instances of ``dmm_tile``. The targets are in
      - Made by
    * - ``dmm_tile.odb``, ``gorgonea_dmm.odb``
      - routed database of the final layout
-     - the tile's ECO stage (``make tile-eco``), the top's supply trim
-       (``make top-trim``)
+     - each level's power recovery (``make tile-recover``,
+       ``make top-recover``)
    * - ``dmm_tile.def``, ``gorgonea_dmm.def``
      - final layout
      - the same stage
@@ -37,13 +37,13 @@ the eight tiles as instances of ``dmm_tile``. The targets are in
      - the same stage
    * - ``dmm_tile.gds``, ``gorgonea_dmm.gds``
      - GDS, the top's with the tile's merged in
-     - ``make tile-gds``, ``make trim-gds``
+     - ``make tile-recover``, ``make top-recover``
    * - ``dmm_tile.lef``, ``gorgonea_dmm.lef``
      - abstract
-     - ``make views``, ``make trim-views``
+     - ``make tile-recover``, ``make top-recover``
    * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
      - Liberty timing view of each corner
-     - ``make views``, ``make trim-views``, one corner a session
+     - ``make tile-recover``, ``make top-recover``, one corner a session
    * - ``*_func_slow.sdc``, ``*_func_fast.sdc``, ``*_shift_slow.sdc``,
        ``*_shift_fast.sdc``
      - hand-off SDC of each mode and corner
@@ -52,13 +52,15 @@ the eight tiles as instances of ``dmm_tile``. The targets are in
      - list of the folder
      - ``scripts/handoff_manifest.py``
 
-The top's final layout, from release 1.1 on, is the supply trim of its ECO
-database (``eco/gorgonea_dmm_trim.tcl``), which cuts the M9 straps and supply
-pins back to the die and changes nothing else (Power, below). The 1.0 top
-stays in ``build/gorgonea_dmm/``. The tile's ECO stage leaves the routed tile
-unchanged when no repair is needed, and its final files are then the route's. With
-``TILE_FINAL_DB=build/dmm_tile/route.odb`` the tile's route is handed off
-instead.
+The final layouts, from release 1.2 on, are each level's power recovery
+(``eco/dmm_tile_recover.tcl`` and ``eco/gorgonea_dmm_recover.tcl``, in
+``build/dmm_tile_recover/`` and ``build/gorgonea_dmm_recover/``). It moves
+cells on paths with slack to spare to their higher threshold-voltage twin in
+place and changes no place, wire, pin or port (Power recovery, release 1.2).
+The top's recovery starts from the release 1.1 supply trim of its ECO
+database (``eco/gorgonea_dmm_trim.tcl``), which cut the M9 straps and supply
+pins back to the die (Power, below). The 1.1 layouts stay in
+``build/dmm_tile/`` and ``build/gorgonea_dmm_trim/``.
 
 The Liberty views are written from each level's final database with its
 extracted wires and propagated clocks, at the functional periods, so the

@@ -351,3 +351,58 @@ records beside this table give the paths and the reasons.
      - 0
      - record: 14 of 14 items
      - Supply trim of the top, release 1.1
+   * - Power recovery by the router's own power repair
+     - 0c5387a (work tree)
+     - tile
+     - ECO, no cell changed
+     - +9.7 (ECO timer)
+     - 0
+     - 9.1
+     - 
+     - 
+     - 60,073 cells, 9,514.9 um2
+     - Power recovery, release 1.2
+   * - Power recovery with smaller twins, nets routed again
+     - 0c5387a (work tree)
+     - tile
+     - ECO and route
+     - -31.1 (flow's extraction)
+     - -0.21
+     - 7.0
+     - 
+     - 0
+     - 9,440.1 um2 (-0.8%)
+     - Power recovery, release 1.2
+   * - Power recovery, threshold voltage, floor at the registers' worst
+     - ee5f467
+     - both
+     - ECO; flat timing
+     - -6.1 (flat)
+     - -0.018 (flat)
+     - 11.5 (flat)
+     - 
+     - 
+     - tile 15,472, top 19,061 cells swapped
+     - Power recovery, release 1.2
+   * - Power recovery, release 1.2 (flat floors, driver hold)
+     - 6fe64ba
+     - tile
+     - sign-off, all 28 judged checks passed but record (no row yet)
+     - +10.1
+     - 0
+     - 9.6
+     - 
+     - 0
+     - 6,953 cells swapped, 30.65 mW
+     - Power recovery, release 1.2
+   * - Power recovery, release 1.2 (flat floors, driver hold)
+     - 6fe64ba
+     - top
+     - ECO; flat timing
+     - +1.0 (flat)
+     - 0
+     - 11.7 (flat)
+     - 
+     - 
+     - 10,949 spine cells swapped
+     - Power recovery, release 1.2

@@ -1,0 +1,270 @@
+Power recovery, release 1.2
+===========================
+
+Release 1.2 takes back power that placement, repair and the tree builder
+spent where the paths did not need it, on the signed-off 1.1 layouts of both
+levels, without an RTL change and without giving up timing margin. It is a
+scripted ECO on each level's final database (``eco/dmm_tile_recover.tcl``,
+``eco/gorgonea_dmm_recover.tcl``, both on ``eco/recover.tcl``) that moves
+cells to their higher threshold-voltage twin in place. The cells' places,
+outlines and pins and every wire stay as they were.
+
+Where the power and area go
+---------------------------
+
+``scripts/power_breakdown.py`` splits a sign-off run's power check by group
+and unit, from its per-instance table and the judged netlist, and the cell
+area by kind. Its full tables for release 1.1 are in
+``runs/breakdown_release_1_1.rst`` (generated from the recorded 1.1 runs at
+154c6c9). They add up to the sign-off figures to 0.0005 mW.
+
+.. list-table:: Power by group, release 1.1 (TT, each level's own workload)
+   :header-rows: 1
+
+   * - Group
+     - Tile (mW)
+     - Share
+     - Top (mW)
+     - Share
+   * - Clock network
+     - 7.996
+     - 26.0%
+     - 13.953
+     - 3.7%
+   * - Registers
+     - 19.803
+     - 64.4%
+     - 31.274
+     - 8.2%
+   * - Logic from synthesis
+     - 2.153
+     - 7.0%
+     - 4.273
+     - 1.1%
+   * - Repair, hold and port buffers
+     - 0.628
+     - 2.0%
+     - 4.008
+     - 1.1%
+   * - SRAMs (Liberty, and 1.5 mW each from the settings)
+     - 
+     - 
+     - 78.508
+     - 20.7%
+   * - Tiles (8 x 30.734)
+     - 
+     - 
+     - 245.869
+     - 64.8%
+   * - Leakage
+     - 0.153
+     - 0.5%
+     - 1.782
+     - 0.5%
+   * - Total
+     - 30.734
+     - 
+     - 379.667
+     - 
+
+In the tile the divider takes 27% of the power, then the depth (12%), edge
+(8%) and shear (8%) stages; the result unit takes 4%. In the spine the commit
+banks (38.4 mW), request table (21.5), ray intake (18.4) and north port
+(12.1) are mostly their SRAMs, and the ray loader (12.1) and feeder (11.7)
+their registers and logic. Flops are 43% of the tile's cell area and 48% of
+the spine's, logic 49% and 37%, hold buffers 2.3% and 7.5%, repair buffers
+4.2% and 4.6%, the clock tree 1.1% and 1.8%.
+
+The five largest contributors, and what a change of cell could take from
+them if every such cell could change (Liberty upper bounds; timing decides):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Power
+     - Smaller drive
+     - Higher threshold voltage
+   * - ``SDFHx1`` flops (9,252 a tile, 17,358 in the spine)
+     - 16.1 and 23.6 mW
+     - none smaller
+     - none: every flop is RVT
+   * - Clock buffers ``BUFx8``, ``BUFx12``, ``BUFx12f``
+     - 7.9 and 12.5 mW
+     - the tree is kept as built
+     - none
+   * - ``SDFHx4`` flops (884 and 820)
+     - 2.2 and 2.3 mW
+     - 0.80 and 0.79 mW as ``SDFHx1``
+     - none
+   * - ``SDFHx2`` flops (835 and 2,609)
+     - 1.5 and 4.8 mW
+     - nothing: ``SDFHx1`` has the same clock energy
+     - none
+   * - SLVT and LVT cells (26,237 and 26,082)
+     - 2.1 and 4.9 mW
+     - 
+     - 0.40 and 0.81 mW to RVT
+
+Registers and the clock network take 90% of the tile's power, and the flops
+cannot be clocked less without an RTL change. Even with every cell free to
+change, resizing and a higher threshold voltage could take about 1.2 mW from
+a tile (3.9%) and 11 mW from the top (2.9%). The 5% target is out of reach
+at both levels, so each level's goal is the prediction for the change list
+that timing allows (Goals, below).
+
+The breakdown also estimates what the RTL could take, as input for a later
+job: clock gates on the register banks that hold their value 3.0 to
+20.7 mW a tile and 8.4 to 28.8 mW in the spine (the flops change their value
+in under 9% of the workload's cycles), and operand isolation 0.15 to 2.56 mW
+a tile and 0.58 to 4.55 mW in the spine. The ranges span the assumptions
+named in the generated file.
+
+Guard band
+----------
+
+The recovery times its candidates in the router's timer on sign-off's own
+parasitics of the 1.1 layout (``signoff run --only parasitics,slack`` on the
+1.1 configuration writes them first), in the functional mode at the slow and
+fast corner. It compares itself with sign-off's slack at every endpoint
+(``reports/agreement.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Tile
+     - Top
+   * - Endpoints compared
+     - 21,685
+     - 47,520
+   * - Setup, own minus sign-off
+     - -53.3 to +0.22 ps, mean -0.29
+     - -19.3 to +2.22 ps, mean -0.46
+   * - Hold, own minus sign-off
+     - -42.3 to +9.06 ps, mean -0.41
+     - -21.3 to +6.57 ps, mean -0.65
+   * - Sign-off's worst setup between registers and macros
+     - 20.585 ps
+     - 3.770 ps
+
+A changed cell's own paths must keep a setup floor plus the timer's largest
+optimism. The first recovery took sign-off's worst slack between registers
+as the floor, which holds the tile's minimum period in its timing views.
+Flat timing of the top then read -6.1 ps inside three tiles and +0.3 ps in
+the spine, because flat timing reads many endpoints well below the levels'
+own sign-off. ``scripts/flat_gap.py`` on flat timing of release 1.1
+(``FLAT_ENDPOINTS=1``) measured the largest gap on the D pins: 58.3 ps in the
+tiles and 29.4 ps in the spine. The floor is therefore the flat target
+(+1.0 ps) plus that gap, where that is the larger:
+
+* tile: 1.0 + 58.3 + 0.22 = 59.5 ps setup; hold 9.574 + 9.06 = 18.6 ps
+* top: 1.0 + 29.4 + 2.22 = 32.6 ps setup; hold 11.151 + 6.57 = 17.7 ps
+
+A change must also keep the cell's hold at the hold floor or where it was,
+keep the slew of the nets it drives within 100 ps or where it was, leave the
+level's worst setup and hold in the timer unchanged, and leave the drivers of
+its inputs their hold slack where that is under 50 ps. The last rule came
+from flat hold, which read 11.5 ps against 1.1's 11.7 ps on scan paths whose
+driver a changed cell's smaller input capacitance had sped up. The timer
+counts slew and load violations over the level after every 250 changes and
+takes a batch back whole if it adds one (none did).
+
+Left out: the clock tree, the cones of logic behind the data ports and the
+registers where they end (the levels' timing views describe them), the
+registers on a clock leaf that also clocks such a register, and the
+``scan_en`` buffer tree.
+
+Attempts
+--------
+
+1. The router's own power recovery (``repair_timing -recover_power 100``
+   with a 25 ps setup margin) on the tile, with sign-off's parasitics,
+   changed no cell. It repaired setup towards the margin, took every step
+   back, and reported the detailed wires of 31 nets removed. Dropped.
+2. Own recovery with every smaller or slower twin (the tile, floor 12.3 ps):
+   17,247 cells, among them 1,088 flops of a smaller drive and 464 smaller
+   logic cells, took 74.8 um2 (0.8%) of cell area and SLVT from 20.8% to
+   11.0%. A smaller twin has other pin shapes, so 4,109 nets, the clock
+   leaves of the resized flops among them, were routed again, and setup in
+   the flow's extraction fell from +4.8 to -31.1 ps. The worst path
+   (``product_rows_q[146]`` to ``edge_q[21]``) lost 75 ps: its launch flop
+   went from x4 to x2 on a 7.6 fF net and both of its rerouted nets came out
+   longer. Dropped: this is the only attempt that took area.
+3. Threshold-voltage twins only, with the same outline and pin shapes, so
+   that no wire moves. With the registers' floor (20.8 and 15.8 ps) the tile
+   took 15,472 swaps and the top 19,061, and a partial sign-off run of a
+   near variant of the tile (16,431 swaps) measured 30.529 mW (-0.67%). Flat
+   timing failed as above, and the floors were raised to the flat gap.
+
+Result
+------
+
+The third attempt with the flat floors and the driver rule is release 1.2.
+On the 1.1 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Tile
+     - Top (spine)
+   * - Candidates
+     - 42,066 over the floor, of 52,361
+     - 90,301 over the floor, of 90,995
+   * - Swapped
+     - 6,953: 1,708 SLVT to RVT, 4,053 LVT to RVT, 1,192 SLVT to LVT
+     - 10,949: 5,585 SLVT to RVT, 3,933 LVT to RVT, 1,431 SLVT to LVT
+   * - SLVT share of the cells
+     - 20.8% to 16.0%
+     - 15.3% to 8.6%
+   * - Cell area, fill of the rows
+     - unchanged, 9,514.9 um2 of core cells, 74.8%
+     - unchanged, 16,279.4 um2, 73.6%
+   * - Predicted power (Liberty ratios on the 1.1 activity)
+     - 30.630 mW, 30.652 with the trial's correction
+     - 378.55 mW, 378.66 with it
+   * - Minimum period of the slow view
+     - 700.6 ps (1.1: 701.4)
+     - 
+   * - Flat timing, setup at SS and hold at FF
+     - +1.0 ps and +11.7 ps, as in 1.1
+     - 
+
+Goals
+-----
+
+Each recovery configuration includes its level's locked limits and sets
+three goals: ``power_mw`` at most the prediction, and ``setup_slack_ns`` and
+``hold_slack_ns`` at least 1.1's sign-off figures (tile +0.010064 and
++0.009574 ns, top +0.00377 and +0.011151 ns). The power goal is the
+breakdown's prediction for the change list with its dynamic part scaled by
+the trial tile run, which measured 0.71 of the predicted dynamic saving
+(leakage matched): 30.68 mW for the tile and 378.88 mW for the top, which
+counts the eight tiles at that goal.
+
+Frozen layout
+-------------
+
+Both configurations keep ports, logic, placement, clock tree, pins, pin
+order and outline from the 1.1 final DEF. A threshold-voltage swap counts as
+a resize under logic, and no cell moves or is added or removed, so no
+exception is needed. A partial sign-off run of the first tile variant passed
+frozen 7 of 7.
+
+Open
+----
+
+* Power: the recovery takes about 0.3% at each level, against the 5% target
+  (see above for why no resizing can reach it). Flop downsizing, the largest
+  lever left (0.8 mW a tile), needs its nets and clock leaves routed again,
+  which attempt 2 showed costs more slack than these paths have.
+* Area: the spine's cells fill 73.6% of its rows on the final database
+  (65.9% at placement) against 62%. Reaching 62% would take 2,570 um2 (16%)
+  of its cell area. The flops alone, at their smallest drive, are 7,704 um2
+  (34.8% of the rows), and the 15,103 hold buffers (1,222 um2) are what hold
+  needs. Only attempt 2 took area, and not enough; the aim stays open.
+* Flat timing reads endpoints far below the levels' sign-off, up to 58 ps
+  on tile D pins and 94 ps on eight tile scan inputs. The cause was not
+  found; its extraction is the flow's, not sign-off's, and explains about
+  5 ps of it.

@@ -57,6 +57,36 @@ measured it (runs are listed in [runs/runs.rst](runs/runs.rst)).
 | Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register (3,584 in the workload test) | `make check-stream` in `make signoff` (154c6c9), in CI | met, own check (sign-off's bench runs without the probes) |
 | Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` in `make signoff` (154c6c9), in CI | met |
 
+## Release 1.2, in preparation
+
+Release 1.2 recovers power on the signed-off 1.1 layouts of both levels by a
+scripted ECO (`eco/dmm_tile_recover.tcl`, `make tile-recover`;
+`eco/gorgonea_dmm_recover.tcl`, `make top-recover`). Cells whose paths keep a
+setup floor move to their higher threshold-voltage twin in place, on
+sign-off's own parasitics of the 1.1 layout, so no place, wire, pin, port or
+clock-tree cell changes. The floor comes from the ECO timer's agreement with
+sign-off and from how much lower flat timing reads an endpoint than the
+levels' own sign-off (59.5 ps at the tile, 32.6 ps at the top). The run
+record is Power recovery, release 1.2 ([runs/power_recovery_1.rst](runs/power_recovery_1.rst)), with the breakdown of
+where the power and area go in [runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst).
+
+| Figure | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| Tile power (TT, its workload) | 30.73 mW | 30.65 mW (-0.27%) | tile sign-off, build of 6fe64ba, not from a clean checkout |
+| Top power | 379.67 mW | predicted 378.66 mW (-0.27%) | breakdown prediction; sign-off pending |
+| Tile setup at SS, hold at FF (sign-off) | +10.064, +9.574 ps | +10.064, +9.574 ps | tile sign-off, build of 6fe64ba |
+| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +1.0, +11.7 ps | `make flat-timing`, build of 6fe64ba |
+| SLVT share of the cells | tile 20.8%, top 15.3% | tile 16.0%, top 8.6% | recovery reports, build of 6fe64ba |
+| Spine cells over its rows, final database | 73.6% | 73.6% | `scripts/power_breakdown.py` |
+
+Not met: the 5% power target, which the breakdown shows out of reach by
+resizing at either level (registers and the clock network take 90% of a
+tile's power, and every cell changed at once could take at most 3.9%), and
+the spine's 62% fill on the final database, which threshold-voltage swaps do
+not change. Both stay open with their best figures and what limits them in
+the run record. `make signoff RECORD=1` from a clean checkout of 6fe64ba is
+running; its verdicts and the release bars will be recorded here.
+
 ## Release 1.1
 
 Release 1.1 fixes the top's supply pins, which in 1.0 ran 9 nm past the die's
@@ -107,7 +137,7 @@ was skipped, estimated or left open.
 | `doc/` | specification, interface, floorplan, clocking, integration notes, design review, model checking |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout scripts: `flow/common/`, `flow/dmm_tile/`, `flow/gorgonea_dmm/` |
-| `eco/` | ECOs on released layouts: the release 1.1 supply trim of the top |
+| `eco/` | ECOs on released layouts: the release 1.1 supply trim of the top, the release 1.2 power recovery of both levels |
 | `tools/` | tool commands, synthesis script and versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
 | `designs/` | design descriptions for sign-off |
@@ -124,26 +154,33 @@ The test command, which CI runs from a clean checkout:
 It runs sign-off's function checks (testbenches, coverage and mutants) on both
 levels beside the layout flow, both levels through detailed routing and their
 ECO stages, the top's supply trim with the GDS and views of both levels,
-sign-off's early checks on both placed levels, the flow gate (negative slack
+the tile's release 1.2 power recovery with its views and GDS (the top's
+recovery is left to `make signoff`, because its partial sign-off run and
+recovery would add about 25 minutes), sign-off's early checks on both placed
+levels, the flow gate (negative slack
 or router violations not listed in `signoff/pending` fail), the floorplan,
 outline, stream latency, threshold-voltage, slice, four-state reset and scan
 shift checks, flat timing of the top with its eight routed tiles, the
 equivalence of each level's last netlist with its RTL, and each own check on
-its deliberate bad input (the outline check also on the 1.0 top's views). It
-ends with `ci: N passed, M failed`. From a clean clone at 4b50aee, with an
+its deliberate bad input (the outline check also on the 1.0 top's views).
+The own checks read the recovered tile and the 1.1 top after its supply
+trim. It ends with `ci: N passed, M failed`. From a clean clone at 4b50aee, with an
 empty HOME, it gave 19 passed, 0 failed in 56 minutes on 15 cores, while the
 layout and the tile's sign-off of `make signoff` shared the machine (39
 minutes alone at 9a569e0, before the trim and the new checks).
 
 `make signoff` (outside CI) rebuilds every level from an empty build folder
-to GDS, ECOs and the top's supply trim included, runs the sign-off command on
-the tile and then on the trimmed top (`signoff/gorgonea_dmm_trim.toml`), and
-runs the own checks. `RECORD=1` makes both sign-off runs write their
+to GDS, ECOs, the top's supply trim and both power recoveries included, runs
+the sign-off command on the recovered tile (`signoff/dmm_tile_recover.toml`)
+and then on the recovered top (`signoff/gorgonea_dmm_recover.toml`), and
+runs the own checks on the recovered layouts. The 1.1 layouts stay
+buildable, with their configurations `signoff/dmm_tile.toml` and
+`signoff/gorgonea_dmm_trim.toml`. `RECORD=1` makes both sign-off runs write their
 figures into `runs/signoff.csv`; `RELEASE=1` judges the release bars instead,
 which compare with the committed record. Its failures are the next work.
 
-`make handoff` builds the hand-off of both levels, the top's from its
-supply trim, into `build/handoff/` (Gorgonea-DMM integration notes, Views), `make check-handoff-sdc` compares the
+`make handoff` builds the hand-off of both levels from their power
+recoveries into `build/handoff/` (Gorgonea-DMM integration notes, Views), `make check-handoff-sdc` compares the
 timing of the hand-off SDC with the sign-off SDC, and `make fault-handoff-sdc`
 shows that check failing on a changed budget. `make -C model mutant-proofs`
 proves the two surviving mutants equivalent.
@@ -151,7 +188,9 @@ proves the two surviving mutants equivalent.
 Other targets: `make tile` (routed tile with its ECO, views and GDS),
 `make tile-timing`, `make top-eco`, `make top-gds` and `make top-views` (the
 1.0 top's layout and views), `make top-trim`, `make trim-gds` and
-`make trim-views` (the top's final layout and views), `make check-outline`,
+`make trim-views` (the 1.1 top's layout and views), `make tile-recover` and
+`make top-recover` (each level's final layout, views and GDS),
+`make check-outline`,
 `make fault-outline-1.0`, `make check-stream`, `make flat-timing`, `make check-scan`,
 `make check-equivalence`, `make check-floorplan`, `make checks`,
 `make check-faults`, `make early`, `make check`, `make model`. `build/` is a
