@@ -59,7 +59,7 @@ if [ "${RELEASE:-0}" = 1 ]; then
     options+=(--release)
 fi
 step signoff_tile signoff run signoff/dmm_tile_recover.toml "${options[@]}" --out build/signoff/dmm_tile_recover
-step signoff_top signoff run signoff/gorgonea_dmm_recover.toml -j 6 "${options[@]}" --out build/signoff/gorgonea_dmm_recover
+step signoff_top signoff run signoff/gorgonea_dmm_recover.toml -j 8 "${options[@]}" --out build/signoff/gorgonea_dmm_recover
 
 # Own checks
 step flow_gate_tile python3 scripts/flow_gate.py dmm_tile eco
