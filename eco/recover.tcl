@@ -209,6 +209,99 @@ proc instance_slack {inst side} {
   return $worst
 }
 
+# Setup slack of the cones behind a net
+# A twin with another input capacitance or drive changes delay and slew on
+# the net of each driver of its inputs, and from there slew reaches every
+# path of that net's fanout cone, paths that only merge into the cone
+# included. A cell is therefore judged by the worst pin in the cones of its
+# input nets, not only by its own paths. Endpoints under the setup floor are
+# kept with their slack, which the recovery must leave exactly as it was.
+proc endpoint_cell {cell} {
+  set master [get_property $cell ref_name]
+  expr {![string match *_ASAP7_75t_* $master] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]}
+}
+
+proc cone_slack {net} {
+  global cone_slacks protected_endpoints protect_below
+  set name [get_full_name $net]
+  if {[dict exists $cone_slacks $name]} {
+    return [dict get $cone_slacks $name]
+  }
+  dict set cone_slacks $name 1e30
+  set worst 1e30
+  foreach port [get_ports -quiet -of_objects $net -filter "direction==output"] {
+    set slack [get_property $port slack_max]
+    if {$slack ne "" && abs($slack) < 1e20} {
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < $protect_below} {
+        lappend protected_endpoints $port $slack
+      }
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && abs($slack) < 1e20} {
+      set worst [expr {min($worst, $slack)}]
+    } else {
+      set slack ""
+    }
+    if {[endpoint_cell $cell]} {
+      if {$slack ne "" && $slack < $protect_below} {
+        lappend protected_endpoints $pin $slack
+      }
+      continue
+    }
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      foreach next [get_nets -quiet -of_objects $out] {
+        if {$next eq "NULL"} {
+          continue
+        }
+        set worst [expr {min($worst, [cone_slack $next])}]
+      }
+    }
+  }
+  dict set cone_slacks $name $worst
+  return $worst
+}
+
+proc input_cone_slack {inst} {
+  set clocked {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      lappend clocked [[$iterm getMTerm] getName]
+    }
+  }
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] in $clocked} {
+      continue
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set worst [expr {min($worst, [cone_slack $net])}]
+    }
+  }
+  return $worst
+}
+
+proc protected_losses {} {
+  global protected_endpoints
+  set losses {}
+  foreach {object before} $protected_endpoints {
+    set after [get_property $object slack_max]
+    if {$after < $before - 1e-4} {
+      lappend losses [format "%s %.4f to %.4f ps" [get_full_name $object] $before $after]
+    }
+  }
+  return $losses
+}
+
 # Hold slack at the drivers of an instance's inputs, which a twin with
 # another input capacitance speeds up or slows down for their other loads
 proc driver_holds {inst} {
@@ -257,8 +350,9 @@ proc driven_slew {inst} {
 }
 
 # Recovery
-# Each candidate takes the first twin under which its own paths keep the
-# setup floor, its hold slack stays at the hold floor (or where it was), the
+# A candidate whose input cones reach a pin under the setup floor stays as
+# it is. Each other candidate takes the first twin under which its own paths
+# keep the setup floor, its hold slack stays at the hold floor (or where it was), the
 # drivers of its inputs lose no hold slack where that is under the driver
 # bound, the nets it drives switch within the slew bound (or no slower than
 # before), and the worst setup and hold slack of the level stay where they
@@ -271,19 +365,30 @@ set slew_bound 100.0
 set driver_hold_bound 50.0
 
 proc recover {candidates setup_floor hold_floor} {
-  global alternatives slew_bound driver_hold_bound
+  global alternatives slew_bound driver_hold_bound cone_slacks protected_endpoints protect_below
   set block [ord::get_db_block]
   set base_setup [worst_slack -max]
   set base_hold [worst_slack -min]
   set base_limits [limit_counts]
+  set cone_slacks {}
+  set protected_endpoints {}
+  set protect_below $setup_floor
   set ranked {}
+  set cone_bound 0
   foreach name $candidates {
     set inst [$block findInst $name]
     set slack [instance_slack $inst max]
-    if {$slack >= $setup_floor} {
-      lappend ranked [list $name $slack]
+    if {$slack < $setup_floor} {
+      continue
     }
+    if {[input_cone_slack $inst] < $setup_floor} {
+      incr cone_bound
+      continue
+    }
+    lappend ranked [list $name $slack]
   }
+  puts "recover: [llength $ranked] candidates over the floor, $cone_bound more held by their input cones,\
+    [expr {[llength $protected_endpoints] / 2}] endpoint visits under the floor kept"
   set changes {}
   set batch {}
   set tried 0
@@ -319,6 +424,10 @@ proc recover {candidates setup_floor hold_floor} {
     }
   }
   lappend changes {*}[settle_batch $batch $base_limits $base_setup $base_hold]
+  set losses [protected_losses]
+  if {[llength $losses]} {
+    error "recover: [llength $losses] endpoints under the floor lost setup slack, first [lrange $losses 0 4]"
+  }
   return $changes
 }
 

@@ -161,7 +161,9 @@ tiles and 29.4 ps in the spine. The floor is therefore the flat target
 * tile: 1.0 + 58.3 + 0.22 = 59.5 ps setup; hold 9.574 + 9.06 = 18.6 ps
 * top: 1.0 + 29.4 + 2.22 = 32.6 ps setup; hold 11.151 + 6.57 = 17.7 ps
 
-A change must also keep the cell's hold at the hold floor or where it was,
+A cell whose input nets' fanout cones reach a pin under the setup floor is
+left as it is (attempt 4 below). A change must also keep the cell's hold at
+the hold floor or where it was,
 keep the slew of the nets it drives within 100 ps or where it was, leave the
 level's worst setup and hold in the timer unchanged, and leave the drivers of
 its inputs their hold slack where that is under 50 ps. The last rule came
@@ -197,11 +199,41 @@ Attempts
    near variant of the tile (16,431 swaps) measured 30.529 mW (-0.67%). Flat
    timing failed as above, and the floors were raised to the flat gap.
 
+4. The third attempt with the flat floors and the driver rule took 6,953
+   swaps at the tile (SLVT 20.8% to 16.0%) and 10,949 in the spine (15.3% to
+   8.6%). Flat timing kept +1.0 ps and +11.7 ps, and the tile's whole
+   sign-off run (build of 6fe64ba) passed with 30.653 mW and setup and hold
+   exactly as in 1.1. On the top, a partial sign-off run
+   (``--only parasitics,slack,goals``) on the clean build of 8699d5a read
+   setup +3.761 ps against the goal of +3.770 ps:
+
+   .. code-block:: text
+
+      u_commit.g_bank[1].u_bank.u_record_high.macro/rdata_out[12] (fakeregfile_128x64)
+        ... eleven gates, none of them changed ...
+      u_commit.g_bank[1].u_bank.u_record_low.macro/wen_in (fakeregfile_128x64)
+                                              0.0038   slack (MET)
+      fail setup_slack_ns: 0.003761 (at least 0.00377)
+
+   Every cell on that path kept its master and its load. The 9 fs came from
+   slew: ``_132466_`` (``AO221x2``) has a side input driven by a swapped
+   cell, and the timer carries the worst slew of all input arcs to the
+   output, so its output slew rose from 23.7 to 23.8 ps and the path's
+   arrival with it. The recovery had checked each changed cell's own paths
+   and the level's worst slack in its timer, which is a different endpoint
+   there (-1.285 ps, a port path). So the recovery now judges a cell by the
+   worst pin in the fanout cones of its input nets, that is, of its drivers.
+   A swap changes delay or slew only there, so every endpoint under the
+   setup floor keeps exactly its slack, and the stage fails if one loses
+   more than 0.1 fs. This holds back 24,508 of the tile's candidates (1,362
+   endpoints under the tile's floor of 59.5 ps) and 9,531 of the top's (80
+   under 32.6 ps).
+
 Result
 ------
 
-The third attempt with the flat floors and the driver rule is release 1.2.
-On the 1.1 build:
+The fourth attempt, with the cone rule, is release 1.2. On the clean build
+of 8699d5a (the 1.1 layouts, rebuilt):
 
 .. list-table::
    :header-rows: 1
@@ -210,26 +242,35 @@ On the 1.1 build:
      - Tile
      - Top (spine)
    * - Candidates
-     - 42,066 over the floor, of 52,361
-     - 90,301 over the floor, of 90,995
+     - 52,361, of which 17,558 over the floor with their cones and 24,508
+       held by their cones
+     - 90,995, of which 80,770 over the floor with their cones and 9,531
+       held by their cones
    * - Swapped
-     - 6,953: 1,708 SLVT to RVT, 4,053 LVT to RVT, 1,192 SLVT to LVT
-     - 10,949: 5,585 SLVT to RVT, 3,933 LVT to RVT, 1,431 SLVT to LVT
+     - 1,359: 220 SLVT to RVT, 983 LVT to RVT, 156 SLVT to LVT
+     - 9,550: 4,926 SLVT to RVT, 3,505 LVT to RVT, 1,119 SLVT to LVT
    * - SLVT share of the cells
-     - 20.8% to 16.0%
-     - 15.3% to 8.6%
+     - 20.8% to 20.2%
+     - 15.3% to 9.6%
    * - Cell area, fill of the rows
      - unchanged, 9,514.9 um2 of core cells, 74.8%
      - unchanged, 16,279.4 um2, 73.6%
    * - Predicted power (Liberty ratios on the 1.1 activity)
-     - 30.630 mW, 30.652 with the trial's correction
-     - 378.55 mW, 378.66 with it
-   * - Minimum period of the slow view
-     - 700.6 ps (1.1: 701.4)
-     - 
-   * - Flat timing, setup at SS and hold at FF
-     - +1.0 ps and +11.7 ps, as in 1.1
-     - 
+     - 30.717 mW, 30.721 with the trial's correction
+     - spine and SRAMs 133.377 mW, 133.476 with it
+
+The prediction comes from ``scripts/power_breakdown.py --changes`` on
+partial sign-off runs of the 1.1 configurations (``--only
+power,placement,slack``) on the same build, which gave 30.734 mW for the
+tile and 133.798 mW for the top without its tiles. A partial tile run does
+not count at the top, which takes a tile's power only from a whole run that
+passed, so the eight tiles are added at their goal.
+
+With the cone rule turned off in a copy of the top's stage (its cones still
+computed), the recovery swapped 10,942 cells and then stopped as it must:
+``recover: 27 endpoints under the floor lost setup slack``, the largest
+loss 0.137 ps at ``u_north.n_rd_valid$_SDFFE_PP0P_/D`` (16.250 to
+16.113 ps).
 
 Goals
 -----
@@ -240,8 +281,10 @@ three goals: ``power_mw`` at most the prediction, and ``setup_slack_ns`` and
 +0.009574 ns, top +0.00377 and +0.011151 ns). The power goal is the
 breakdown's prediction for the change list with its dynamic part scaled by
 the trial tile run, which measured 0.71 of the predicted dynamic saving
-(leakage matched): 30.68 mW for the tile and 378.88 mW for the top, which
-counts the eight tiles at that goal.
+(leakage matched): 30.72 mW for the tile and 379.24 mW for the top, which
+counts the eight tiles at that goal (133.476 + 8 x 30.72). Both stay below
+1.1's 30.734 and 379.667 mW. The goals of attempt 4's first change list,
+30.68 and 378.88 mW, were raised to these when the cone rule shortened it.
 
 Frozen layout
 -------------
