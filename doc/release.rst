@@ -1,6 +1,76 @@
 Gorgonea-DMM releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power on the signed-off 1.1 layouts of both levels. It
+changes no RTL, constraint, place, wire, pin, port or clock-tree cell. A
+scripted ECO on each level's final database (``eco/dmm_tile_recover.tcl``,
+``make tile-recover``, on the 1.1 tile; ``eco/gorgonea_dmm_recover.tcl``,
+``make top-recover``, on the 1.1 top after its supply trim, timed with the
+recovered tile's views) moves logic and repair cells to their higher
+threshold-voltage twin in place. It works on sign-off's own parasitics of
+the 1.1 layout, and a cell changes only where its paths keep a setup floor
+(59.5 ps at the tile, 32.6 ps at the top), where the fanout cones of its
+input nets reach no pin under that floor, and where hold, slew and the
+drivers' hold stay as the run record sets out (Power recovery, release 1.2).
+The 1.1 scripts and configurations stay, so ``make`` still rebuilds the 1.1
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Final layouts
+     - ``build/dmm_tile/``, ``build/gorgonea_dmm_trim/``
+     - ``build/dmm_tile_recover/``, ``build/gorgonea_dmm_recover/``
+   * - Sign-off configurations
+     - ``signoff/dmm_tile.toml``, ``signoff/gorgonea_dmm_trim.toml``
+     - ``signoff/dmm_tile_recover.toml``, ``signoff/gorgonea_dmm_recover.toml``,
+       each with a ``[frozen]`` table against the 1.1 final DEF and goals
+   * - Cells changed
+     - 
+     - tile 1,359, spine 9,550, threshold voltage only
+   * - SLVT share of the cells
+     - tile 20.8%, top 15.3%
+     - tile 20.2%, top 9.6%
+   * - Power (TT, each level's workload)
+     - tile 30.734 mW, top 379.667 mW
+     - @@POWER@@
+   * - Setup at SS and hold at FF, sign-off
+     - tile +10.064 and +9.574 ps, top +3.770 and +11.151 ps
+     - @@TIMING@@
+   * - Flat timing, setup at SS and hold at FF
+     - +1.0 and +11.7 ps
+     - @@FLAT@@
+   * - Outline check
+     - its own LEF and DEF parser
+     - on the layout viewer's readers (254 lines, was 1,264)
+
+@@RUNS@@
+
+What stays open in 1.2:
+
+* Power falls by @@SAVING@@, far short of the 5% target. Registers and the
+  clock network draw 90% of a tile's power, and the flops can't be clocked
+  less without an RTL change, so even every cell changed at once could take
+  at most 3.9% of a tile and 2.9% of the top. The breakdown estimates what
+  clock gating (3.0 to 20.7 mW a tile) and operand isolation would save, as
+  input for a later RTL change.
+* The spine's cells fill 73.6% of its rows on the final database, against
+  the specification's 62% for the top. Threshold-voltage swaps don't change
+  area, and the one attempt that took area (smaller drives, nets routed
+  again) took 0.8% and lost 31 ps of setup.
+* Flat timing reads some endpoints up to 58 ps below the levels' own
+  sign-off. The gap was traced to the router's timer, in which flat timing
+  runs and which reads some full-adder paths more slowly than sign-off's
+  timer on the same parasitics, and to the flow's extraction (5 ps). The
+  recovery's floors still allow for the whole gap.
+* Every known limitation of 1.1 (below) stays.
+
 Release 1.1
 -----------
 

@@ -406,3 +406,47 @@ records beside this table give the paths and the reasons.
      - 
      - 10,949 spine cells swapped
      - Power recovery, release 1.2
+   * - Power recovery, first list, top sign-off slack
+     - 8699d5a
+     - top
+     - partial sign-off (parasitics, slack, goals), goal missed
+     - +3.761 (goal +3.770)
+     - 0
+     - 11.2
+     - 
+     - 
+     - 10,949 spine cells swapped
+     - Power recovery, release 1.2
+   * - Power recovery, cone rule turned off (fault of the stage's own check)
+     - 3e792c5 (work tree copy)
+     - top
+     - ECO, stopped by its check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,942 swapped, 27 endpoints lost slack
+     - Power recovery, release 1.2
+   * - Power recovery, release 1.2 (cone rule)
+     - 3e792c5 (work tree)
+     - both
+     - ECO; partial sign-off (parasitics, slack); flat timing
+     - tile +10.064, top +3.770; flat +1.0
+     - 0
+     - tile 9.574, top 11.151; flat 11.7
+     - 
+     - 
+     - tile 1,359, spine 9,550 cells swapped
+     - Power recovery, release 1.2
+   * - Release 1.2, ``make signoff RECORD=1`` from a clean checkout, first
+     - 3e792c5
+     - tile
+     - sign-off: 27 passed, goals failed (power 30.722 mW against 30.72), stopped after the tile
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2 (sign-off's cell area)
+     - Power recovery, release 1.2

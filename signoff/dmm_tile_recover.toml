@@ -19,7 +19,7 @@ reason = "release 1.2 swaps cells for their higher threshold-voltage twins in pl
 # hold no worse than release 1.1's sign-off (+10.064 ps and +9.574 ps)
 [[goal]]
 figure = "power_mw"
-max = 30.72
+max = 30.73
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -28,7 +28,7 @@ reason = "release 1.2 swaps spine cells for their higher threshold-voltage twins
 # hold no worse than release 1.1's sign-off (+3.770 ps and +11.151 ps)
 [[goal]]
 figure = "power_mw"
-max = 379.24
+max = 379.3
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -57,35 +57,36 @@ measured it (runs are listed in [runs/runs.rst](runs/runs.rst)).
 | Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register (3,584 in the workload test) | `make check-stream` in `make signoff` (154c6c9), in CI | met, own check (sign-off's bench runs without the probes) |
 | Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` in `make signoff` (154c6c9), in CI | met |
 
-## Release 1.2, in preparation
+## Release 1.2
 
 Release 1.2 recovers power on the signed-off 1.1 layouts of both levels by a
 scripted ECO (`eco/dmm_tile_recover.tcl`, `make tile-recover`;
-`eco/gorgonea_dmm_recover.tcl`, `make top-recover`). Cells whose paths keep a
-setup floor move to their higher threshold-voltage twin in place, on
-sign-off's own parasitics of the 1.1 layout, so no place, wire, pin, port or
-clock-tree cell changes. The floor comes from the ECO timer's agreement with
-sign-off and from how much lower flat timing reads an endpoint than the
-levels' own sign-off (59.5 ps at the tile, 32.6 ps at the top). The run
-record is Power recovery, release 1.2 ([runs/power_recovery_1.rst](runs/power_recovery_1.rst)), with the breakdown of
-where the power and area go in [runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst).
+`eco/gorgonea_dmm_recover.tcl`, `make top-recover`). Logic and repair cells
+move to their higher threshold-voltage twin in place, on sign-off's own
+parasitics of the 1.1 layout, so no place, wire, pin, port or clock-tree
+cell changes. A cell changes only where its paths keep a setup floor (59.5
+ps at the tile, 32.6 ps at the top, from the ECO timer's agreement with
+sign-off and from how much lower flat timing reads an endpoint) and where
+the fanout cones of its input nets reach no pin under that floor. The run
+record is Power recovery, release 1.2
+([runs/power_recovery_1.rst](runs/power_recovery_1.rst)), with the breakdown
+of where the power and area go in
+[runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst) and
+@@BREAKDOWN12@@.
 
 | Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
-| Tile power (TT, its workload) | 30.73 mW | 30.65 mW (-0.27%) | tile sign-off, build of 6fe64ba, not from a clean checkout |
-| Top power | 379.67 mW | predicted 378.66 mW (-0.27%) | breakdown prediction; sign-off pending |
-| Tile setup at SS, hold at FF (sign-off) | +10.064, +9.574 ps | +10.064, +9.574 ps | tile sign-off, build of 6fe64ba |
-| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +1.0, +11.7 ps | `make flat-timing`, build of 6fe64ba |
-| SLVT share of the cells | tile 20.8%, top 15.3% | tile 16.0%, top 8.6% | recovery reports, build of 6fe64ba |
-| Spine cells over its rows, final database | 73.6% | 73.6% | `scripts/power_breakdown.py` |
+@@TABLE@@
 
 Not met: the 5% power target, which the breakdown shows out of reach by
 resizing at either level (registers and the clock network take 90% of a
 tile's power, and every cell changed at once could take at most 3.9%), and
 the spine's 62% fill on the final database, which threshold-voltage swaps do
 not change. Both stay open with their best figures and what limits them in
-the run record. `make signoff RECORD=1` from a clean checkout of 6fe64ba is
-running; its verdicts and the release bars will be recorded here.
+the run record, and the release note ([doc/release.rst](doc/release.rst))
+lists them with the rest of what stays open.
+
+@@RELEASE12@@
 
 ## Release 1.1
 
@@ -155,8 +156,7 @@ It runs sign-off's function checks (testbenches, coverage and mutants) on both
 levels beside the layout flow, both levels through detailed routing and their
 ECO stages, the top's supply trim with the GDS and views of both levels,
 the tile's release 1.2 power recovery with its views and GDS (the top's
-recovery is left to `make signoff`, because its partial sign-off run and
-recovery would add about 25 minutes), sign-off's early checks on both placed
+recovery is left to `make signoff`, see below), sign-off's early checks on both placed
 levels, the flow gate (negative slack
 or router violations not listed in `signoff/pending` fail), the floorplan,
 outline, stream latency, threshold-voltage, slice, four-state reset and scan
@@ -164,10 +164,12 @@ shift checks, flat timing of the top with its eight routed tiles, the
 equivalence of each level's last netlist with its RTL, and each own check on
 its deliberate bad input (the outline check also on the 1.0 top's views).
 The own checks read the recovered tile and the 1.1 top after its supply
-trim. It ends with `ci: N passed, M failed`. From a clean clone at 4b50aee, with an
-empty HOME, it gave 19 passed, 0 failed in 56 minutes on 15 cores, while the
-layout and the tile's sign-off of `make signoff` shared the machine (39
-minutes alone at 9a569e0, before the trim and the new checks).
+trim. It ends with `ci: N passed, M failed`. From a clean clone at 3e792c5, with an
+empty HOME, it gave 20 passed, 0 failed in 54 minutes on 15 cores, while the
+layout of `make signoff` shared the machine (39 minutes alone at 9a569e0,
+before the trim, the recovery and the new checks). That is over the 30
+minutes that CI aims at, so the top's recovery (21 minutes in `make
+signoff` at 3e792c5) is left out of CI.
 
 `make signoff` (outside CI) rebuilds every level from an empty build folder
 to GDS, ECOs, the top's supply trim and both power recoveries included, runs
