@@ -39,22 +39,25 @@ layouts.
      - tile 20.2%, top 9.6%
    * - Power (TT, each level's workload)
      - tile 30.734 mW, top 379.667 mW
-     - @@POWER@@
+     - tile 30.722 mW (first clean run at 3e792c5); top predicted 379.245 mW
    * - Setup at SS and hold at FF, sign-off
      - tile +10.064 and +9.574 ps, top +3.770 and +11.151 ps
-     - @@TIMING@@
+     - tile +10.064 and +9.574 ps (3e792c5); top +3.770 and +11.151 ps
+       (partial run)
    * - Flat timing, setup at SS and hold at FF
      - +1.0 and +11.7 ps
-     - @@FLAT@@
+     - +1.0 and +11.7 ps
    * - Outline check
      - its own LEF and DEF parser
      - on the layout viewer's readers (254 lines, was 1,264)
 
-@@RUNS@@
+Release 1.2 is prepared. ``make signoff RECORD=1`` from a clean checkout of
+fc9ce56 is running, and the release bars follow once its record is
+committed.
 
 What stays open in 1.2:
 
-* Power falls by @@SAVING@@, far short of the 5% target. Registers and the
+* Power falls by about 0.04% at the tile and 0.1% at the top, far short of the 5% target. Registers and the
   clock network draw 90% of a tile's power, and the flops can't be clocked
   less without an RTL change, so even every cell changed at once could take
   at most 3.9% of a tile and 2.9% of the top. The breakdown estimates what

@@ -310,8 +310,11 @@ frozen 7 of 7.
 Open
 ----
 
-* Power: the recovery takes about 0.3% at each level, against the 5% target
-  (see above for why no resizing can reach it). Flop downsizing, the largest
+* Power: the recovery takes 0.04% at the tile (30.722 mW, measured) and
+  about 0.1% at the top (predicted), against the 5% target (see above for
+  why no resizing can reach it). The best figure met so far is attempt 4's
+  first list at the tile, 30.653 mW (-0.26%), which the cone rule gave up
+  to keep every endpoint under the floor exactly as in 1.1. Flop downsizing, the largest
   lever left (0.8 mW a tile), needs its nets and clock leaves routed again,
   which attempt 2 showed costs more slack than these paths have.
 * Area: the spine's cells fill 73.6% of its rows on the final database

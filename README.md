@@ -71,12 +71,19 @@ the fanout cones of its input nets reach no pin under that floor. The run
 record is Power recovery, release 1.2
 ([runs/power_recovery_1.rst](runs/power_recovery_1.rst)), with the breakdown
 of where the power and area go in
-[runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst) and
-@@BREAKDOWN12@@.
+[runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst).
 
 | Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
-@@TABLE@@
+| Tile power (TT, its workload) | 30.734 mW | 30.722 mW (-0.04%) | tile sign-off in the first clean `make signoff` at 3e792c5 |
+| Top power | 379.667 mW | predicted 379.245 mW (-0.11%) | breakdown prediction; sign-off pending |
+| Tile setup at SS, hold at FF (sign-off) | +10.064, +9.574 ps | +10.064, +9.574 ps | tile sign-off at 3e792c5 |
+| Top setup at SS, hold at FF (sign-off) | +3.770, +11.151 ps | +3.770, +11.151 ps | partial sign-off run (parasitics, slack), work tree at 3e792c5 |
+| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +1.0, +11.7 ps | `make flat-timing`, work tree at 3e792c5 |
+| SLVT share of the cells | tile 20.8%, top 15.3% | tile 20.2%, top 9.6% | recovery reports, clean build of 3e792c5 |
+| Cells changed | | tile 1,359, spine 9,550 | recovery reports, clean build of 3e792c5 |
+| Spine cells over its rows, final database | 73.6% | 73.6% | `scripts/power_breakdown.py` |
+| Tile cells over its core, final database | 74.8% | 74.8% | `scripts/power_breakdown.py` |
 
 Not met: the 5% power target, which the breakdown shows out of reach by
 resizing at either level (registers and the clock network take 90% of a
@@ -86,7 +93,11 @@ not change. Both stay open with their best figures and what limits them in
 the run record, and the release note ([doc/release.rst](doc/release.rst))
 lists them with the rest of what stays open.
 
-@@RELEASE12@@
+`make signoff RECORD=1` from a clean checkout of fc9ce56 is running; the
+first, at 3e792c5, failed the tile's power goal by 2 uW (30.722 mW against
+30.72 mW, a goal rounded below its prediction) and was stopped. Release 1.2
+is not signed off until that run passes at both levels and the release bars
+pass on its committed record.
 
 ## Release 1.1
 
