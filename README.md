@@ -12,7 +12,7 @@ twelve SRAMs.
 
 ![Routed top: two columns of four tiles (east column R180) beside the spine and its twelve SRAMs](doc/figures/gorgonea_dmm_routed.png)
 
-*The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, which the picture can't show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
+*The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, and release 1.2's recovery changes only cell masters in place, neither of which the picture can show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
 **Status: both levels are signed off, the top after release 1.1's supply
 trim.** One `make signoff RECORD=1` from a clean checkout of commit 154c6c9
