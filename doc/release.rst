@@ -39,25 +39,37 @@ layouts.
      - tile 20.2%, top 9.6%
    * - Power (TT, each level's workload)
      - tile 30.734 mW, top 379.667 mW
-     - tile 30.722 mW (first clean run at 3e792c5); top predicted 379.245 mW
+     - tile 30.722 mW (-0.04%), top 379.268 mW (-0.11%)
    * - Setup at SS and hold at FF, sign-off
      - tile +10.064 and +9.574 ps, top +3.770 and +11.151 ps
-     - tile +10.064 and +9.574 ps (3e792c5); top +3.770 and +11.151 ps
-       (partial run)
+     - the same at both levels
    * - Flat timing, setup at SS and hold at FF
-     - +1.0 and +11.7 ps
+     - +1.0 and +11.7 ps, the same
      - +1.0 and +11.7 ps
    * - Outline check
      - its own LEF and DEF parser
      - on the layout viewer's readers (254 lines, was 1,264)
 
-Release 1.2 is prepared. ``make signoff RECORD=1`` from a clean checkout of
-fc9ce56 is running, and the release bars follow once its record is
-committed.
+Release 1.2 is prepared from commit fc9ce56. ``make signoff RECORD=1`` from
+a clean checkout of it, with an empty build folder, rebuilt the 1.1 layouts
+and both recoveries and gave SIGNOFF PASS at ``dmm_tile_recover`` (28
+checks) and at ``gorgonea_dmm_recover`` (30 checks), each with its frozen
+check passing (cells resized only: 1,359 and 9,550) and its goals met.
+Every own check of the run passed, flat timing at +1.0 ps setup and +11.7
+ps hold. It ended ``signoff-all: 18 passed, 0 failed`` after 196 minutes.
+The first such run, at 3e792c5, failed the tile's power goal by 2 uW and
+was stopped, because that goal had been rounded below its prediction. With
+the record committed (70f2887), the release bars: the tile's run on that build is in progress. The top's
+``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`` is still to
+run, so release 1.2 is not closed.
+
+The hand-off is made as for 1.1 (``make handoff``), now from the recovered
+layouts (``build/dmm_tile_recover/``, ``build/gorgonea_dmm_recover/``).
+Its run on the recorded build is in progress.
 
 What stays open in 1.2:
 
-* Power falls by about 0.04% at the tile and 0.1% at the top, far short of the 5% target. Registers and the
+* Power falls by 0.04% at the tile and 0.11% at the top, far short of the 5% target. Registers and the
   clock network draw 90% of a tile's power, and the flops can't be clocked
   less without an RTL change, so even every cell changed at once could take
   at most 3.9% of a tile and 2.9% of the top. The breakdown estimates what

@@ -232,8 +232,118 @@ Attempts
 Result
 ------
 
-The fourth attempt, with the cone rule, is release 1.2. On the clean build
-of 8699d5a (the 1.1 layouts, rebuilt):
+The fourth attempt, with the cone rule, is release 1.2. ``make signoff
+RECORD=1`` from a clean checkout of fc9ce56 with an empty build folder
+rebuilt every level, the 1.1 layouts and both recoveries included, and gave
+SIGNOFF PASS at both recovered levels. It ended ``signoff-all: 18 passed, 0
+failed`` after 196 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmm_tile_recover: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gorgonea_dmm_recover: 30 passed; not applicable: antenna, rebuilt, faults, record
+   goals (top): power_mw 379.27 (at most 379.3), setup_slack_ns 0.00377 (at least 0.00377),
+                hold_slack_ns 0.011151 (at least 0.011151)
+   flat func slow: PASS setup WNS 1.0 ps     flat func fast: PASS hold WNS 11.7 ps
+
+Before and after, each level's 1.1 figures from the 1.1 runs (the tile's
+from a partial run of its 1.1 configuration on the same 1.1 layout, the
+top's from the release 1.1 record and its breakdown) and the 1.2 figures
+from the runs above. The generated tables are in
+``runs/breakdown_release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Tile, 1.1
+     - Tile, 1.2
+     - Top, 1.1
+     - Top, 1.2
+   * - Power, mW (TT, each level's workload)
+     - 30.734
+     - 30.722 (-0.04%)
+     - 379.667
+     - 379.268 (-0.11%)
+   * - Clock network, mW
+     - 7.996
+     - 7.996
+     - 13.953
+     - 13.953
+   * - Registers, mW
+     - 19.803
+     - 19.803
+     - 31.274
+     - 31.273
+   * - Logic from synthesis, mW
+     - 2.153
+     - 2.145
+     - 4.273
+     - 4.119
+   * - Repair, hold and port buffers, mW
+     - 0.628
+     - 0.628
+     - 4.008
+     - 3.933
+   * - SRAMs, mW (Liberty and settings)
+     - 
+     - 
+     - 78.508
+     - 78.528
+   * - Tiles, mW
+     - 
+     - 
+     - 8 x 30.734
+     - 8 x 30.72 (the report's note)
+   * - Leakage, mW
+     - 0.153
+     - 0.150
+     - 1.782
+     - 1.703
+   * - Cell area, um2 (sign-off)
+     - 9,527.1
+     - 9,527.1
+     - 16,297
+     - 16,297
+   * - Fill of the rows (core cells)
+     - 74.8%
+     - 74.8%
+     - 73.6% (spine)
+     - 73.6% (spine)
+   * - SLVT share of the core cells (recovery report)
+     - 20.8%
+     - 20.2%
+     - 15.3%
+     - 9.6%
+   * - Setup at SS, sign-off
+     - +10.064 ps
+     - +10.064 ps
+     - +3.770 ps
+     - +3.770 ps
+   * - Hold at FF, sign-off
+     - +9.574 ps
+     - +9.574 ps
+     - +11.151 ps
+     - +11.151 ps
+   * - Flat timing, setup at SS and hold at FF
+     - 
+     - 
+     - +1.0, +11.7 ps
+     - +1.0, +11.7 ps
+   * - Cells changed (frozen: resized; none added, removed or moved, no net rerouted)
+     - 
+     - 1,359
+     - 
+     - 9,550
+
+The top's SRAM row moves by 0.02 mW because the settings part is what
+remains of the macro power once the tiles are counted at the rounded
+30.72 mW of the report's note. The spine's own cells and SRAMs drew 133.798
+mW in 1.1 (partial run) and 133.488 mW in 1.2 (379.268 - 8 x 30.7225).
+Static drop, slew, capacitance, fanout and the SLVT share stay within their
+limits in both runs (electrical and ir passed, the top's drop 0.93%).
+
+The recovery's own figures on that build:
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +359,9 @@ of 8699d5a (the 1.1 layouts, rebuilt):
    * - Swapped
      - 1,359: 220 SLVT to RVT, 983 LVT to RVT, 156 SLVT to LVT
      - 9,550: 4,926 SLVT to RVT, 3,505 LVT to RVT, 1,119 SLVT to LVT
-   * - SLVT share of the cells
-     - 20.8% to 20.2%
-     - 15.3% to 9.6%
-   * - Cell area, fill of the rows
-     - unchanged, 9,514.9 um2 of core cells, 74.8%
-     - unchanged, 16,279.4 um2, 73.6%
    * - Predicted power (Liberty ratios on the 1.1 activity)
-     - 30.717 mW, 30.721 with the trial's correction
-     - spine and SRAMs 133.377 mW, 133.476 with it
+     - 30.717 mW, 30.721 with the trial's correction (measured 30.722)
+     - spine and SRAMs 133.377 mW, 133.476 with it (measured 133.488)
 
 The prediction comes from ``scripts/power_breakdown.py --changes`` on
 partial sign-off runs of the 1.1 configurations (``--only
@@ -304,8 +408,9 @@ Frozen layout
 Both configurations keep ports, logic, placement, clock tree, pins, pin
 order and outline from the 1.1 final DEF. A threshold-voltage swap counts as
 a resize under logic, and no cell moves or is added or removed, so no
-exception is needed. A partial sign-off run of the first tile variant passed
-frozen 7 of 7.
+exception is needed. In the recorded runs frozen passed 7 of 7 at both
+levels: 1,359 cells resized at the tile and 9,550 at the top, none added,
+removed or moved, and no net rerouted.
 
 Open
 ----

@@ -450,3 +450,25 @@ records beside this table give the paths and the reasons.
      - 0
      - 9,527.1 um2 (sign-off's cell area)
      - Power recovery, release 1.2
+   * - Release 1.2, ``make signoff RECORD=1`` from a clean checkout
+     - fc9ce56
+     - tile
+     - sign-off: SIGNOFF PASS dmm_tile_recover, 28 checks, 30.722 mW
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2, 1,359 cells swapped
+     - Power recovery, release 1.2
+   * - Release 1.2, ``make signoff RECORD=1`` from a clean checkout
+     - fc9ce56
+     - top
+     - sign-off: SIGNOFF PASS gorgonea_dmm_recover, 30 checks, 379.268 mW; flat timing +1.0 / +11.7 ps
+     - +3.770
+     - 0
+     - 11.151
+     - 
+     - 0
+     - 16,297 um2, 9,550 cells swapped
+     - Power recovery, release 1.2

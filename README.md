@@ -14,15 +14,16 @@ twelve SRAMs.
 
 *The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, and release 1.2's recovery changes only cell masters in place, neither of which the picture can show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: both levels are signed off, the top after release 1.1's supply
-trim.** One `make signoff RECORD=1` from a clean checkout of commit 154c6c9
-with an empty build folder rebuilt both levels to GDS, ECOs and the supply
-trim included, and gave SIGNOFF PASS at `dmm_tile` (27 checks, 25 minutes)
-and at the trimmed top, `gorgonea_dmm_trim` (30 checks, 162 minutes, its
-frozen check passing), each with `--record`; it ended `signoff-all: 16
-passed, 0 failed` after 227 minutes. `runs/signoff.csv` holds their
-figures (committed in fcb3b95), and `signoff/pending` is empty (Supply trim
-of the top, release 1.1). The project's own checks in the same run passed:
+**Status: both levels are signed off after release 1.2's power recovery;
+its release bars are run at the tile and still to run at the top.** One `make
+signoff RECORD=1` from a clean checkout of commit fc9ce56 with an empty build
+folder rebuilt every level to GDS, the 1.1 layouts and both recoveries
+included, and gave SIGNOFF PASS at the recovered tile, `dmm_tile_recover`
+(28 checks, 19 minutes), and at the recovered top, `gorgonea_dmm_recover`
+(30 checks, 122 minutes), both with frozen and goals passing and with
+`--record`. It ended `signoff-all: 18 passed, 0 failed` after 196 minutes.
+`runs/signoff.csv` holds their figures (committed in 70f2887), and
+`signoff/pending` is empty. The project's own checks in the same run passed:
 the flow gates, the floorplan check, the outline check of both levels' LEF,
 DEF and GDS (and its failure on the 1.0 top's views), the stream latency
 check in all 12 top tests, the threshold-voltage, slice and four-state reset
@@ -30,23 +31,23 @@ checks with their bad inputs, flat timing (+1.0 ps setup at SS, +11.7 ps hold
 at FF), scan shift through all 11 chains, and the equivalence of both levels'
 final netlists with their RTL, with its bad inputs. The RTL has been frozen
 since 3792a06; its one later change, the feeder's read indices (298acbb),
-came from the equivalence review at the top. The release bars of 1.1 are
-under Release 1.1, below. The table gives each target with the run that
-measured it (runs are listed in [runs/runs.rst](runs/runs.rst)).
+came from the equivalence review at the top. Releases 1.2, 1.1 and 1.0 are
+described below. The table gives each target with the run that measured it
+(runs are listed in [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | `make signoff` (154c6c9) | met, signed off |
-| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | `make signoff` (154c6c9) | met, signed off |
-| Core clock, setup at SS, top | slack >= 0 | +3.8 ps, sign-off (an SRAM-to-SRAM path on typical-only views, an estimate; tiles by their Liberty views); +1.0 ps in flat timing | `make signoff` (154c6c9) | met, signed off |
-| Hold at FF, top | slack >= 0 | +11.2 ps, sign-off; +11.7 ps in flat timing | `make signoff` (154c6c9) | met, signed off |
-| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +3.8 / +4,183 ps, hold +11.2 ps | `make signoff` (154c6c9) | met, signed off |
-| SLVT share | at most 28% of cells | tile 20.8%; top 15.3% after its ECO | Tile route (7b251ca); Top closure, first series, run 4 (8db0bb4) | met |
-| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 75.2% after routing | `make signoff` (154c6c9) | met at floorplan |
-| Top utilization | 62% | spine 62.2% at floorplan, 65.8% placed | Top closure, first series, run 4 (8db0bb4) | met at floorplan, over after placement |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | `make signoff` (fc9ce56) | met, signed off |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | `make signoff` (fc9ce56) | met, signed off |
+| Core clock, setup at SS, top | slack >= 0 | +3.8 ps, sign-off (an SRAM-to-SRAM path on typical-only views, an estimate; tiles by their Liberty views); +1.0 ps in flat timing | `make signoff` (fc9ce56) | met, signed off |
+| Hold at FF, top | slack >= 0 | +11.2 ps, sign-off; +11.7 ps in flat timing | `make signoff` (fc9ce56) | met, signed off |
+| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +3.8 / +4,183 ps, hold +11.2 ps | `make signoff` (fc9ce56) | met, signed off |
+| SLVT share | at most 28% of cells | tile 20.2%; top 9.6% after the 1.2 recovery (1.1: 20.8% and 15.3%) | recovery reports in `make signoff` (fc9ce56) | met |
+| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 74.8% of the rows after routing, unchanged by the recovery | `make signoff` (fc9ce56) | met at floorplan |
+| Top utilization | 62% | spine 62.2% at floorplan, 65.8% placed, 73.6% of its rows on the final database | Top closure, first series, run 4 (8db0bb4); `scripts/power_breakdown.py` on the 1.2 sign-off run | met at floorplan, over after placement (open, Power recovery, release 1.2) |
 | Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` in `make signoff` (154c6c9) | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile layout; `make check-floorplan` | met |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (VDD) and 0.93% (VSS), 6.5 mV at tiles 2 and 7 (an estimate: SRAMs at 1.5 mW) | `make signoff` (154c6c9) | met, signed off |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (VDD) and 0.93% (VSS), 6.5 mV at tiles 2 and 7 (an estimate: SRAMs at 1.5 mW) | `make signoff` (154c6c9; ir passed again at fc9ce56) | met, signed off |
 | Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128 | bench workload run, in every sign-off run | met |
 | Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make signoff` | met |
 | Scan | chains per clock domain, every chain shifts | 11 chains, 108,985 flops, all shift in simulation | `make check-scan` in `make signoff` (154c6c9) | met |
@@ -75,15 +76,15 @@ of where the power and area go in
 
 | Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
-| Tile power (TT, its workload) | 30.734 mW | 30.722 mW (-0.04%) | tile sign-off in the first clean `make signoff` at 3e792c5 |
-| Top power | 379.667 mW | predicted 379.245 mW (-0.11%) | breakdown prediction; sign-off pending |
-| Tile setup at SS, hold at FF (sign-off) | +10.064, +9.574 ps | +10.064, +9.574 ps | tile sign-off at 3e792c5 |
-| Top setup at SS, hold at FF (sign-off) | +3.770, +11.151 ps | +3.770, +11.151 ps | partial sign-off run (parasitics, slack), work tree at 3e792c5 |
-| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +1.0, +11.7 ps | `make flat-timing`, work tree at 3e792c5 |
-| SLVT share of the cells | tile 20.8%, top 15.3% | tile 20.2%, top 9.6% | recovery reports, clean build of 3e792c5 |
-| Cells changed | | tile 1,359, spine 9,550 | recovery reports, clean build of 3e792c5 |
-| Spine cells over its rows, final database | 73.6% | 73.6% | `scripts/power_breakdown.py` |
-| Tile cells over its core, final database | 74.8% | 74.8% | `scripts/power_breakdown.py` |
+| Tile power (TT, its workload) | 30.734 mW | 30.722 mW (-0.04%) | tile sign-off, `make signoff` (fc9ce56) |
+| Top power | 379.667 mW | 379.268 mW (-0.11%) | top sign-off, `make signoff` (fc9ce56) |
+| Tile setup at SS, hold at FF (sign-off) | +10.064, +9.574 ps | +10.064, +9.574 ps | tile sign-off, `make signoff` (fc9ce56) |
+| Top setup at SS, hold at FF (sign-off) | +3.770, +11.151 ps | +3.770, +11.151 ps | top sign-off, `make signoff` (fc9ce56) |
+| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +1.0, +11.7 ps | `make flat-timing` in `make signoff` (fc9ce56) |
+| SLVT share of the core cells | tile 20.8%, top 15.3% | tile 20.2%, top 9.6% | recovery reports in `make signoff` (fc9ce56) |
+| Cells changed | | tile 1,359, spine 9,550 (threshold voltage only) | frozen check of both sign-off runs (fc9ce56) |
+| Spine cells over its rows, final database | 73.6% | 73.6% | `scripts/power_breakdown.py` on the sign-off runs |
+| Tile cells over its core, final database | 74.8% | 74.8% | `scripts/power_breakdown.py` on the sign-off runs |
 
 Not met: the 5% power target, which the breakdown shows out of reach by
 resizing at either level (registers and the clock network take 90% of a
@@ -93,11 +94,17 @@ not change. Both stay open with their best figures and what limits them in
 the run record, and the release note ([doc/release.rst](doc/release.rst))
 lists them with the rest of what stays open.
 
-`make signoff RECORD=1` from a clean checkout of fc9ce56 is running; the
-first, at 3e792c5, failed the tile's power goal by 2 uW (30.722 mW against
-30.72 mW, a goal rounded below its prediction) and was stopped. Release 1.2
-is not signed off until that run passes at both levels and the release bars
-pass on its committed record.
+Release 1.2 is prepared from commit fc9ce56. `make signoff RECORD=1` from
+a clean checkout of it, with an empty build folder, gave SIGNOFF PASS at both
+recovered levels (Status, above); the first such run, at 3e792c5, failed the
+tile's power goal by 2 uW (30.722 mW against 30.72 mW, a goal rounded below
+its prediction) and was stopped. With the record committed (70f2887), the
+release bars: the tile's `signoff run signoff/dmm_tile_recover.toml --release` on that build is running. The top's release run
+(`signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`, about two
+hours) has not been run yet, so release 1.2 is not closed. `make handoff`
+builds the 1.2 hand-off from the recovered layouts (its run on the recorded build is in progress).
+The release note ([doc/release.rst](doc/release.rst)) gives what changed
+and what stays open.
 
 ## Release 1.1
 
