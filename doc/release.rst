@@ -59,16 +59,22 @@ Every own check of the run passed, flat timing at +1.0 ps setup and +11.7
 ps hold. It ended ``signoff-all: 18 passed, 0 failed`` after 196 minutes.
 The first such run, at 3e792c5, failed the tile's power goal by 2 uW and
 was stopped, because that goal had been rounded below its prediction. With
-the record committed (70f2887), the release bars: the tile's run on that build is in progress. The top's
+the record committed (70f2887), the release bars: ``signoff run
+signoff/dmm_tile_recover.toml --release`` on that build gave ``SIGNOFF PASS
+dmm_tile_recover: 29 passed`` in 22 minutes, its record check passing all 14
+items. The top's
 ``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`` is still to
 run, so release 1.2 is not closed.
 
 The hand-off is made as for 1.1 (``make handoff``), now from the recovered
 layouts (``build/dmm_tile_recover/``, ``build/gorgonea_dmm_recover/``).
-Its run on the recorded build is in progress.
+On the recorded build, at 70f2887, it took 15 minutes, and the outline check
+passed on all six of its LEF, DEF and GDS files.
 
 What stays open in 1.2:
 
+* The top's release bars, which need about two hours on the recorded build
+  and did not fit into the session that made it.
 * Power falls by 0.04% at the tile and 0.11% at the top, far short of the 5% target. Registers and the
   clock network draw 90% of a tile's power, and the flops can't be clocked
   less without an RTL change, so even every cell changed at once could take

@@ -246,6 +246,11 @@ failed`` after 196 minutes:
                 hold_slack_ns 0.011151 (at least 0.011151)
    flat func slow: PASS setup WNS 1.0 ps     flat func fast: PASS hold WNS 11.7 ps
 
+With the record committed (70f2887), ``signoff run
+signoff/dmm_tile_recover.toml --release`` on the same build gave ``SIGNOFF
+PASS dmm_tile_recover: 29 passed``, its record check passing 14 of 14. The
+top's release run has not been made yet.
+
 Before and after, each level's 1.1 figures from the 1.1 runs (the tile's
 from a partial run of its 1.1 configuration on the same 1.1 layout, the
 top's from the release 1.1 record and its breakdown) and the 1.2 figures

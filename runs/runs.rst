@@ -472,3 +472,14 @@ records beside this table give the paths and the reasons.
      - 0
      - 16,297 um2, 9,550 cells swapped
      - Power recovery, release 1.2
+   * - Release 1.2, release bars of the tile
+     - 70f2887
+     - tile
+     - ``signoff run --release``: SIGNOFF PASS dmm_tile_recover, 29 checks, record 14 of 14
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2
+     - Power recovery, release 1.2

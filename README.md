@@ -15,7 +15,7 @@ twelve SRAMs.
 *The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, and release 1.2's recovery changes only cell masters in place, neither of which the picture can show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
 **Status: both levels are signed off after release 1.2's power recovery;
-its release bars are run at the tile and still to run at the top.** One `make
+its release bars passed at the tile and are still to run at the top.** One `make
 signoff RECORD=1` from a clean checkout of commit fc9ce56 with an empty build
 folder rebuilt every level to GDS, the 1.1 layouts and both recoveries
 included, and gave SIGNOFF PASS at the recovered tile, `dmm_tile_recover`
@@ -99,10 +99,10 @@ a clean checkout of it, with an empty build folder, gave SIGNOFF PASS at both
 recovered levels (Status, above); the first such run, at 3e792c5, failed the
 tile's power goal by 2 uW (30.722 mW against 30.72 mW, a goal rounded below
 its prediction) and was stopped. With the record committed (70f2887), the
-release bars: the tile's `signoff run signoff/dmm_tile_recover.toml --release` on that build is running. The top's release run
+release bars: the tile's `signoff run signoff/dmm_tile_recover.toml --release` on that build gave `SIGNOFF PASS dmm_tile_recover: 29 passed` in 22 minutes, its record check passing all 14 items. The top's release run
 (`signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`, about two
 hours) has not been run yet, so release 1.2 is not closed. `make handoff`
-builds the 1.2 hand-off from the recovered layouts (its run on the recorded build is in progress).
+builds the 1.2 hand-off from the recovered layouts. On the recorded build, at 70f2887, it took 15 minutes, and the outline check passed on all six of its LEF, DEF and GDS files.
 The release note ([doc/release.rst](doc/release.rst)) gives what changed
 and what stays open.
 
