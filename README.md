@@ -72,7 +72,9 @@ the fanout cones of its input nets reach no pin under that floor. The run
 record is Power recovery, release 1.2
 ([runs/power_recovery_1.rst](runs/power_recovery_1.rst)), with the breakdown
 of where the power and area go in
-[runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst).
+[runs/breakdown_release_1_1.rst](runs/breakdown_release_1_1.rst) and, for
+the 1.2 sign-off runs, in
+[runs/breakdown_release_1_2.rst](runs/breakdown_release_1_2.rst).
 
 | Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
