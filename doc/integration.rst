@@ -66,7 +66,13 @@ The Liberty views are written from each level's final database with its
 extracted wires and propagated clocks, at the functional periods, so the
 clock arcs include the block's insertion delay. They are made from a copy of
 the constraints without the input drivers, because a driving cell on the
-clock port would be counted into every arc. No view covers the shift mode,
+clock port would be counted into every arc. Each corner's view is written
+in a session that loads that corner alone, since with several corners loaded
+the fast view takes the slow corner's delays and hides hold misses at the
+top. In the recovered tile's views of the 1.2 sign-off build (``make
+signoff`` at fc9ce56) the rising-edge arcs to the outputs read 351 to 424 ps
+at the slow corner, 244 to 293 ps at the typical and 184 to 221 ps at the
+fast one (630 arcs each). No view covers the shift mode,
 which is timed with the netlist, the SPEF and the shift SDC. The tile's LEF is
 closed over its core on every routing layer except the reserved M6 bands and
 its supply pins.

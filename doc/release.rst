@@ -62,9 +62,14 @@ was stopped, because that goal had been rounded below its prediction. With
 the record committed (70f2887), the release bars: ``signoff run
 signoff/dmm_tile_recover.toml --release`` on that build gave ``SIGNOFF PASS
 dmm_tile_recover: 29 passed`` in 22 minutes, its record check passing all 14
-items. The top's
-``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`` is still to
-run, so release 1.2 is not closed.
+items. Then, with that tile run in place and the checkout at 8d97288, which
+differs from fc9ce56 in records and documents only, ``signoff run
+signoff/gorgonea_dmm_recover.toml -j 8 --release`` on the same build gave
+``SIGNOFF PASS gorgonea_dmm_recover: 31 passed`` in 103 minutes: frozen 7 of
+7, goals 5 of 5, levels 1 of 1 (the tile's power from its whole passing
+run), and its record check passing all 18 items. Release 1.2 is commit
+fc9ce56, with its record in 70f2887 and the hand-off that ``make handoff``
+builds from them.
 
 The hand-off is made as for 1.1 (``make handoff``), now from the recovered
 layouts (``build/dmm_tile_recover/``, ``build/gorgonea_dmm_recover/``).
@@ -73,8 +78,6 @@ passed on all six of its LEF, DEF and GDS files.
 
 What stays open in 1.2:
 
-* The top's release bars, which need about two hours on the recorded build
-  and did not fit into the session that made it.
 * Power falls by 0.04% at the tile and 0.11% at the top, far short of the 5% target. Registers and the
   clock network draw 90% of a tile's power, and the flops can't be clocked
   less without an RTL change, so even every cell changed at once could take

@@ -248,8 +248,22 @@ failed`` after 196 minutes:
 
 With the record committed (70f2887), ``signoff run
 signoff/dmm_tile_recover.toml --release`` on the same build gave ``SIGNOFF
-PASS dmm_tile_recover: 29 passed``, its record check passing 14 of 14. The
-top's release run has not been made yet.
+PASS dmm_tile_recover: 29 passed``, its record check passing 14 of 14. With
+that run in place, ``signoff run signoff/gorgonea_dmm_recover.toml -j 8
+--release`` on the same build, from a checkout of 8d97288 (records and
+documents only since fc9ce56), took 103 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 809 s
+   PASS  power        4 of 4 items passed, 1872 s
+   PASS  drc          3 of 3 items passed, 6148 s
+           note: the deck ran on 335 of the die's 1674 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=379.27 period_ns=0.714 setup_slack_ns=0.00377 hold_slack_ns=0.011151 ...
+   SIGNOFF PASS gorgonea_dmm_recover: 31 passed; not applicable: antenna, rebuilt, faults
 
 Before and after, each level's 1.1 figures from the 1.1 runs (the tile's
 from a partial run of its 1.1 configuration on the same 1.1 layout, the

@@ -483,3 +483,14 @@ records beside this table give the paths and the reasons.
      - 0
      - 9,527.1 um2
      - Power recovery, release 1.2
+   * - Release 1.2, release bars of the top
+     - 8d97288 (build of fc9ce56)
+     - top
+     - ``signoff run -j 8 --release``: SIGNOFF PASS gorgonea_dmm_recover, 31 checks, record 18 of 18, 103 minutes
+     - +3.770
+     - 0
+     - 11.151
+     - 
+     - 0
+     - 16,297 um2
+     - Power recovery, release 1.2

@@ -14,8 +14,8 @@ twelve SRAMs.
 
 *The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, and release 1.2's recovery changes only cell masters in place, neither of which the picture can show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: both levels are signed off after release 1.2's power recovery;
-its release bars passed at the tile and are still to run at the top.** One `make
+**Status: both levels are signed off after release 1.2's power recovery,
+and both passed its release bars.** One `make
 signoff RECORD=1` from a clean checkout of commit fc9ce56 with an empty build
 folder rebuilt every level to GDS, the 1.1 layouts and both recoveries
 included, and gave SIGNOFF PASS at the recovered tile, `dmm_tile_recover`
@@ -101,9 +101,15 @@ a clean checkout of it, with an empty build folder, gave SIGNOFF PASS at both
 recovered levels (Status, above); the first such run, at 3e792c5, failed the
 tile's power goal by 2 uW (30.722 mW against 30.72 mW, a goal rounded below
 its prediction) and was stopped. With the record committed (70f2887), the
-release bars: the tile's `signoff run signoff/dmm_tile_recover.toml --release` on that build gave `SIGNOFF PASS dmm_tile_recover: 29 passed` in 22 minutes, its record check passing all 14 items. The top's release run
-(`signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`, about two
-hours) has not been run yet, so release 1.2 is not closed. `make handoff`
+release bars: the tile's `signoff run signoff/dmm_tile_recover.toml --release` on that build gave `SIGNOFF PASS dmm_tile_recover: 29 passed` in 22 minutes, its record check passing all 14 items. Then, with
+that tile run in place and the checkout at 8d97288 (records and documents
+only since fc9ce56), `signoff run signoff/gorgonea_dmm_recover.toml -j 8
+--release` on the same build gave `SIGNOFF PASS gorgonea_dmm_recover: 31
+passed` in 103 minutes, with frozen 7 of 7, goals 5 of 5, levels 1 of 1 and
+its record check passing all 18 items (379.27 mW, setup +3.77 ps, hold
++11.151 ps; drc on 335 of 1,674 windows). Release 1.2 is commit fc9ce56,
+with its record in 70f2887 and the hand-off that `make handoff` builds from
+them. `make handoff`
 builds the 1.2 hand-off from the recovered layouts. On the recorded build, at 70f2887, it took 15 minutes, and the outline check passed on all six of its LEF, DEF and GDS files.
 The release note ([doc/release.rst](doc/release.rst)) gives what changed
 and what stays open.
