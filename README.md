@@ -109,8 +109,7 @@ passed` in 103 minutes, with frozen 7 of 7, goals 5 of 5, levels 1 of 1 and
 its record check passing all 18 items (379.27 mW, setup +3.77 ps, hold
 +11.151 ps; drc on 335 of 1,674 windows). Release 1.2 is commit fc9ce56,
 with its record in 70f2887 and the hand-off that `make handoff` builds from
-them. `make handoff`
-builds the 1.2 hand-off from the recovered layouts. On the recorded build, at 70f2887, it took 15 minutes, and the outline check passed on all six of its LEF, DEF and GDS files.
+them, made from the recovered layouts. On the recorded build, at 70f2887, `make handoff` took 15 minutes, and the outline check passed on all six of its LEF, DEF and GDS files.
 The release note ([doc/release.rst](doc/release.rst)) gives what changed
 and what stays open.
 
