@@ -229,10 +229,14 @@ Resets
 
 Both reset pins are active low and asynchronous. Each synchronizer has two
 flops that clear asynchronously, so the reset is asserted as soon as the pin
-falls, even while the clock is stopped. The ports that gate ready or
-acknowledge with it close at the same moment. The reset is released two clock
-edges after the pin rises. Every other flop uses the synchronized reset
-synchronously, because the kit's scan flops have no asynchronous reset. The
+falls, even while the clock is stopped. The port handshakes are gated by a
+copy of the synchronized reset one flop later, which clears with the pin too,
+so they close at the same moment: ``u_port_reset`` on ``clk`` gates
+``s_req_ready``, ``s_ray_ready``, ``n_ret_ready``, ``n_rd_valid`` and
+``e_hit_valid``, and ``u_cfg_port_reset`` on ``cfg_clk`` gates ``w_ack``.
+The reset is released two clock edges after the pin rises. Every other flop
+uses the synchronized reset synchronously, because the kit's scan flops have
+no asynchronous reset. The
 paths from the pins to the synchronizers are bounded to one ``clk`` period,
 and hold is not checked on them.
 
@@ -338,10 +342,11 @@ stitched in a serpentine over vertical strips 10 um wide, which keeps the
 links short. The kit's scan flops have only a QN output, so each link inverts,
 and the shift simulation takes this into account. A synchronizer's first flop
 never ends a chain, because its output is not a settled value at capture. The
-seven flops that clear asynchronously have no scan twin and are on no chain:
+eight flops that clear asynchronously have no scan twin and are on no chain:
 the two flops of each of the three reset synchronizers (``u_core_reset``, and
-``u_cfg_reset`` and ``u_link_reset`` in the register port) and the port
-readies' reset copy (``u_port_reset``). ``scan_en`` also holds the clock gates
+``u_cfg_reset`` and ``u_link_reset`` in the register port) and the two reset
+copies that gate the ports (``u_port_reset``, and ``u_cfg_port_reset`` in the
+register port). ``scan_en`` also holds the clock gates
 open during shift. Each chain stays within one clock domain, so shift has no
 crossing.
 

@@ -436,8 +436,9 @@ fdd91a9), and all 11 chains again on run 1 of Top closure, first series
 (5655fee). The kit's scan flops have only a QN output, so each link inverts,
 and timing repair can add inverter pairs. Whether a chain returns the pattern
 inverted therefore follows the inversions traced in the delivered netlist,
-not the chain's length (Gorgonea-DMM clocking, Scan). The seven flops of the
-reset synchronizers and the port readies' reset copy are on no chain.
+not the chain's length (Gorgonea-DMM clocking, Scan). The eight flops of the
+reset synchronizers and of the two reset copies that gate the ports are on no
+chain.
 
 ``scan_en`` is a constant in both modes, so its transition is not timed. The
 tester must leave time for its tree (17,000 loads in the spine) to settle

@@ -79,14 +79,26 @@ A ray is written into the ray intake SRAMs at the row of its ID and marked
 stored. A request takes a free tag from the request table, is written into the
 table SRAMs, and is counted against each ray it names (pending count and last
 flag per ray). It then issues one North read. Returned beats are written into
-the displacement buffer at the tag.
+the displacement buffer at the tag. A pass start reads both beats of its tag
+from the buffer, and that read goes ahead of a beat's write, which waits in a
+held write register and is written in the next cycle without a read. The
+read waits only when the held beat and a new beat would both have to wait,
+or when the held beat is its own tag's. Either takes an unbroken run of
+returned beats of one beat number since the previous pass start.
 
 The scheduler takes requests in acceptance order. The oldest request is
 started when both of its beats have arrived (a flush request needs none), all
 of its rays are stored, the feeder's free vertex buffer is available, and at
-least 64 cycles have passed since the previous pass started. A request is
-streamed in passes of ``8 x LANES_PER_TILE`` ray slots, so a 16-ray request is
-one pass at two lanes and two back-to-back passes at one lane. The pass data
+least 64 cycles have passed since the previous pass started.
+The scheduler looks up the stored bits of the oldest request's rays once, one
+slot a cycle, and then matches each ray that the intake stores against the
+slots found missing. A request whose last ray comes after that lookup
+therefore starts a fixed few cycles after the ray is stored, however late it
+comes, when the other conditions already hold.
+
+A request is streamed in passes of ``8 x LANES_PER_TILE`` ray slots, so a
+16-ray request is one pass at two lanes and two back-to-back passes at one
+lane. The pass data
 go to the feeder and the ray loader by value, so a request's tag is freed when
 its last pass starts; results carry the ray ID, not the tag. Slot r of pass p
 (r counted from p x 8 x LANES_PER_TILE) is tested by tile r mod 8, lane

@@ -62,6 +62,8 @@ module gorgonea_dmm
   logic [RAY_W-1:0]                   ray_read_data;
   logic [RAYS-1:0]                    stored;
   logic [8:0]                         stored_count;
+  logic                               ray_stored_valid;
+  logic [7:0]                         ray_stored_id;
   logic                               intake_empty;
   logic                               ray_accepted;
   logic                               ray_in_use;
@@ -194,25 +196,27 @@ module gorgonea_dmm
 
   // South: rays and requests
   dmm_ray_intake u_ray_intake (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .port_rst_n    (port_rst_n),
-    .accept        (accept),
-    .s_ray_valid   (s_ray_valid),
-    .s_ray_ready   (s_ray_ready),
-    .s_ray_data    (s_ray_data),
-    .rd_valid      (ray_read_valid),
-    .rd_id         (ray_read_id),
-    .rd_grant      (ray_read_grant),
-    .rd_data       (ray_read_data),
-    .release_valid (release_valid),
-    .release_id    (release_id),
-    .stored        (stored),
-    .stored_count  (stored_count),
-    .empty         (intake_empty),
-    .ray_accepted  (ray_accepted),
-    .ray_in_use    (ray_in_use),
-    .ray_in_use_id (ray_in_use_id)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
+    .accept           (accept),
+    .s_ray_valid      (s_ray_valid),
+    .s_ray_ready      (s_ray_ready),
+    .s_ray_data       (s_ray_data),
+    .rd_valid         (ray_read_valid),
+    .rd_id            (ray_read_id),
+    .rd_grant         (ray_read_grant),
+    .rd_data          (ray_read_data),
+    .release_valid    (release_valid),
+    .release_id       (release_id),
+    .stored           (stored),
+    .stored_count     (stored_count),
+    .ray_stored_valid (ray_stored_valid),
+    .ray_stored_id    (ray_stored_id),
+    .empty            (intake_empty),
+    .ray_accepted     (ray_accepted),
+    .ray_in_use       (ray_in_use),
+    .ray_in_use_id    (ray_in_use_id)
   );
 
   dmm_request_table u_request_table (
@@ -285,6 +289,8 @@ module gorgonea_dmm
     .free_valid        (free_valid),
     .free_tag          (free_tag),
     .stored            (stored),
+    .ray_stored_valid  (ray_stored_valid),
+    .ray_stored_id     (ray_stored_id),
     .beats_done        (beats_done),
     .buffer_read_valid (buffer_read_valid),
     .buffer_read_ready (buffer_read_ready),

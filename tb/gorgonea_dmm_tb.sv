@@ -9,6 +9,8 @@ module gorgonea_dmm_tb;
   localparam int WEST_TIMEOUT = 400;
   localparam int RESET_SETTLE = 3;
   localparam int READY_AFTER_RESET = 6;
+  // Goal for one 16-ray level-3 request
+  localparam int BATCH_CYCLES = 128 / LANES_PER_TILE;
 
   // Clocks and resets
   real period_ns = 0.714;
@@ -19,19 +21,29 @@ module gorgonea_dmm_tb;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
 
+  // Each clock stops low while its stop is set
+  logic clk_stopped = 1'b0;
+  logic cfg_clk_stopped = 1'b0;
+
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     #0.2;
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      #(period_ns / 2.0);
+      if (clk || !clk_stopped) begin
+        clk = ~clk;
+      end
     end
   end
 
   initial begin
     #0.77;
     forever begin
-      #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+      #(CFG_PERIOD_NS / 2.0);
+      if (cfg_clk || !cfg_clk_stopped) begin
+        cfg_clk = ~cfg_clk;
+      end
     end
   end
 
@@ -935,6 +947,10 @@ module gorgonea_dmm_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_window = 1'b1;
+    core_reset_settle();
+  endtask
+
+  task automatic core_reset_settle();
     wait_cycles(RESET_SETTLE);
     ray_queue.delete();
     request_queue.delete();
@@ -1087,6 +1103,16 @@ module gorgonea_dmm_tb;
 
   // Runs
 
+  // Ports ahead of the first edge of either clock, both resets low from time 0
+  logic read_at_power_up = 1'b0;
+  logic ack_at_power_up = 1'b0;
+
+  initial begin
+    #0.1;
+    read_at_power_up = n_rd_valid;
+    ack_at_power_up = w_ack;
+  end
+
   task automatic bring_up();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1155,6 +1181,8 @@ module gorgonea_dmm_tb;
     int requests;
     int first;
     int last;
+    int worst;
+    int cycles;
     longint span;
     requests = 28;
     valid_gap_percent = 0;
@@ -1177,8 +1205,104 @@ module gorgonea_dmm_tb;
       end
     end
     span = request_done[last] - request_done[first];
-    $display("FIGURE l3_batch_cycles %0d", (span + (last - first) / 2) / (last - first));
+    if ((span + (last - first) / 2) / (last - first) > BATCH_CYCLES) begin
+      fail($sformatf("back-to-back level-3 requests took %0d cycles over %0d requests", span, last - first));
+    end
+
+    // all miss, hits and misses, all hit
+    worst = 0;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      sustained_requests(pattern, cycles);
+      worst = cycles > worst ? cycles : worst;
+    end
+    $display("FIGURE l3_batch_cycles %0d", worst);
     $display("FIGURE lanes_per_tile %0d", LANES_PER_TILE);
+  endtask
+
+  // Sustained 16-ray level-3 requests, each sent as 16 IDs come back, so that
+  // its beats return 6 cycles after its read while a pass is due. The slope
+  // leaves out the fill and the tail that no new request follows.
+  // A hit's record leaves later than a miss's, so the mixed pattern has its
+  // hits in the first pass only and ends each request as the all-miss
+  // pattern does. With every ray a hit, no beat falls on a pass start.
+  task automatic sustained_requests(input int pattern, output int cycles);
+    localparam int REQUESTS = 56;
+    localparam int FILL = RAYS / SLOTS + 2;
+    localparam int TAIL = RAYS / SLOTS;
+    int first;
+    int ids[$];
+    int id;
+    int count;
+    request_t req;
+    request_entry entry;
+    logic [41:0] address;
+    ray_t ray;
+    real x;
+    real y;
+    real sum_x;
+    real sum_y;
+    real sum_xx;
+    real sum_xy;
+    real slope;
+    valid_gap_percent = 0;
+    rd_stall_percent = 0;
+    hit_stall_percent = 0;
+    l1_min_delay = 6;
+    l1_max_delay = 6;
+    drain(20000);
+
+    // each request takes 16 consecutive IDs, which its successor reuses
+    free_ids.sort();
+    first = model.requests.size();
+    for (int r = 0; r < REQUESTS; r++) begin
+      new_cluster();
+      ids.delete();
+      for (int n = 0; n < SLOTS; n++) begin
+        allocate_id(id);
+        ids.push_back(id);
+      end
+      req = request_for(ids, 3);
+      address = block_address(base_address, req[REQ_BLOCK +: 33]);
+      entry = new(req, address, l1_beat(address, 1'b0), l1_beat(address, 1'b1));
+      foreach (ids[n]) begin
+        ray = new_ray(ids[n], 1'b0);
+        if (pattern == 0 || (pattern == 1 && n >= SLOTS / 2)) begin
+          ray[RAY_TMAX +: 32] = 32'h7fc0_0000;
+        end
+        for (int attempt = 0; pattern == 2 && attempt < 40 && !entry.result(ray)[HIT_FLAG]; attempt++) begin
+          ray = new_ray(ids[n], 1'b0);
+        end
+        ray_queue.push_back(ray);
+      end
+      request_queue.push_back(req);
+    end
+    drain(20000);
+
+    sum_x = 0.0;
+    sum_y = 0.0;
+    sum_xx = 0.0;
+    sum_xy = 0.0;
+    count = 0;
+    for (int r = FILL; r < REQUESTS - TAIL; r++) begin
+      if (!request_done.exists(first + r)) begin
+        fail($sformatf("sustained request %0d never completed", r));
+        cycles = 0;
+        return;
+      end
+      x = real'(r);
+      y = real'(request_done[first + r]);
+      sum_x += x;
+      sum_y += y;
+      sum_xx += x * x;
+      sum_xy += x * y;
+      count++;
+    end
+    slope = (count * sum_xy - sum_x * sum_y) / (count * sum_xx - sum_x * sum_x);
+    cycles = int'(slope);
+    $display("sustained level-3 requests, pattern %0d: %.2f cycles a request", pattern, slope);
+    if (cycles > BATCH_CYCLES) begin
+      fail($sformatf("sustained level-3 requests took %.2f cycles a request, pattern %0d", slope, pattern));
+    end
   endtask
 
   // Mixed levels, out-of-order and interleaved returns, rays in several requests
@@ -1781,6 +1905,9 @@ module gorgonea_dmm_tb;
     beat_t stale[$];
     l1_min_delay = 5;
     l1_max_delay = 80;
+    if (read_at_power_up !== 1'b0) begin
+      fail($sformatf("n_rd_valid %b before the first clk edge, with rst_n low", read_at_power_up));
+    end
 
     for (int episode = 0; episode < 2; episode++) begin
       // a ray with a near hit left in the commit: without last, or finished
@@ -1855,6 +1982,66 @@ module gorgonea_dmm_tb;
         traffic(range(2, 16), range(1, 3), 0, 3, 1, 16, 10, 0);
       end
     end
+
+    read_held_in_reset(1'b0);
+    read_held_in_reset(1'b1);
+  endtask
+
+  // A read held on the north port by n_rd_ready when rst_n falls between clk
+  // edges, or while clk is stopped. L1 raises n_rd_ready with the reset, so
+  // the port must close at once or the read goes at the next edge.
+  task automatic read_held_in_reset(input logic stopped);
+    int ids[$];
+    int id;
+    int waited;
+    int stall;
+    drain(8000);
+    stall = rd_stall_percent;
+    rd_stall_percent = 100;
+    new_cluster();
+    allocate_id(id);
+    ids.push_back(id);
+    ray_queue.push_back(new_ray(id, 1'b0));
+    request_queue.push_back(request_for(ids, 0));
+    waited = 0;
+    while (!n_rd_valid && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!n_rd_valid) begin
+      fail("no read waiting on the north port");
+    end
+    wait_cycles(range(1, 8));
+
+    @(negedge clk);
+    clk_stopped = stopped;
+    #(period_ns * (stopped ? 2.0 : 0.3));
+    rst_n = 1'b0;
+    core_window = 1'b1;
+    rd_stall_percent = 0;
+    n_rd_ready = 1'b1;
+    #0.001;
+    if (n_rd_valid !== 1'b0) begin
+      fail($sformatf("n_rd_valid %b 1 ps after rst_n fell%s", n_rd_valid, stopped ? " with clk stopped" : ""));
+    end
+    if (stopped) begin
+      #(period_ns * 10.0);
+      if (n_rd_valid !== 1'b0) begin
+        fail($sformatf("n_rd_valid %b in core reset with clk stopped", n_rd_valid));
+      end
+      clk_stopped = 1'b0;
+    end
+    core_reset_settle();
+    wait_cycles(range(0, 9));
+    core_reset_end();
+
+    // the same ray ID and a new request
+    take_id(id);
+    new_cluster();
+    ray_queue.push_back(new_ray(id, 1'b0));
+    request_queue.push_back(request_for(ids, 0));
+    drain(8000);
+    rd_stall_percent = stall;
   endtask
 
   // Configuration reset alone in mid-access, core traffic running
@@ -1870,6 +2057,9 @@ module gorgonea_dmm_tb;
   task automatic run_cfg_reset();
     logic [31:0] data;
     int waited;
+    if (ack_at_power_up !== 1'b0) begin
+      fail($sformatf("w_ack %b before the first cfg_clk edge, with cfg_rst_n low", ack_at_power_up));
+    end
     fork
       begin
         for (int c = 0; c < 10; c++) begin
@@ -1920,6 +2110,50 @@ module gorgonea_dmm_tb;
         end
       end
     join
+
+    drain(8000);
+    for (int episode = 0; episode < 4; episode++) begin
+      ack_held_in_reset(episode < 2 ? REG_ID : REG_RAYS_IN, episode % 2 == 1);
+    end
+  endtask
+
+  // An acknowledged read with w_req still high when cfg_rst_n falls between
+  // cfg_clk edges, or while cfg_clk is stopped. w_ack must fall at once.
+  task automatic ack_held_in_reset(input logic [11:0] address, input logic stopped);
+    int waited;
+    @(negedge cfg_clk);
+    w_req = 1'b1;
+    w_write = 1'b0;
+    w_addr = address;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!w_ack && waited <= WEST_TIMEOUT);
+    if (!w_ack) begin
+      fail($sformatf("no w_ack for the read of %h", address));
+    end
+
+    cfg_clk_stopped = stopped;
+    #(stopped ? CFG_PERIOD_NS * 1.5 : random_real(0.2, 1.5));
+    cfg_rst_n = 1'b0;
+    #0.001;
+    if (w_ack !== 1'b0) begin
+      fail($sformatf("w_ack %b 1 ps after cfg_rst_n fell%s", w_ack, stopped ? " with cfg_clk stopped" : ""));
+    end
+    if (stopped) begin
+      #(CFG_PERIOD_NS * 4.0);
+      if (w_ack !== 1'b0) begin
+        fail($sformatf("w_ack %b in configuration reset with cfg_clk stopped", w_ack));
+      end
+      cfg_clk_stopped = 1'b0;
+    end
+    w_req = 1'b0;
+    repeat (range(4, 8)) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_expect(REG_ID, BLOCK_ID, "ID after the configuration reset");
+    check_counters();
   endtask
 
   // Register access while the core is held in reset
@@ -2035,6 +2269,98 @@ module gorgonea_dmm_tb;
     drain(8000);
     id_pool_limit = RAYS;
     reset_ids();
+
+    l1_min_delay = 2;
+    l1_max_delay = 2;
+    late_ray_start();
+  endtask
+
+  // A ray that misses, since a hit's record takes longer
+  function automatic ray_t missing_ray(int id);
+    ray_t ray;
+    ray = new_ray(id, 1'b0);
+    ray[RAY_TMAX +: 32] = 32'h7fc0_0000;
+    return ray;
+  endfunction
+
+  // One-ray level-0 requests whose ray comes late, alone on an idle block and
+  // behind a request that runs. Once the request's stored check has passed,
+  // the record must follow the ray by one fixed delay, however late it comes.
+  task automatic late_ray_start();
+    int early;
+    int late;
+    int ids[$];
+    int wrong;
+    int following;
+    longint accepted;
+    longint delay;
+    longint expected;
+    longint shortest;
+    longint longest;
+    string first_wrong;
+    shortest = 1000;
+    longest = 0;
+    for (int lateness = 30; lateness < 50; lateness++) begin
+      new_cluster();
+      allocate_id(late);
+      ids = '{late};
+      request_queue.push_back(request_for(ids, 0));
+      wait_sent(100);
+      wait_cycles(lateness);
+      ray_queue.push_back(missing_ray(late));
+      drain(1000);
+      delay = record_left[late] - ray_taken_at;
+      shortest = delay < shortest ? delay : shortest;
+      longest = delay > longest ? delay : longest;
+    end
+    if (shortest != longest) begin
+      fail($sformatf("record left %0d to %0d cycles after a late ray, on an idle block", shortest, longest));
+    end
+
+    // behind a request that runs, the pass spacing after its record or that
+    // delay after the ray, whichever is later
+    wrong = 0;
+    following = 0;
+    for (int lateness = 74; lateness < 98; lateness++) begin
+      new_cluster();
+      allocate_id(early);
+      allocate_id(late);
+      ray_queue.push_back(missing_ray(early));
+      ids = '{early};
+      request_queue.push_back(request_for(ids, 0));
+      ids = '{late};
+      request_queue.push_back(request_for(ids, 0));
+      while (request_queue.size() == 2) begin
+        @(posedge clk);
+      end
+      accepted = request_taken_at;
+      while (cycle < accepted + lateness) begin
+        @(posedge clk);
+      end
+      ray_queue.push_back(missing_ray(late));
+      drain(1000);
+      expected = record_left[early] + BATCH_SPACING;
+      if (ray_taken_at + shortest > expected) begin
+        expected = ray_taken_at + shortest;
+        following++;
+      end
+      if (record_left[late] != expected) begin
+        if (wrong == 0) begin
+          first_wrong = $sformatf("%0d cycles after the first request, record %0d after the first record, not %0d",
+                                  ray_taken_at - accepted, record_left[late] - record_left[early],
+                                  expected - record_left[early]);
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("%0d of 24 late rays behind a running request were off time, the first %s", wrong,
+                     first_wrong));
+    end
+    if (following == 0) begin
+      fail("no late ray came after the pass spacing behind a running request");
+    end
+    $display("late ray: record %0d cycles after the ray", shortest);
   endtask
 
   // ID reused right after its record left, with a farther hit or a miss

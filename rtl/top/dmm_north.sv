@@ -5,8 +5,9 @@
 // A returned beat is registered and checked: when its tag is outstanding and
 // that beat has not arrived yet, it moves into a write register and is
 // written into the beat's 64x256 SRAM at the tag from there. Every other beat
-// is dropped and logged. The scheduler reads both beats of a tag in any cycle
-// in which no beat is being written.
+// is dropped and logged. The scheduler's read of both beats of a tag goes
+// first, and a beat that it displaces waits one or more cycles in a held
+// write register.
 module dmm_north
   import dmm_pkg::*;
 (
@@ -56,22 +57,30 @@ module dmm_north
   logic [1:0]           write_valid;
   logic [5:0]           write_tag;
   logic [255:0]         write_data;
-  logic                 writing;
+  logic                 held_valid;
+  logic                 held_beat;
+  logic [5:0]           held_tag;
+  logic [255:0]         held_data;
+  logic [1:0]           held_write;
   logic                 issue;
+  logic                 read_pending;
   logic                 buffer_read;
   logic [1:0][255:0]    beat_data;
 
   // Read issue
-  assign issue_ready = !n_rd_valid;
+  // The port's valid is gated by the reset's port copy, which clears with
+  // the pin, so an offered read is withdrawn at once when rst_n falls.
+  assign issue_ready = !read_pending;
   assign issue = issue_valid && issue_ready;
+  assign n_rd_valid = read_pending && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      n_rd_valid <= 1'b0;
+      read_pending <= 1'b0;
     end else if (issue) begin
-      n_rd_valid <= 1'b1;
+      read_pending <= 1'b1;
     end else if (n_rd_ready) begin
-      n_rd_valid <= 1'b0;
+      read_pending <= 1'b0;
     end
   end
 
@@ -152,20 +161,43 @@ module dmm_north
     write_data <= return_data;
   end
 
-  assign writing = |write_valid;
+  // Held write register
+  // A beat displaced by a buffer read waits here and is written in the next
+  // cycle that has no read, ahead of a new beat for the same SRAM, which
+  // then takes its place. A read waits only when it would displace a second
+  // beat, or when the held beat is its own tag's.
+  assign held_write[0] = held_valid && !held_beat;
+  assign held_write[1] = held_valid && held_beat;
 
-  // Displacement buffer, one SRAM per beat. A read waits while a beat is in
-  // the write register, so the address follows that register alone.
-  assign buffer_read_ready = !writing && rst_n;
+  assign buffer_read_ready = rst_n && !(held_valid && (|write_valid || held_tag == buffer_read_tag));
   assign buffer_read = buffer_read_valid && buffer_read_ready;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (buffer_read) begin
+      held_valid <= held_valid || |write_valid;
+    end else begin
+      held_valid <= |(held_write & write_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|write_valid && (buffer_read ? !held_valid : |(held_write & write_valid))) begin
+      held_beat <= write_valid[1];
+      held_tag <= write_tag;
+      held_data <= write_data;
+    end
+  end
+
+  // Displacement buffer, one SRAM per beat
   for (genvar b = 0; b < 2; b++) begin : g_beat
     dmm_sram_64x256 u_sram (
       .clk   (clk),
-      .en    (write_valid[b] || buffer_read),
-      .we    (write_valid[b]),
-      .addr  (writing ? write_tag : buffer_read_tag),
-      .wdata (write_data),
+      .en    (buffer_read || held_write[b] || write_valid[b]),
+      .we    (!buffer_read && (held_write[b] || write_valid[b])),
+      .addr  (buffer_read ? buffer_read_tag : held_write[b] ? held_tag : write_tag),
+      .wdata (held_write[b] ? held_data : write_data),
       .rdata (beat_data[b])
     );
   end
@@ -176,7 +208,7 @@ module dmm_north
   always_ff @(posedge clk) begin
     if (rst_n) begin
       read_tag_not_outstanding: assert (!issue || !outstanding[issue_tag]);
-      read_not_during_write: assert (!(buffer_read && writing));
+      read_not_over_write: assert (!(buffer_read && |write_valid && write_tag == buffer_read_tag));
     end
   end
 

@@ -30,6 +30,8 @@ module dmm_ray_intake
   // State for the scheduler and the registers
   output logic [RAYS-1:0]  stored,
   output logic [8:0]       stored_count,
+  output logic             ray_stored_valid,
+  output logic [7:0]       ray_stored_id,
   output logic             empty,
   output logic             ray_accepted,
   output logic             ray_in_use,
@@ -183,6 +185,8 @@ module dmm_ray_intake
   end
 
   // Events
+  assign ray_stored_valid = wrote;
+  assign ray_stored_id = wrote_id;
   assign ray_accepted = push;
   assign ray_in_use = head_valid && head_stored;
   assign ray_in_use_id = head_id;

@@ -47,6 +47,8 @@ module dmm_reg_port
 
   // Configuration side
   logic                  cfg_reset_n;
+  logic                  cfg_port_reset_n;
+  logic                  ack;
   logic                  core_in_reset;
   state_t                state;
   logic                  remote;
@@ -86,6 +88,13 @@ module dmm_reg_port
     .clk       (cfg_clk),
     .rst_pin_n (cfg_rst_n),
     .rst_n     (cfg_reset_n)
+  );
+
+  dmm_reset_copy u_cfg_port_reset (
+    .clk        (cfg_clk),
+    .rst_pin_n  (cfg_rst_n),
+    .rst_n      (cfg_reset_n),
+    .rst_copy_n (cfg_port_reset_n)
   );
 
   dmm_reset_sync u_link_reset (
@@ -141,12 +150,16 @@ module dmm_reg_port
   end
 
   // Configuration handshake
+  // The acknowledge is gated by the reset's port copy, which clears with
+  // the pin, so it falls at once when cfg_rst_n falls.
+  assign w_ack = ack && cfg_port_reset_n;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       state <= IDLE;
       remote <= 1'b0;
       link_request <= 1'b0;
-      w_ack <= 1'b0;
+      ack <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -156,14 +169,14 @@ module dmm_reg_port
               link_request <= 1'b1;
               state <= WAIT;
             end else begin
-              w_ack <= 1'b1;
+              ack <= 1'b1;
               state <= ACK;
             end
           end
         end
         WAIT: begin
           if (acknowledged) begin
-            w_ack <= 1'b1;
+            ack <= 1'b1;
             state <= ACK;
           end
         end
@@ -173,14 +186,14 @@ module dmm_reg_port
             if (remote) begin
               state <= DRAIN;
             end else begin
-              w_ack <= 1'b0;
+              ack <= 1'b0;
               state <= IDLE;
             end
           end
         end
         default: begin
           if (!acknowledged) begin
-            w_ack <= 1'b0;
+            ack <= 1'b0;
             state <= IDLE;
           end
         end

@@ -1,9 +1,10 @@
 // Scheduler: starts accepted requests one at a time, in acceptance order
 //
 // The oldest request's ray IDs and counted-slot mask are read from the
-// request table into a ring. The stored bits of its rays are looked up in
-// laps of 16 slots, one slot per cycle through a three-stage lookup, until a
-// lap finds every counted ray stored. A normal request then waits for both
+// request table into a ring. The stored bits of its rays are looked up once,
+// one slot per cycle through a three-stage lookup, and a slot found missing
+// is then matched against each ray as the intake stores it, until every
+// counted ray is stored. A normal request then waits for both
 // displacement beats and hands each pass with a counted slot to the feeder
 // and the ray loader, at least 64 cycles after the previous pass. A flush
 // request turns the ring and sends one miss per counted ray into the
@@ -25,6 +26,8 @@ module dmm_scheduler
 
   // Ray intake and north unit
   input  logic [RAYS-1:0]                     stored,
+  input  logic                                ray_stored_valid,
+  input  logic [7:0]                          ray_stored_id,
   input  logic [TAGS-1:0]                     beats_done,
   output logic                                buffer_read_valid,
   input  logic                                buffer_read_ready,
@@ -80,15 +83,21 @@ module dmm_scheduler
   logic                   probe_valid;
   logic                   probe_counted;
   logic                   probe_end;
+  logic [3:0]             probe_slot;
   logic [7:0]             probe_id;
   logic                   group_valid;
   logic                   group_counted;
   logic                   group_end;
   logic [3:0]             group_low;
+  logic [3:0]             group_slot;
   logic [15:0]            group_bits;
   logic                   missing;
   logic                   found_missing;
   logic                   lap_end;
+  logic                   lapped;
+  logic [SLOTS-1:0]       slot_missing;
+  logic [SLOTS-1:0]       slot_stored;
+  logic                   checked;
   logic                   retire;
   logic [PASSES-1:0]      pass_needed;
   logic                   more_passes;
@@ -120,19 +129,46 @@ module dmm_scheduler
   // Ring walk for the flush misses
   assign advance = state == FLUSH && (!ring_counted[0] || flush_ready);
 
-  // Stored check in laps: the slot's ray ID, then the group of 16 stored
-  // bits that holds its own, then the bit. A counted ray stays stored until
-  // this request is done, so a bit found set cannot go stale, and a lap that
-  // finds one clear is simply run again.
+  // Stored check: the slot's ray ID, then the group of 16 stored bits that
+  // holds its own, then the bit. A counted ray stays stored until this
+  // request is done, so a bit found set cannot go stale.
   always_ff @(posedge clk) begin
     probe_id <= ring_id[step];
     probe_counted <= ring_counted[step];
     probe_end <= step == 4'd15;
+    probe_slot <= step;
     group_bits <= stored[16*probe_id[7:4] +: 16];
     group_low <= probe_id[3:0];
     group_counted <= probe_counted;
     group_end <= probe_end;
+    group_slot <= probe_slot;
   end
+
+  // Slots found missing wait for their ray's store. Stores are matched from
+  // the first cycle of the check, before the lookup's first read of the
+  // stored bits, so a ray stored while the lookup runs is seen by one or the
+  // other.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == LOAD) begin
+      lapped <= 1'b0;
+      slot_missing <= '0;
+      slot_stored <= '0;
+    end else begin
+      if (lap_end) begin
+        lapped <= 1'b1;
+      end
+      if (found_missing) begin
+        slot_missing[group_slot] <= 1'b1;
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        if (ray_stored_valid && ray_stored_id == ring_id[k]) begin
+          slot_stored[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign checked = lap_end ? !missing && !found_missing : lapped && !(|(slot_missing & ~slot_stored));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +228,7 @@ module dmm_scheduler
       if (advance || probing) begin
         step <= step + 4'd1;
       end
-      if (state == LOAD || (lap_end && (missing || found_missing))) begin
+      if (state == LOAD) begin
         probing <= 1'b1;
       end else if (step == 4'd15) begin
         probing <= 1'b0;
@@ -218,7 +254,7 @@ module dmm_scheduler
           state <= CHECK;
         end
         CHECK: begin
-          if (lap_end && !missing && !found_missing) begin
+          if (checked) begin
             state <= flush ? FLUSH : BEATS;
           end
         end
