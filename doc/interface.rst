@@ -84,7 +84,8 @@ Ray (``s_ray_data``, 384 bits)
 ------------------------------
 
 Floating-point fields are IEEE FP32. Denormal inputs are read as zero of the
-same sign.
+same sign. A field of several parts holds them from its lowest bits up, in
+the order named.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ same sign.
      - x at 39:8, y at 71:40, z at 103:72, world frame
    * - 199:104
      - direction
-     - x, y, z, world frame (stored, not used by the test)
+     - x at 135:104, y at 167:136, z at 199:168, world frame (stored, not used by the test)
    * - 231:200
      - tmin
      - nearest accepted t
@@ -109,10 +110,10 @@ same sign.
      - farthest accepted t
    * - 269:264
      - kx, ky, kz
-     - axis permutation, 2 bits each (0 = x, 1 = y, 2 = z)
+     - axis permutation, 2 bits each (0 = x, 1 = y, 2 = z): kx at 265:264, ky at 267:266, kz at 269:268
    * - 365:270
      - Sx, Sy, Sz
-     - shear constants, Sx = d[kx]/d[kz], Sy = d[ky]/d[kz], Sz = 1/d[kz]
+     - shear constants, Sx = d[kx]/d[kz], Sy = d[ky]/d[kz], Sz = 1/d[kz]: Sx at 301:270, Sy at 333:302, Sz at 365:334
    * - 383:366
      - 
      - reserved, ignored
@@ -158,7 +159,7 @@ Request (``s_req_data``, 640 bits)
      - V0, V1, V2, x y z each, signed 16-bit integers in the box frame; vertex k axis a at 183+16(3k+a)
    * - 470:327
      - direction
-     - D0, D1, D2, signed Q2.14 in the box frame; same order
+     - D0, D1, D2, signed Q2.14 in the box frame; direction k axis a at 327+16(3k+a)
    * - 486:471
      - scale
      - signed 16-bit integer, box units
@@ -167,7 +168,7 @@ Request (``s_req_data``, 640 bits)
      - signed 16-bit integer, box units
    * - 598:503
      - offset
-     - FP32 x, y, z: world position of the box frame's origin
+     - FP32 world position of the box frame's origin: x at 534:503, y at 566:535, z at 598:567
    * - 606:599
      - exponent
      - signed 8 bits, s: box coordinate = (world - offset) x 2^s
@@ -176,7 +177,9 @@ Request (``s_req_data``, 640 bits)
      - displacement block index, 33 bits
 
 Slots from count_m1+1 to 15 are ignored. A request is accepted when a tag is
-free. A ray named in two slots of one request is counted once, in its first
+free and the previous request has been counted (about one cycle a slot) and
+has offered its North read, so while ``n_rd_ready`` holds a read back the port
+takes one more request and then waits. A ray named in two slots of one request is counted once, in its first
 slot; the last flags of all its slots are ORed into that slot, the later
 slots get no lane and return no result, and the error ``duplicate_ray`` is
 logged. A slot naming a ray whose last request has already
@@ -189,7 +192,8 @@ When it is scheduled, each named ray receives one miss in the commit. Traversal
 sends one when a ray's stack empties after a request that did not carry last.
 
 The block's North address is ``base + block`` modulo 2^42, where base is the
-42-bit register pair BASE_LO and BASE_HI.
+42-bit register pair BASE_LO and BASE_HI. A read takes BASE as it stands when
+the read is offered on ``n_rd``; a later BASE write leaves it unchanged.
 
 Displacement read and return (north)
 ------------------------------------
@@ -208,7 +212,7 @@ Displacement read and return (north)
      - block address, in 64-byte units
    * - ``n_ret_data``
      - 255:0
-     - data: beat 0 holds values 0 to 22, beat 1 values 23 to 44, value k at 11(k - 23 x beat)
+     - data: beat 0 holds values 0 to 22, beat 1 values 23 to 44, value k at 11(k - 23 x beat); bits 255:253 of beat 0 and 255:242 of beat 1 are ignored
    * - 
      - 261:256
      - tag
@@ -221,10 +225,11 @@ Displacement read and return (north)
 
 Each request issues one read. The two beats of its block may return in any
 order, and beats of different tags may interleave freely. A beat is accepted
-and used only when its tag has a read outstanding and that beat has not yet
+and used only when its tag has a read outstanding (from the cycle its read is
+offered on ``n_rd`` until both beats have arrived) and that beat has not yet
 arrived. Any other beat is accepted, dropped and logged as
 ``unexpected_beat``, and RETURNS_DROPPED counts it. ``n_ret_ready`` is high
-whenever the core is out of reset.
+whenever the core ports are open (see Resets).
 
 L1 is reset together with the core and drops every read it holds when
 ``rst_n`` falls. A beat of such a read that still arrived after its tag was
@@ -289,7 +294,9 @@ The port is four-phase. The host raises ``w_req`` with ``w_write``,
 ``w_addr`` and ``w_wdata`` stable, waits for ``w_ack``, takes ``w_rdata`` on
 a read, lowers ``w_req`` and waits for ``w_ack`` to fall before the next
 access. Addresses are byte addresses of 32-bit registers. An unmapped address
-reads 0 and ignores writes.
+reads 0 and ignores writes. Only the listed addresses are mapped (an address
+that is not a multiple of 4 is unmapped), and bits outside the listed fields
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +335,8 @@ reads 0 and ignores writes.
      - STATUS
      - R
      - 
-     - bits 8:0 rays stored, bits 22:16 requests held, bit 31 idle
+     - bits 8:0 rays stored, bits 22:16 requests held, bit 31 idle (no ray
+       stored or waiting to be stored and no request held)
    * - 0x030
      - ERROR
      - RW1C
@@ -338,7 +346,14 @@ reads 0 and ignores writes.
      - ERROR_INFO
      - R
      - 0
-     - first error since ERROR was zero: bits 3:0 error bit number, 15:8 ray ID or tag
+     - first error since ERROR was zero: bits 3:0 error bit number, 15:8 ray
+       ID or tag. An error in the same cycle as a write that clears ERROR
+       counts as the first error. The value is kept until the next first
+       error, also after ERROR is cleared. Errors are ordered by the cycle in
+       which they are logged, and errors of one cycle are taken lowest bit
+       first. A slot's error is logged when the request's slots are counted,
+       up to 20 cycles after the request is accepted, so errors from different
+       ports may be logged in either order
    * - 0x040
      - RAYS_IN
      - R
@@ -379,7 +394,10 @@ Resets
      - all state cleared; ``s_*_ready``, ``n_ret_ready``, ``n_rd_valid``,
        ``e_hit_valid`` low; rays, requests, tags and records are lost
      - CFG_STATUS bit 0 reads 1; an access to a core register waits without
-       acknowledge until the core leaves reset, then completes normally
+       acknowledge until the core leaves reset, then completes normally. A
+       core-register write in progress when ``rst_n`` falls takes effect
+       either before the reset, which then clears it, or after the core
+       leaves reset; it is acknowledged either way
    * - ``cfg_rst_n`` low, ``rst_n`` high
      - traffic continues; the core end of the register crossing is cleared
        (it is reset by ``cfg_rst_n`` synchronized into ``clk``)

@@ -87,9 +87,10 @@ or when the held beat is its own tag's. Either takes an unbroken run of
 returned beats of one beat number since the previous pass start.
 
 The scheduler takes requests in acceptance order. The oldest request is
-started when both of its beats have arrived (a flush request needs none), all
-of its rays are stored, the feeder's free vertex buffer is available, and at
-least 64 cycles have passed since the previous pass started.
+started when both of its beats have arrived, all of its rays are stored, the
+feeder's free vertex buffer is available, and at least 64 cycles have passed
+since the previous pass started. A flush request needs only its rays stored;
+it takes no pass, so it neither waits for nor restarts the 64-cycle spacing.
 The scheduler looks up the stored bits of the oldest request's rays once, one
 slot a cycle, and then matches each ray that the intake stores against the
 slots found missing. A request whose last ray comes after that lookup
