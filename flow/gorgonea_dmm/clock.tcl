@@ -89,6 +89,40 @@ proc leaf_buffers {} {
 }
 set leaves [leaf_buffers]
 
+# Source of a leaf: the net above the leaf's chain of tree buffers. A leaf
+# of a gated branch has a clock gate's output as its source, and a leaf of
+# the free tree has the clock net that the SRAM pin was taken from. Only the
+# latter may clock an SRAM: hung on a gated leaf, the SRAM would get its
+# clock only while that gate's registers are enabled.
+proc tree_source {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# The net one tree buffer further up, or the net itself at the root
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # Each SRAM gets a clock buffer of its own in the lane before its pin edge,
 # fed from the net one level above its nearest leaf. Hung on the leaf itself,
 # the SRAM pins added a long wire to a loaded net: 108 ps of slew, and the
@@ -120,9 +154,18 @@ foreach inst $sram_insts {
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
 
+  set source ""
+  foreach pair $sram_pins {
+    if {[[lindex $pair 0] getInst] eq $inst} {
+      set source [lindex $pair 1]
+    }
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
+    if {[tree_source [[$leaf findITerm A] getNet]] ne $source} {
+      continue
+    }
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -130,15 +173,25 @@ foreach inst $sram_insts {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "clock: no leaf of the free tree from [$source getName] for [$inst getName]"
+  }
   set upper [[$best findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $upper
-  [$buffer findITerm Y] connect $net
+  # A register file's read clock goes on a buffer fed one level further up.
+  # Its read data are the latest in the spine (240 ps from rclk at SS, then
+  # the commit compare into last_win and into both files' wen_in), while its
+  # write inputs have over 240 ps of setup to spare, so the read side is
+  # clocked a tree level (about 30 ps) before the write side. Hold on the
+  # write inputs, the only side that loses, is repaired below.
+  set read_pins {}
+  set other_pins {}
   foreach iterm $pins {
-    $iterm connect $net
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+      lappend read_pins $iterm
+    } else {
+      lappend other_pins $iterm
+    }
   }
   set box [$inst getBBox]
   set lane [expr {round(2.0 * $dbu)}]
@@ -147,12 +200,30 @@ foreach inst $sram_insts {
   } else {
     set buffer_x [expr {[$box xMax] + $lane}]
   }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  incr index
+  set groups [list $upper $other_pins $y]
+  if {$read_pins ne ""} {
+    set above [tree_parent $upper]
+    lappend groups $above $read_pins [expr {$y + [$sram_buffer getHeight]}]
+  }
+  foreach {feed group_pins buffer_y} $groups {
+    if {$group_pins eq ""} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group_pins {
+      $iterm connect $net
+    }
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
 }
 detailed_placement
-puts "clock: [llength $sram_insts] SRAMs clocked by a buffer of their own, [llength $sram_pins] clock pins"
+puts "clock: [llength $sram_insts] SRAMs clocked by $index buffers of their own, [llength $sram_pins] clock pins"
 
 # Port budgets follow the tree: with the tree built, the constraints give the
 # port delays from the spine's mean clock arrival.
