@@ -35,6 +35,77 @@ if {[file exists $out_dir/route.spef]} {
   puts "eco: the route has no extraction, repair on the global routes"
   estimate_parasitics -global_routing
 }
+
+# Hold padding on late ends
+# Hold repair in the earlier stages works on estimated wires and can pad an
+# end far past its margin, at a cost in setup: a port input can keep over
+# 30 ps of hold slack at FF behind a string of buffers while it misses setup
+# at SS. On each end that misses setup, the hold buffers of its path are
+# taken out, the last first, as long as the end's hold slack stays above the
+# margin. Hold repair below pads again any end that the changed wires leave
+# short.
+proc path_report {args} {
+  with_output_to_variable text [list report_checks {*}$args -digits 3]
+  return $text
+}
+
+# An end is a register pin or an output port
+proc end_object {end} {
+  set pins [get_pins -quiet $end]
+  if {[llength $pins] > 0} {
+    return $pins
+  }
+  return [get_ports $end]
+}
+
+proc trim_hold_padding {margin} {
+  global sdc_file
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $sdc_file
+  with_output_to_variable text {report_failing_paths -format tsv -bits -slack_max 0}
+  set plans {}
+  foreach line [lrange [split [string trim $text] \n] 1 end] {
+    set end [lindex [split $line \t] 1]
+    if {$end eq ""} {
+      continue
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {(hold[0-9]+)/Y} \
+        [path_report -path_delay max -corner slow -to [end_object $end]]] {
+      lappend names $name
+    }
+    if {$names ne ""} {
+      dict set plans $end $names
+    }
+  }
+
+  unset ::env(SIGNOFF_MODE)
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $sdc_file
+  set removed {}
+  dict for {end names} $plans {
+    set hold [path_report -path_delay min -corner fast -to [end_object $end]]
+    if {![regexp {([-0-9.]+)\s+slack} $hold -> slack]} {
+      error "eco: no hold path to $end"
+    }
+    set spare [expr {$slack - $margin}]
+    foreach name [lreverse $names] {
+      if {$name in $removed || ![regexp "\\s(\[0-9.\]+)\\s+\[0-9.\]+ \[v^\] $name/Y" $hold -> delay]} {
+        continue
+      }
+      if {$delay <= $spare} {
+        set spare [expr {$spare - $delay}]
+        lappend removed $name
+      }
+    }
+  }
+  if {$removed ne ""} {
+    remove_buffers [lmap name $removed {get_cells $name}]
+  }
+  puts "eco: [llength $removed] hold buffers taken out on [dict size $plans] late ends"
+}
+trim_hold_padding [setting ECO_HOLD_TRIM_MARGIN 10]
+
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 flow_hook before_repair
