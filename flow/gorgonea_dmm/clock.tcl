@@ -225,6 +225,33 @@ foreach inst $sram_insts {
 detailed_placement
 puts "clock: [llength $sram_insts] SRAMs clocked by $index buffers of their own, [llength $sram_pins] clock pins"
 
+# Core port reset copy
+# u_port_reset's flop gates five port handshakes (s_req_ready, s_ray_ready,
+# n_ret_ready, n_rd_valid and e_hit_valid), whose output budgets count from
+# the spine's mean clock arrival, and it is a flop with an asynchronous clear
+# (DFFASRHQNx1, about 105 ps from clock to output at SS, twice a scan flop's).
+# Its clock pin is moved from its leaf to the net one tree level above it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_port_reset\.} [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set above [tree_parent [$pin getNet]]
+  if {$above eq [$pin getNet]} {
+    error "clock: [$inst getName] has no tree buffer above its clock pin"
+  }
+  $pin disconnect
+  $pin connect $above
+  incr moved
+}
+if {$moved != 1} {
+  error "clock: $moved port reset copy flops found, one expected"
+}
+
 # Port budgets follow the tree: with the tree built, the constraints give the
 # port delays from the spine's mean clock arrival.
 set_propagated_clock [all_clocks]
