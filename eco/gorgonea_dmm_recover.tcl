@@ -23,11 +23,13 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 
 # Guard band
-# As at the tile. In flat timing a spine endpoint read up to 29.4 ps less
-# than in the top's sign-off (release 1.1, every D pin of the spine), and
-# flat timing must keep its 1.1 worst of +1.0 ps.
-set flat_worst 1.0
-set flat_gap 29.4
+# As at the tile. In flat timing of the top before its recovery, a spine
+# endpoint read up to 33.0 ps less than in the top's sign-off (every D pin of
+# the spine, scripts/flat_gap.py), and flat timing must keep its worst of
+# +5.1 ps (both from Spine mend, release 1.3, run 5; release 1.1 gave 29.4
+# and +1.0 ps).
+set flat_worst 5.1
+set flat_gap 33.0
 set band [guard_band $signoff_dir $report_dir/agreement.txt]
 set setup_floor [expr {max([dict get $band internal_worst], $flat_worst + $flat_gap) + [dict get $band setup_optimism]}]
 set hold_floor [expr {[dict get $band hold_worst] + [dict get $band hold_optimism]}]
