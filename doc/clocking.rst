@@ -268,10 +268,21 @@ own and clock them well ahead of the flops, and each SRAM input would then
 need hold buffers. The SRAMs' clock pins are therefore disconnected while the
 tree is built. Afterwards each SRAM gets a BUFx16f of its own in the lane
 before its pin edge, fed from the net one level above the leaf buffer nearest
-its pins. A leaf here is a buffer that drives flop clock pins alone. Each SRAM
-clock pin loads 25 fF, as much as 50 flops, so hanging the SRAM on the leaf
-itself gave up to 108 ps of slew and clocked it 100 ps after the flops that
-capture its read data (Top routing, second series).
+its pins. A leaf here is a buffer that drives flop clock pins alone and whose
+chain of tree buffers leads back to ``clk`` with no clock gate on the way, so
+that no SRAM is clocked from a gated branch. Each SRAM clock pin loads 25 fF,
+as much as 50 flops, so hanging the SRAM on the leaf itself gave up to 108 ps
+of slew and clocked it 100 ps after the flops that capture its read data (Top
+routing, second series). The four commit register files have separate read
+and write clock pins. Their ``wclk`` is clocked as above, and their ``rclk``
+by a second BUFx16f fed one tree level higher, so their reads start about a
+buffer level before their writes: the read data (240 ps from ``rclk`` at SS)
+feed the commit compare into ``last_win`` and into both files' ``wen_in``,
+while the write inputs have over 240 ps of setup slack (Spine mend, release
+1.3). The flop of the core port reset copy (``u_port_reset``) is also
+clocked from one tree level above its leaf: it gates five port handshakes,
+whose output budgets count from the spine's mean arrival, and as a flop with
+an asynchronous clear it takes 105 ps from clock to output at SS.
 
 Inside each tile, the tile's tree distributes the clock. The top's arrival
 at a tile's clock pin plus the tile's insertion delay must equal the mean
@@ -352,9 +363,9 @@ crossing.
 
 The scan shift check (``make check-scan``) traces every chain in the netlist
 and shifts a pseudo-random pattern through it in a zero-delay gate
-simulation. With the routed tile in every tile, it gave these lengths, which
-add up to the 108,985 flops that it shifted on the ECO netlist of run 6 (Top
-routing, second series, fdd91a9):
+simulation. With the recovered tile in every tile, it gave these lengths,
+which add up to the 109,290 flops that it shifted on the recovered top of
+Spine mend, release 1.3 (``make check-scan``, build of 6a7a5ed):
 
 .. list-table::
    :header-rows: 1
@@ -365,12 +376,9 @@ routing, second series, fdd91a9):
    * - 0 to 7 (tiles)
      - 10,982
      - as shifted in
-   * - 8 (spine, ``clk``)
-     - 10,522
+   * - 8 and 9 (spine, ``clk``)
+     - 10,674
      - as shifted in
-   * - 9 (spine, ``clk``)
-     - 10,521
-     - inverted
    * - 10 (``cfg_clk``)
      - 86
      - as shifted in

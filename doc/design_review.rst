@@ -113,7 +113,8 @@ checking page.
      - The spine is sized from its cells, about 115 um wide.
      - Top placement, first runs (run C): spine cells at 61.8% at floorplan
        and 69.2% once placed. Top routing, second series (run 6): 62.2% at
-       floorplan and 65.8% placed, against 62%. Met at the floorplan only.
+       floorplan and 65.8% placed, against 62%. Spine mend, release 1.3
+       (run 5): 63.3% at floorplan and 67.0% placed. Not met.
    * - DR-9
      - About 520 ps of logic a stage at SS, and a 16-bit multiplier with its
        adder takes about 800 ps in RVT.

@@ -157,8 +157,11 @@ Since the freeze the outline stays as it is. The floorplan keeps the spine at
 (298acbb) the rule asked for 125.280 um, one grid step more, which would have
 put the die over its goal (Top closure, first series). The floorplan then
 counted 81,071 standard cells, 13,762 um2 with scan twins, and synthesis
-81,091 cells, the tiles and SRAMs included. The spine's cells fill 62.2% of
-its rows at the floorplan.
+81,091 cells, the tiles and SRAMs included. After the spine mend (fbec487)
+the floorplan counts 82,205 standard cells (21,434 flops), 14,005 um2 with
+scan twins, and synthesis 82,225 cells; the rule asks for 126.576 um, four
+grid steps more, and the spine's cells fill 63.3% of its rows at the
+floorplan (Spine mend, release 1.3).
 
 The die-area goal is therefore 159,290 um2 for the top (die_area_um2) and
 13,291 um2 for the tile. The tile figure is the die area that the tile's
@@ -205,9 +208,11 @@ the SRAM row needs, so the cells set the width. An area of 116.2 x 298.4 um
 less the SRAMs leaves about 19,600 um2 of rows. The cells, about 12,100 um2,
 filled 61.8% of them at the floorplan. Placement and repair raised this to
 69.2%. The CI check accepts that figure (its ceiling is 70%), but it is above
-the 62% target. In the frozen layout the cells fill 62.2% at the floorplan and
-65.8% once placed (Top routing, second series, run 6), so DR-8 is met at the
-floorplan only.
+the 62% target. In the frozen layout the cells filled 62.2% at the floorplan
+and 65.8% once placed (Top routing, second series, run 6), and since the
+spine mend they fill 63.3% at the floorplan and 67.0% once placed (Spine
+mend, release 1.3, run 5), so DR-8 is not met. The outline stays frozen,
+because a wider spine would put the die over its area goal.
 
 The first arrangement (run A) had all three request-table SRAMs in one row.
 That row held the spine to 140.8 um and left its cells at 48%. With the third

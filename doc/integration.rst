@@ -419,11 +419,11 @@ clocks run at 100 MHz.
      - edge nearest tile k (Outline, pins and layers)
    * - 8
      - ``clk``
-     - 10,522, spine
+     - 10,674, spine
      - north
    * - 9
      - ``clk``
-     - 10,521, spine
+     - 10,674, spine
      - north
    * - 10
      - ``cfg_clk``
@@ -431,9 +431,8 @@ clocks run at 100 MHz.
      - north
 
 The scan shift check (``make check-scan``) traced and shifted all 11 chains,
-108,985 flops, on the ECO netlist of run 6 (Top routing, second series,
-fdd91a9), and all 11 chains again on run 1 of Top closure, first series
-(5655fee). The kit's scan flops have only a QN output, so each link inverts,
+109,290 flops, on the recovered top of Spine mend, release 1.3 (build of
+6a7a5ed). The kit's scan flops have only a QN output, so each link inverts,
 and timing repair can add inverter pairs. Whether a chain returns the pattern
 inverted therefore follows the inversions traced in the delivered netlist,
 not the chain's length (Gorgonea-DMM clocking, Scan). The eight flops of the

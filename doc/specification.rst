@@ -69,8 +69,8 @@ The die-area goal is derived from these measured areas in the Gorgonea-DMM
 floorplan (Die and channels). At RTL freeze the tile has 50,869 synthesized
 cells and the top's own netlist 80,982, and the die is 530.064 x 300.51 um
 (159,290 um2). The feeder's read fix after the freeze (below, Data flow) took
-the top to 81,091 cells (Top closure, first series), and the die kept its
-outline.
+the top to 81,091 cells (Top closure, first series), and the spine mend of
+release 1.3 to 82,225 (Spine mend, release 1.3); the die kept its outline.
 
 Data flow
 ---------
