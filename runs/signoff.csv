@@ -41,20 +41,20 @@ gorgonea_dmm,timed_endpoints,95504
 gorgonea_dmm,wire_length_um,1.10537e+06
 gorgonea_dmm_recover,bench_l3_batch_cycles,128
 gorgonea_dmm_recover,bench_lanes_per_tile,1
-gorgonea_dmm_recover,cell_area_um2,16297
+gorgonea_dmm_recover,cell_area_um2,16767.6
 gorgonea_dmm_recover,core_area_um2,37248.4
 gorgonea_dmm_recover,die_area_um2,159290
-gorgonea_dmm_recover,excepted_endpoints,548
+gorgonea_dmm_recover,excepted_endpoints,552
 gorgonea_dmm_recover,exceptions,7
-gorgonea_dmm_recover,hold_slack_ns,0.011151
+gorgonea_dmm_recover,hold_slack_ns,0.008438
 gorgonea_dmm_recover,l3_lane_cycles,128
 gorgonea_dmm_recover,max_delays_ns,10.714
 gorgonea_dmm_recover,period_ns,0.714
-gorgonea_dmm_recover,power_mw,379.268
+gorgonea_dmm_recover,power_mw,383.614
 gorgonea_dmm_recover,setup_slack_ns,0.00377
-gorgonea_dmm_recover,synth_cells,81071
-gorgonea_dmm_recover,timed_endpoints,95504
-gorgonea_dmm_recover,wire_length_um,1.10537e+06
+gorgonea_dmm_recover,synth_cells,82205
+gorgonea_dmm_recover,timed_endpoints,96728
+gorgonea_dmm_recover,wire_length_um,1.14115e+06
 gorgonea_dmm_trim,bench_l3_batch_cycles,128
 gorgonea_dmm_trim,bench_lanes_per_tile,1
 gorgonea_dmm_trim,cell_area_um2,16297
