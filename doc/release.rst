@@ -1,6 +1,82 @@
 Gorgonea-DMM releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 mends four faults of the top's spine logic (``dmm_north``,
+``dmm_reg_port``, ``dmm_scheduler``, and the intake's store event, now a
+port of ``dmm_ray_intake``) and lays the top out again from the mended RTL.
+``n_rd_valid`` closes the moment ``rst_n`` falls and ``w_ack`` the moment
+``cfg_rst_n`` falls, each gated by its reset's port copy (``u_port_reset``,
+and the new ``u_cfg_port_reset``). A pass start reads the displacement
+buffer first, and a beat returned in that cycle waits in a held write
+register, so returns no longer delay passes. A request whose ray comes late
+is matched against each stored ray after one lookup of its slots, so it
+starts a fixed delay after the ray. The tile, its layout and its sign-off
+are those of release 1.2. The top's chain is that of release 1.2 (flow,
+supply trim, power recovery), with the flow changes that the run record
+gives (Spine mend, release 1.3): SRAM clocks only from leaves of the free
+tree, the commit register files' ``rclk`` a tree level ahead of their
+``wclk``, the core port reset copy clocked a tree level above its leaf, hold
+padding taken off ends that miss setup in the ECO, and the recovery's guard
+band and sign-off goals taken from the new top before its recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Top synthesized cells
+     - 81,091
+     - 82,225
+   * - ``l3_batch_cycles`` with L1 returns on pass starts (sustained test)
+     - 129 (the test run on the 1.2 RTL)
+     - 128
+   * - Top setup at SS and hold at FF, sign-off
+     - +3.770 and +11.151 ps
+     - +3.770 and +8.438 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +1.0 and +11.7 ps
+     - +5.1 and +9.7 ps
+   * - Top power (TT, the bench's workload)
+     - 379.268 mW
+     - 383.614 mW, on the longer workload of the mended bench
+   * - Spine cells moved by the recovery; SLVT share of the spine's cells
+     - 9,550; 9.6%
+     - 8,808; 8.0%
+   * - Spine fill at the floorplan and placed
+     - 62.2% and 65.8%
+     - 63.3% and 67.0%
+
+Release 1.3 is prepared from commit 6a7a5ed (layouts) with the goals of
+f7dae59. In an empty build folder, ``make tile tile-timing top-synth``,
+``make top-eco`` and ``make top-gds top-views top-trim trim-gds trim-views
+top-recover`` built both levels, and ``signoff run
+signoff/dmm_tile_recover.toml --record`` gave SIGNOFF PASS at
+``dmm_tile_recover`` (28 checks, figures equal to release 1.2's).
+``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record`` then gave
+SIGNOFF PASS at `gorgonea_dmm_recover` (30 checks, 58 minutes, frozen 7 of 7 and goals 5 of 5). The own checks of ``make signoff`` passed on the same build
+(run record, Own checks). ``make signoff`` itself, which rebuilds from a
+clean checkout, was not run on release 1.3, nor were the release bars
+(``--release``) or ``make handoff``.
+
+What stays open in 1.3:
+
+* Every open item of 1.2 (below). The spine's fill now misses the
+  specification's 62% at the floorplan as well (63.3%), because the mend
+  added 1,134 cells and the outline is frozen by the die-area goal.
+* The new tests' weaknesses, listed in the run record: the all-hit pattern
+  cannot catch the third fault, the sustained test returns IDs in sorted
+  order only, the power-up checks can fail only from a random start, which
+  sign-off's bench does not use, the fixed start delay is checked for
+  missing rays only, and the first fault's test does not check tag reuse.
+* Flat timing reads the tiles' D pins up to 102.3 ps below the tile's own
+  sign-off on the new top, against the 58.3 ps that the tile's recovery
+  allowed for; flat timing passes, but the tile's recovery was not run
+  again with the new gap.
+
 Release 1.2
 -----------
 
@@ -15,8 +91,8 @@ the 1.1 layout, and a cell changes only where its paths keep a setup floor
 (59.5 ps at the tile, 32.6 ps at the top), where the fanout cones of its
 input nets reach no pin under that floor, and where hold, slew and the
 drivers' hold stay as the run record sets out (Power recovery, release 1.2).
-The 1.1 scripts and configurations stay, so ``make`` still rebuilds the 1.1
-layouts.
+The 1.1 scripts and configurations stayed, so ``make`` at that release still
+rebuilt the 1.1 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +184,9 @@ database (``eco/gorgonea_dmm_trim.tcl``, ``make top-trim``). It cuts 98 M9
 straps and 98 M9 pin shapes back to the die and takes 224 edge shapes off the
 pins. Cells, nets, placement, clock tree, signal pins, the outline and every
 wire and via from M1 to M8 are those of 1.0. The tile, the RTL and the
-constraints are unchanged, and ``make`` still rebuilds the 1.0 top in
-``build/gorgonea_dmm/`` with its configuration ``signoff/gorgonea_dmm.toml``.
+constraints were unchanged, and ``make`` at that release still rebuilt the
+1.0 top in ``build/gorgonea_dmm/`` with its configuration
+``signoff/gorgonea_dmm.toml``.
 The cause and the checks are in the run record (Supply trim of the top,
 release 1.1).
 

@@ -494,3 +494,80 @@ records beside this table give the paths and the reasons.
      - 0
      - 16,297 um2
      - Power recovery, release 1.2
+   * - Spine mend, run 1: release 1.2 flow on the mended RTL
+     - eba4c8d
+     - top
+     - ECO; partial sign-off (parasitics, slack)
+     - -13.8 (ECO); -8.79 (sign-off)
+     - -0.357 (ECO)
+     - 5.7 (sign-off)
+     - 17
+     - 
+     - 82,225 synthesized cells
+     - Spine mend, release 1.3
+   * - Spine mend, run 3: SRAMs on leaves of the free tree, hold trim
+     - work tree of 25aa8a2
+     - top
+     - ECO
+     - -18.8
+     - -0.058
+     - 9.6
+     - 47
+     - 0
+     - 
+     - Spine mend, release 1.3
+   * - Spine mend, run 4: register files read a tree level early
+     - 2e7e50c
+     - top
+     - ECO; partial sign-off (parasitics, slack); flat timing
+     - +0.1 (ECO); +4.352 (sign-off); -3.2 (flat)
+     - 0
+     - 5.2 (ECO); 3.299 (sign-off); 7.5 (flat)
+     - 42
+     - 0
+     - 
+     - Spine mend, release 1.3
+   * - Spine mend, run 5: port reset copy clocked a level early
+     - 5a3ed52
+     - top
+     - ECO; supply trim; partial sign-off (parasitics, slack); flat timing
+     - +3.1 (ECO); +3.770 (sign-off); +5.1 (flat)
+     - 0
+     - 8.7 (ECO); 6.987 (sign-off); 8.7 (flat)
+     - 62
+     - 0
+     - 108,111 cells after the ECO; spine 63.3% at floorplan, 67.0% placed
+     - Spine mend, release 1.3
+   * - Spine mend, power recovery of run 5
+     - 6a7a5ed
+     - top
+     - ECO; flat timing; own checks
+     - +5.1 (flat)
+     - 0
+     - 9.7 (flat)
+     - 
+     - 
+     - 8,808 spine cells swapped, SLVT 12.2% to 8.0%
+     - Spine mend, release 1.3
+   * - Release 1.3, tile sign-off with ``--record``
+     - 2e7e50c
+     - tile
+     - sign-off: SIGNOFF PASS dmm_tile_recover, 28 checks, 30.722 mW
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2, figures as in release 1.2
+     - Spine mend, release 1.3
+   * - Release 1.3, top sign-off with ``--record``
+     - f7dae59 (build of 6a7a5ed)
+     - top
+     - sign-off: SIGNOFF PASS gorgonea_dmm_recover, 30 checks, 383.614 mW, 58 minutes
+     - +3.770
+     - 0
+     - 8.438
+     - 
+     - 0
+     - 16,767.6 um2, 8,808 spine cells swapped
+     - Spine mend, release 1.3

@@ -12,51 +12,93 @@ twelve SRAMs.
 
 ![Routed top: two columns of four tiles (east column R180) beside the spine and its twelve SRAMs](doc/figures/gorgonea_dmm_routed.png)
 
-*The routed top after its ECO (run 4 of Top closure, first series, commit 8db0bb4, the layout that `make signoff` rebuilt at 2b8bca8 and 154c6c9), drawn by `scripts/layout_picture.tcl` from its DEF. Release 1.1's supply trim moves only the ends of the M9 straps, by 9 nm, and release 1.2's recovery changes only cell masters in place, neither of which the picture can show; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
+*The routed top of release 1.3 after its power recovery (run 5 of Spine mend, release 1.3, build of 6a7a5ed), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: both levels are signed off after release 1.2's power recovery,
-and both passed its release bars.** One `make
-signoff RECORD=1` from a clean checkout of commit fc9ce56 with an empty build
-folder rebuilt every level to GDS, the 1.1 layouts and both recoveries
-included, and gave SIGNOFF PASS at the recovered tile, `dmm_tile_recover`
-(28 checks, 19 minutes), and at the recovered top, `gorgonea_dmm_recover`
-(30 checks, 122 minutes), both with frozen and goals passing and with
-`--record`. It ended `signoff-all: 18 passed, 0 failed` after 196 minutes.
-`runs/signoff.csv` holds their figures (committed in 70f2887), and
-`signoff/pending` is empty. The project's own checks in the same run passed:
-the flow gates, the floorplan check, the outline check of both levels' LEF,
-DEF and GDS (and its failure on the 1.0 top's views), the stream latency
-check in all 12 top tests, the threshold-voltage, slice and four-state reset
-checks with their bad inputs, flat timing (+1.0 ps setup at SS, +11.7 ps hold
-at FF), scan shift through all 11 chains, and the equivalence of both levels'
-final netlists with their RTL, with its bad inputs. The RTL has been frozen
-since 3792a06; its one later change, the feeder's read indices (298acbb),
-came from the equivalence review at the top. Releases 1.2, 1.1 and 1.0 are
-described below. The table gives each target with the run that measured it
-(runs are listed in [runs/runs.rst](runs/runs.rst)).
+**Status: release 1.3 mends four faults of the spine (issue 22: two port
+resets and two causes of late pass starts), and both levels are signed off
+on its layouts.** The tile is unchanged. The top was laid out again from the
+mended RTL through the same chain as release 1.2 (flow, supply trim, power
+recovery), in an empty build folder, with the flow fixes that run record
+Spine mend, release 1.3 ([runs/spine_mend_1.rst](runs/spine_mend_1.rst))
+gives. `signoff run signoff/dmm_tile_recover.toml --record` gave SIGNOFF
+PASS at `dmm_tile_recover` (28 checks) on the build of 2e7e50c, and
+`signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record` gave
+SIGNOFF PASS at `gorgonea_dmm_recover` (30 checks, 58 minutes, frozen 7 of 7 and goals 5 of 5) on the build of 6a7a5ed (checkout at f7dae59). `runs/signoff.csv`
+holds their figures (committed in 79a34a1), and `signoff/pending` is
+empty. The project's own checks on the same build passed: the flow gates,
+the floorplan check, the outline check of both levels' LEF, DEF and GDS (and
+its failure on the 1.0 top's views), the stream latency check in all 12 top
+tests, the threshold-voltage, slice and four-state reset checks with their
+bad inputs, flat timing (+5.1 ps setup at SS, +9.7 ps hold at FF), scan
+shift through all 11 chains, and the equivalence of both levels' final
+netlists with their RTL, with its bad inputs. The release bars (`--release`)
+were not run on release 1.3, and the hand-off was not rebuilt from its
+layouts. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
+gives each target with the run that measured it (runs are listed in
+[runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | `make signoff` (fc9ce56) | met, signed off |
-| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | `make signoff` (fc9ce56) | met, signed off |
-| Core clock, setup at SS, top | slack >= 0 | +3.8 ps, sign-off (an SRAM-to-SRAM path on typical-only views, an estimate; tiles by their Liberty views); +1.0 ps in flat timing | `make signoff` (fc9ce56) | met, signed off |
-| Hold at FF, top | slack >= 0 | +11.2 ps, sign-off; +11.7 ps in flat timing | `make signoff` (fc9ce56) | met, signed off |
-| Modes func and shift | both clean | tile: setup +10.1 / +3,286 ps, hold +9.6 ps; top: setup +3.8 / +4,183 ps, hold +11.2 ps | `make signoff` (fc9ce56) | met, signed off |
-| SLVT share | at most 28% of cells | tile 20.2%; top 9.6% after the 1.2 recovery (1.1: 20.8% and 15.3%) | recovery reports in `make signoff` (fc9ce56) | met |
-| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 74.8% of the rows after routing, unchanged by the recovery | `make signoff` (fc9ce56) | met at floorplan |
-| Top utilization | 62% | spine 62.2% at floorplan, 65.8% placed, 73.6% of its rows on the final database | Top closure, first series, run 4 (8db0bb4); `scripts/power_breakdown.py` on the 1.2 sign-off run | met at floorplan, over after placement (open, Power recovery, release 1.2) |
-| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` in `make signoff` (154c6c9) | met |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | tile sign-off (2e7e50c) | met, signed off |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | tile sign-off (2e7e50c) | met, signed off |
+| Core clock, setup at SS, top | slack >= 0 | +3.770 ps, sign-off (tiles by their Liberty views); +5.1 ps in flat timing | top sign-off (6a7a5ed) | met, signed off |
+| Hold at FF, top | slack >= 0 | +8.438 ps, sign-off; +9.7 ps in flat timing | top sign-off (6a7a5ed) | met, signed off |
+| Modes func and shift | both clean | tile: setup +10.1 ps, hold +9.6 ps; top: setup +3.770 ps, hold +8.438 ps (worst of both modes) | both sign-off runs | met, signed off |
+| SLVT share | at most 28% of cells | tile 20.2%; top spine 8.0% after the recovery (12.2% before) | recovery reports (6a7a5ed) | met |
+| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 74.8% of the rows after routing, unchanged by the recovery | tile sign-off (2e7e50c) | met at floorplan |
+| Top utilization | 62% | spine 63.3% at floorplan, 67.0% placed, 75.7% of its rows on the final database | Spine mend, release 1.3, run 5; `scripts/power_breakdown.py` on the top sign-off | not met (open; the outline is frozen by the die-area goal) |
+| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` (6a7a5ed) | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile layout; `make check-floorplan` | met |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (VDD) and 0.93% (VSS), 6.5 mV at tiles 2 and 7 (an estimate: SRAMs at 1.5 mW) | `make signoff` (154c6c9; ir passed again at fc9ce56) | met, signed off |
-| Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128 | bench workload run, in every sign-off run | met |
-| Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make signoff` | met |
-| Scan | chains per clock domain, every chain shifts | 11 chains, 108,985 flops, all shift in simulation | `make check-scan` in `make signoff` (154c6c9) | met |
-| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` in `make signoff` (154c6c9), in CI | met |
-| Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check | met |
-| Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 81,071 synthesized cells | `make signoff` (154c6c9) | planned size corrected in the specification |
-| Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | `make signoff` (154c6c9) | met |
-| Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register (3,584 in the workload test) | `make check-stream` in `make signoff` (154c6c9), in CI | met, own check (sign-off's bench runs without the probes) |
-| Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` in `make signoff` (154c6c9), in CI | met |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (6.5 mV; an estimate: SRAMs at 1.5 mW) | top sign-off (6a7a5ed) | met, signed off |
+| Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128, the worst of the three patterns of the sustained test, whose returns fall on pass starts | top bench, workload run, in the top sign-off (6a7a5ed) | met |
+| Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make checks` | met |
+| Scan | chains per clock domain, every chain shifts | 11 chains, 109,290 flops, all shift in simulation | `make check-scan` (6a7a5ed) | met |
+| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` (6a7a5ed), in CI | met |
+| Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check (6a7a5ed) | met |
+| Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 82,225 synthesized cells (the top 82,205 without its tiles and SRAMs in sign-off's count) | synthesis; both sign-off runs | planned size corrected in the specification |
+| Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | both sign-off runs | met |
+| Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register | `make check-stream` in `make checks` (6a7a5ed), in CI | met, own check (sign-off's bench runs without the probes) |
+| Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` (6a7a5ed), in CI | met |
+
+## Release 1.3
+
+Release 1.3 mends four faults of the top's spine logic. `n_rd_valid` and
+`w_ack` now close the moment `rst_n` or `cfg_rst_n` falls, gated by the
+reset's port copies; a pass start no longer waits for a displacement beat
+being written (the read goes first and the beat waits in a held write
+register); and a request whose ray comes late starts a fixed 69 cycles
+before its record leaves (one lookup of its rays, then each stored ray
+matched against the slots found missing), not on an 18-cycle grid. Each
+fault has a test in the top bench that fails on the RTL before the mend,
+inside the existing twelve runs; the sustained test, whose L1 returns fall
+on pass starts, now gives the throughput figure. The tile is unchanged.
+
+The top was laid out again from the mended RTL, as a new run through the
+same chain as release 1.2, with these flow changes: SRAM clocks hang only on
+leaves of the free tree (the first layout had clocked a request-table SRAM
+from a gated leaf, which the equivalence check found in CI); the four commit
+register files read a tree level before they write; the core port reset copy
+is clocked a tree level above its leaf; the ECO takes hold padding off ends
+that miss setup before its setup repair; the power recovery's guard band
+comes from flat timing of the new top; and the recovery's sign-off goals
+compare with the new top before its recovery. The run record gives each run,
+the paths behind each change, and what the new tests leave out. Every ECO
+script runs on the release 1.3 layouts (the supply trim still cuts 98 M9
+straps, 98 M9 pin shapes and 224 edge shapes), so none is kept outside the
+build. The breakdown of the top's power and area in its sign-off run is in
+[runs/breakdown_release_1_3.rst](runs/breakdown_release_1_3.rst)
+(generated by `scripts/power_breakdown.py`). The release note
+([doc/release.rst](doc/release.rst)) gives what changed and what stays open.
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| l3_batch_cycles, sustained returns on pass starts | 129 (the sustained test on the 1.2 RTL) | 128 | top bench, workload run (Spine mend, release 1.3) |
+| Top synthesized cells | 81,091 | 82,225 | synthesis of fbec487 |
+| Top setup at SS, hold at FF (sign-off) | +3.770, +11.151 ps | +3.770, +8.438 ps | top sign-off (6a7a5ed) |
+| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +5.1, +9.7 ps | `make flat-timing` (6a7a5ed) |
+| Top power (TT, the bench's workload) | 379.268 mW (1.2 workload) | 383.614 mW on a longer workload (384.04 mW before the recovery) | top sign-off (6a7a5ed); partial power run of the trimmed top |
+| Spine cells changed by the recovery | 9,550 | 8,808 | recovery report (6a7a5ed) |
+| Spine fill at floorplan, placed | 62.2%, 65.8% | 63.3%, 67.0% | Spine mend, release 1.3, run 5 |
 
 ## Release 1.2
 
@@ -120,8 +162,8 @@ south and north edges and held extra shapes at its west and east edges, by a
 metal-only ECO on the 1.0 top's final database (`eco/gorgonea_dmm_trim.tcl`,
 `make top-trim`), and adds an end-to-end check of the nine-cycle stream.
 Nothing else changed: the tile, the RTL, the constraints and the 1.0 top's
-flow are as released, and `make` still rebuilds the 1.0 top in
-`build/gorgonea_dmm/` with its configuration `signoff/gorgonea_dmm.toml`.
+flow were as released, and `make` at that release still rebuilt the 1.0 top
+in `build/gorgonea_dmm/` with its configuration `signoff/gorgonea_dmm.toml`.
 Its run record is Supply trim of the top, release 1.1, and the release note
 ([doc/release.rst](doc/release.rst)) gives what changed and what stays open.
 
@@ -163,7 +205,7 @@ was skipped, estimated or left open.
 | `doc/` | specification, interface, floorplan, clocking, integration notes, design review, model checking |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout scripts: `flow/common/`, `flow/dmm_tile/`, `flow/gorgonea_dmm/` |
-| `eco/` | ECOs on released layouts: the release 1.1 supply trim of the top, the release 1.2 power recovery of both levels |
+| `eco/` | ECOs on the routed layouts: the supply trim of the top (since release 1.1) and the power recovery of both levels (since release 1.2) |
 | `tools/` | tool commands, synthesis script and versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
 | `designs/` | design descriptions for sign-off |
@@ -188,7 +230,7 @@ outline, stream latency, threshold-voltage, slice, four-state reset and scan
 shift checks, flat timing of the top with its eight routed tiles, the
 equivalence of each level's last netlist with its RTL, and each own check on
 its deliberate bad input (the outline check also on the 1.0 top's views).
-The own checks read the recovered tile and the 1.1 top after its supply
+The own checks read the recovered tile and the top after its supply
 trim. It ends with `ci: N passed, M failed`. From a clean clone at 3e792c5, with an
 empty HOME, it gave 20 passed, 0 failed in 54 minutes on 15 cores, while the
 layout of `make signoff` shared the machine (39 minutes alone at 9a569e0,
@@ -200,9 +242,10 @@ signoff` at 3e792c5) is left out of CI.
 to GDS, ECOs, the top's supply trim and both power recoveries included, runs
 the sign-off command on the recovered tile (`signoff/dmm_tile_recover.toml`)
 and then on the recovered top (`signoff/gorgonea_dmm_recover.toml`), and
-runs the own checks on the recovered layouts. The 1.1 layouts stay
-buildable, with their configurations `signoff/dmm_tile.toml` and
-`signoff/gorgonea_dmm_trim.toml`. `RECORD=1` makes both sign-off runs write their
+runs the own checks on the recovered layouts. The layouts before the
+recovery stay buildable, with their configurations `signoff/dmm_tile.toml`
+and `signoff/gorgonea_dmm_trim.toml`; the layouts of releases 1.0 to 1.2 are
+built from their own commits (2b8bca8, 154c6c9, fc9ce56). `RECORD=1` makes both sign-off runs write their
 figures into `runs/signoff.csv`; `RELEASE=1` judges the release bars instead,
 which compare with the committed record. Its failures are the next work.
 
@@ -214,8 +257,8 @@ proves the two surviving mutants equivalent.
 
 Other targets: `make tile` (routed tile with its ECO, views and GDS),
 `make tile-timing`, `make top-eco`, `make top-gds` and `make top-views` (the
-1.0 top's layout and views), `make top-trim`, `make trim-gds` and
-`make trim-views` (the 1.1 top's layout and views), `make tile-recover` and
+top's layout and views before its supply trim), `make top-trim`,
+`make trim-gds` and `make trim-views` (the trimmed top's layout and views), `make tile-recover` and
 `make top-recover` (each level's final layout, views and GDS),
 `make check-outline`,
 `make fault-outline-1.0`, `make check-stream`, `make flat-timing`, `make check-scan`,
