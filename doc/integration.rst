@@ -93,8 +93,9 @@ its own file, and there is no typical one. ``make check-handoff-sdc`` times
 each level, mode and corner under the sign-off SDC and under the hand-off SDC
 and compares the worst setup and hold slacks, the worst 20 ends of every path
 group and the slack at every port that a path passes. On the layouts of
-8db0bb4 the largest difference was 0.001 ps in all eight cases (top ``func``
-at SS: +1.299 ps setup, +33.095 ps hold under both). ``make
+release 1.3 (hand-off made at 2614ac0) the largest difference was 0.001 ps
+in all eight cases (top ``func`` at SS: +3.731 and +3.730 ps setup, +30.386
+ps hold). ``make
 fault-handoff-sdc`` gives it a copy of the top's ``func`` SDC with the east
 output budget at 40% instead of 50%, which it rejects (129 ports, up to
 71.4 ps apart). Neither check is in CI; the check takes about 27 minutes.

@@ -58,9 +58,11 @@ signoff/dmm_tile_recover.toml --record`` gave SIGNOFF PASS at
 ``dmm_tile_recover`` (28 checks, figures equal to release 1.2's).
 ``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record`` then gave
 SIGNOFF PASS at `gorgonea_dmm_recover` (30 checks, 58 minutes, frozen 7 of 7 and goals 5 of 5). The own checks of ``make signoff`` passed on the same build
-(run record, Own checks). ``make signoff`` itself, which rebuilds from a
-clean checkout, was not run on release 1.3, nor were the release bars
-(``--release``) or ``make handoff``.
+(run record). ``make handoff`` at 2614ac0 built the hand-off from these
+layouts; the outline check passed on its six LEF, DEF and GDS files, and
+``make check-handoff-sdc`` found every compared slack within 0.001 ps in all
+eight cases. ``make signoff`` itself, which rebuilds from a clean checkout,
+was not run on release 1.3, nor were the release bars (``--release``).
 
 What stays open in 1.3:
 

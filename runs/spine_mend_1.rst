@@ -255,3 +255,14 @@ The record of both runs is committed in 79a34a1. The release bars
    PASS  goals        5 of 5 items passed, 0 s
    figures: bench_l3_batch_cycles=128 bench_lanes_per_tile=1 synth_cells=82205 ... power_mw=383.61 period_ns=0.714 setup_slack_ns=0.00377 hold_slack_ns=0.008438 ...
    SIGNOFF PASS gorgonea_dmm_recover: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Hand-off
+--------
+
+``make handoff`` at 2614ac0 built the hand-off of both levels from the
+recovered layouts in 8 minutes. ``make check-outline
+OUTLINE_VIEWS=build/handoff`` passed on its LEF, DEF and GDS of each level,
+and ``make check-handoff-sdc`` compared each level, mode and corner under the
+sign-off SDC and under the hand-off SDC: the largest difference was 0.001 ps
+in all eight cases (top ``func`` at SS: setup +3.731 and +3.730 ps, hold
++30.386 ps; at FF hold +9.743 ps under both).

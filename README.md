@@ -31,9 +31,12 @@ its failure on the 1.0 top's views), the stream latency check in all 12 top
 tests, the threshold-voltage, slice and four-state reset checks with their
 bad inputs, flat timing (+5.1 ps setup at SS, +9.7 ps hold at FF), scan
 shift through all 11 chains, and the equivalence of both levels' final
-netlists with their RTL, with its bad inputs. The release bars (`--release`)
-were not run on release 1.3, and the hand-off was not rebuilt from its
-layouts. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
+netlists with their RTL, with its bad inputs. `make handoff` at 2614ac0
+built the hand-off from these layouts in 8 minutes; the outline check passed
+on all six of its LEF, DEF and GDS files, and `make check-handoff-sdc` found
+every compared slack of its SDC files within 0.001 ps of the sign-off SDC's
+in all eight level, mode and corner cases. The release bars (`--release`)
+were not run on release 1.3. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
 gives each target with the run that measured it (runs are listed in
 [runs/runs.rst](runs/runs.rst)).
 
