@@ -236,12 +236,12 @@ its deliberate bad input (the outline check also on the 1.0 top's views).
 The own checks read the recovered tile and the top after its supply
 trim. It ends with `ci: N passed, M failed`. From a clean clone at 2614ac0,
 with an empty HOME, it gave 20 passed, 0 failed in 25 minutes on 15 cores,
-while `make check-handoff-sdc` shared the machine for its first 15 minutes
-(54 minutes at 3e792c5 beside the layout of `make signoff`, and 39 minutes
-alone at 9a569e0, before the trim, the recovery and the new checks). The
-top's recovery, which needs a partial sign-off run of the trimmed top first
-(5 and 6 minutes here, with its views and GDS), is left out of CI to keep it under the 30
-minutes that CI aims at.
+while `make check-handoff-sdc` shared the machine for about its first 15
+minutes (54 minutes at 3e792c5 beside the layout of `make signoff`, and 39
+minutes alone at 9a569e0, before the trim, the recovery and the new checks).
+The top's recovery, which needs a partial sign-off run of the trimmed top
+first (5 and 6 minutes here, with its views and GDS), is left out of CI to
+keep it under the 30 minutes that CI aims at.
 
 `make signoff` (outside CI) rebuilds every level from an empty build folder
 to GDS, ECOs, the top's supply trim and both power recoveries included, runs
