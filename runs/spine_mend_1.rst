@@ -71,7 +71,7 @@ coverage and mutants passed (``signoff run signoff/gorgonea_dmm_trim.toml
 --only design,bench,coverage,mutants``, at fbec487). Each new test was also
 run on the RTL before the mend, and failed there as the table gives.
 
-What the tests leave out, as found while writing them:
+What the tests leave out:
 
 - The all-hit pattern of ``sustained_requests`` cannot catch the third
   fault (it measured 128.00 cycles a request before the mend too); the

@@ -69,9 +69,10 @@ Release 1.3 mends four faults of the top's spine logic. `n_rd_valid` and
 `w_ack` now close the moment `rst_n` or `cfg_rst_n` falls, gated by the
 reset's port copies; a pass start no longer waits for a displacement beat
 being written (the read goes first and the beat waits in a held write
-register); and a request whose ray comes late starts a fixed 69 cycles
-before its record leaves (one lookup of its rays, then each stored ray
-matched against the slots found missing), not on an 18-cycle grid. Each
+register); and a request whose ray comes late starts a fixed delay after
+the ray (one lookup of its rays, then each stored ray matched against the
+slots found missing), not on an 18-cycle grid: the record of a missing ray
+now leaves 69 cycles after the ray, however late it comes. Each
 fault has a test in the top bench that fails on the RTL before the mend,
 inside the existing twelve runs; the sustained test, whose L1 returns fall
 on pass starts, now gives the throughput figure. The tile is unchanged.
