@@ -51,18 +51,21 @@ band and sign-off goals taken from the new top before its recovery.
      - 63.3% and 67.0%
 
 Release 1.3 is prepared from commit 6a7a5ed (layouts) with the goals of
-f7dae59. In an empty build folder, ``make tile tile-timing top-synth``,
-``make top-eco`` and ``make top-gds top-views top-trim trim-gds trim-views
-top-recover`` built both levels, and ``signoff run
+f7dae59. In a build folder that started empty, ``make tile tile-timing
+top-synth``, ``make tile-recover``, ``make top-eco`` and ``make top-gds
+top-views top-trim trim-gds trim-views top-recover`` built both levels, each
+stage again from the one whose script changed. ``signoff run
 signoff/dmm_tile_recover.toml --record`` gave SIGNOFF PASS at
-``dmm_tile_recover`` (28 checks, figures equal to release 1.2's).
+``dmm_tile_recover`` (28 checks, figures equal to release 1.2's), and
 ``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record`` then gave
-SIGNOFF PASS at `gorgonea_dmm_recover` (30 checks, 58 minutes, frozen 7 of 7 and goals 5 of 5). The own checks of ``make signoff`` passed on the same build
-(run record). ``make handoff`` at 2614ac0 built the hand-off from these
-layouts; the outline check passed on its six LEF, DEF and GDS files, and
-``make check-handoff-sdc`` found every compared slack within 0.001 ps in all
-eight cases. ``make signoff`` itself, which rebuilds from a clean checkout,
-was not run on release 1.3, nor were the release bars (``--release``).
+SIGNOFF PASS at ``gorgonea_dmm_recover`` (30 checks, 58 minutes, frozen 7 of
+7 and goals 5 of 5). The own checks of ``make signoff`` passed on the same
+build (run record). ``make handoff`` at 2614ac0 built the hand-off from
+these layouts; the outline check passed on its six LEF, DEF and GDS files,
+and ``make check-handoff-sdc`` found every compared slack within 0.001 ps in
+all eight cases. ``make signoff`` itself, which rebuilds from a clean
+checkout in one command, was not run on release 1.3, nor were the release
+bars (``--release``).
 
 What stays open in 1.3:
 
