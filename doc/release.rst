@@ -63,9 +63,18 @@ SIGNOFF PASS at ``gorgonea_dmm_recover`` (30 checks, 58 minutes, frozen 7 of
 build (run record). ``make handoff`` at 2614ac0 built the hand-off from
 these layouts; the outline check passed on its six LEF, DEF and GDS files,
 and ``make check-handoff-sdc`` found every compared slack within 0.001 ps in
-all eight cases. ``make signoff`` itself, which rebuilds from a clean
-checkout in one command, was not run on release 1.3, nor were the release
-bars (``--release``).
+all eight cases. With the record committed (79a34a1), the release bars on
+the same build: ``signoff run signoff/dmm_tile_recover.toml --release`` at
+c6fc5bf gave ``SIGNOFF PASS dmm_tile_recover: 29 passed`` in 10 minutes
+(record 14 of 14), and ``signoff run signoff/gorgonea_dmm_recover.toml -j 8
+--release`` at 5ec61d2 gave ``SIGNOFF PASS gorgonea_dmm_recover: 31
+passed`` in 58 minutes (frozen 7 of 7, goals 5 of 5, levels 1 of 1, record
+18 of 18). Both checkouts differ from f7dae59 in records and documents only.
+``make signoff`` itself, which rebuilds from a clean checkout in one
+command, was not run on release 1.3. Release 1.3 is commit f7dae59, whose
+layouts are those built at 6a7a5ed (the later commits change records and
+documents only), with its record in 79a34a1 and the hand-off that ``make
+handoff`` builds from them.
 
 What stays open in 1.3:
 

@@ -571,3 +571,25 @@ records beside this table give the paths and the reasons.
      - 0
      - 16,767.6 um2, 8,808 spine cells swapped
      - Spine mend, release 1.3
+   * - Release 1.3, release bars of the tile
+     - c6fc5bf (build of 6a7a5ed)
+     - tile
+     - ``signoff run --release``: SIGNOFF PASS dmm_tile_recover, 29 checks, record 14 of 14, 10 minutes
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2
+     - Spine mend, release 1.3
+   * - Release 1.3, release bars of the top
+     - 5ec61d2 (build of 6a7a5ed)
+     - top
+     - ``signoff run -j 8 --release``: SIGNOFF PASS gorgonea_dmm_recover, 31 checks, record 18 of 18, 58 minutes
+     - +3.770
+     - 0
+     - 8.438
+     - 
+     - 0
+     - 16,767.6 um2
+     - Spine mend, release 1.3

@@ -244,8 +244,13 @@ Both runs were made in this release's build folder, each with ``--record``.
        and 99.7% of branches, mutants with the two known survivors (0 in
        ``dmm_fp32_sub``, 96 in ``dmm_result_unit``)
 
-The record of both runs is committed in 79a34a1. The release bars
-(``--release``) were not run.
+The record of both runs is committed in 79a34a1. The release bars then ran
+on the same build: ``signoff run signoff/dmm_tile_recover.toml --release``
+at c6fc5bf gave ``SIGNOFF PASS dmm_tile_recover: 29 passed`` in 10 minutes
+(record 14 of 14), and ``signoff run signoff/gorgonea_dmm_recover.toml -j 8
+--release`` at 5ec61d2 gave ``SIGNOFF PASS gorgonea_dmm_recover: 31
+passed`` in 58 minutes (frozen 7 of 7, goals 5 of 5, record 18 of 18). Both
+checkouts differ from f7dae59 in records and documents only.
 
 .. code-block:: text
 
