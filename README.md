@@ -14,7 +14,7 @@ twelve SRAMs.
 
 *The routed top of release 1.3 after its power recovery (run 5 of Spine mend, release 1.3, build of 6a7a5ed), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: release 1.3 mends four faults of the spine (issue 22: two port
+**Status: release 1.3 mends four faults of the spine (two port
 resets and two causes of late pass starts), and both levels are signed off
 on its layouts.** The tile is unchanged. The top was laid out again from the
 mended RTL through the same chain as release 1.2 (flow, supply trim, power
