@@ -14,53 +14,35 @@ twelve SRAMs.
 
 *The routed top of release 1.3 after its power recovery (run 5 of Spine mend, release 1.3, build of 6a7a5ed), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
-**Status: release 1.3 mends four faults of the spine (two port
-resets and two causes of late pass starts), and both levels are signed off
-on its layouts.** The tile is unchanged. The top was laid out again from the
-mended RTL through the same chain as release 1.2 (flow, supply trim, power
-recovery), in an empty build folder, with the flow fixes that run record
-Spine mend, release 1.3 ([runs/spine_mend_1.rst](runs/spine_mend_1.rst))
-gives. `signoff run signoff/dmm_tile_recover.toml --record` gave SIGNOFF
-PASS at `dmm_tile_recover` (28 checks) on the build of 2e7e50c, and
-`signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record` gave
-SIGNOFF PASS at `gorgonea_dmm_recover` (30 checks, 58 minutes, frozen 7 of 7 and goals 5 of 5) on the build of 6a7a5ed (checkout at f7dae59). `runs/signoff.csv`
-holds their figures (committed in 79a34a1), and `signoff/pending` is
-empty. The project's own checks on the same build passed: the flow gates,
-the floorplan check, the outline check of both levels' LEF, DEF and GDS (and
-its failure on the 1.0 top's views), the stream latency check in all 12 top
-tests, the threshold-voltage, slice and four-state reset checks with their
-bad inputs, flat timing (+5.1 ps setup at SS, +9.7 ps hold at FF), scan
-shift through all 11 chains, and the equivalence of both levels' final
-netlists with their RTL, with its bad inputs. `make handoff` at 2614ac0
-built the hand-off from these layouts in 8 minutes; the outline check passed
-on all six of its LEF, DEF and GDS files, and `make check-handoff-sdc` found
-every compared slack of its SDC files within 0.001 ps of the sign-off SDC's
-in all eight level, mode and corner cases. With the record committed, the
-release bars on the same build: `signoff run signoff/dmm_tile_recover.toml
---release` (checkout c6fc5bf) gave `SIGNOFF PASS dmm_tile_recover: 29
-passed` in 10 minutes, its record check passing all 14 items, and then
-`signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release` (checkout
-5ec61d2; both differ from f7dae59 in records and documents only) gave
-`SIGNOFF PASS gorgonea_dmm_recover: 31 passed` in 58 minutes, with frozen 7
-of 7, goals 5 of 5, levels 1 of 1 and its record check passing all 18 items.
-`make signoff`, which rebuilds everything in one command from a clean
-checkout, was not run on release 1.3. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
+**Status: release 1.3 mends four faults of the spine (two port resets and
+two causes of late pass starts). It is not yet signed off: `make signoff`,
+which rebuilds every level from a clean checkout and runs the sign-off
+command and the own checks in one command, has not yet given its verdict on
+release 1.3.** What was run: the layouts were built stage by stage in one
+build folder that started empty (the tile judged at 2e7e50c, the top built
+at 6a7a5ed, its recovery goals at f7dae59); on that build `signoff run`
+gave SIGNOFF PASS at `dmm_tile_recover` (28 checks) and at
+`gorgonea_dmm_recover` (30 checks), with the figures in `runs/signoff.csv`
+(79a34a1), the release bars gave SIGNOFF PASS at both levels (29 and 31
+checks), and the project's own checks passed. `signoff/pending` is empty.
+The release note and the run record Spine mend, release 1.3
+([runs/spine_mend_1.rst](runs/spine_mend_1.rst)) give each run. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
 gives each target with the run that measured it (runs are listed in
 [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | tile sign-off (2e7e50c) | met, signed off |
-| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | tile sign-off (2e7e50c) | met, signed off |
-| Core clock, setup at SS, top | slack >= 0 | +3.770 ps, sign-off (tiles by their Liberty views); +5.1 ps in flat timing | top sign-off (6a7a5ed) | met, signed off |
-| Hold at FF, top | slack >= 0 | +8.438 ps, sign-off; +9.7 ps in flat timing | top sign-off (6a7a5ed) | met, signed off |
-| Modes func and shift | both clean | tile: setup +10.1 ps, hold +9.6 ps; top: setup +3.770 ps, hold +8.438 ps (worst of both modes) | both sign-off runs | met, signed off |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | tile sign-off (2e7e50c) | met (stage-by-stage build; `make signoff` not yet run) |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | tile sign-off (2e7e50c) | met (stage-by-stage build; `make signoff` not yet run) |
+| Core clock, setup at SS, top | slack >= 0 | +3.770 ps, sign-off (tiles by their Liberty views); +5.1 ps in flat timing | top sign-off (6a7a5ed) | met (stage-by-stage build; `make signoff` not yet run) |
+| Hold at FF, top | slack >= 0 | +8.438 ps, sign-off; +9.7 ps in flat timing | top sign-off (6a7a5ed) | met (stage-by-stage build; `make signoff` not yet run) |
+| Modes func and shift | both clean | tile: setup +10.1 ps, hold +9.6 ps; top: setup +3.770 ps, hold +8.438 ps (worst of both modes) | both sign-off runs | met (stage-by-stage build; `make signoff` not yet run) |
 | SLVT share | at most 28% of cells | tile 20.2%; top spine 8.0% after the recovery (12.2% before) | recovery reports (6a7a5ed) | met |
 | Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 74.8% of the rows after routing, unchanged by the recovery | tile sign-off (2e7e50c) | met at floorplan |
 | Top utilization | 62% | spine 63.3% at floorplan, 67.0% placed, 75.7% of its rows on the final database | Spine mend, release 1.3, run 5; `scripts/power_breakdown.py` on the top sign-off | not met (open; the outline is frozen by the die-area goal) |
 | Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` (6a7a5ed) | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile layout; `make check-floorplan` | met |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (6.5 mV; an estimate: SRAMs at 1.5 mW) | top sign-off (6a7a5ed) | met, signed off |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (6.5 mV; an estimate: SRAMs at 1.5 mW) | top sign-off (6a7a5ed) | met (stage-by-stage build; `make signoff` not yet run) |
 | Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128, the worst of the three patterns of the sustained test, whose returns fall on pass starts | top bench, workload run, in the top sign-off (6a7a5ed) | met |
 | Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make checks` | met |
 | Scan | chains per clock domain, every chain shifts | 11 chains, 109,290 flops, all shift in simulation | `make check-scan` (6a7a5ed) | met |
