@@ -50,31 +50,21 @@ band and sign-off goals taken from the new top before its recovery.
      - 62.2% and 65.8%
      - 63.3% and 67.0%
 
-Release 1.3 is prepared from commit 6a7a5ed (layouts) with the goals of
-f7dae59. In a build folder that started empty, ``make tile tile-timing
-top-synth``, ``make tile-recover``, ``make top-eco`` and ``make top-gds
-top-views top-trim trim-gds trim-views top-recover`` built both levels, each
-stage again from the one whose script changed. ``signoff run
-signoff/dmm_tile_recover.toml --record`` gave SIGNOFF PASS at
-``dmm_tile_recover`` (28 checks, figures equal to release 1.2's), and
-``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record`` then gave
-SIGNOFF PASS at ``gorgonea_dmm_recover`` (30 checks, 58 minutes, frozen 7 of
-7 and goals 5 of 5). The own checks of ``make signoff`` passed on the same
-build (run record). ``make handoff`` at 2614ac0 built the hand-off from
-these layouts; the outline check passed on its six LEF, DEF and GDS files,
-and ``make check-handoff-sdc`` found every compared slack within 0.001 ps in
-all eight cases. With the record committed (79a34a1), the release bars on
-the same build: ``signoff run signoff/dmm_tile_recover.toml --release`` at
-c6fc5bf gave ``SIGNOFF PASS dmm_tile_recover: 29 passed`` in 10 minutes
-(record 14 of 14), and ``signoff run signoff/gorgonea_dmm_recover.toml -j 8
---release`` at 5ec61d2 gave ``SIGNOFF PASS gorgonea_dmm_recover: 31
-passed`` in 58 minutes (frozen 7 of 7, goals 5 of 5, levels 1 of 1, record
-18 of 18). Both checkouts differ from f7dae59 in records and documents only.
-``make signoff`` itself, which rebuilds from a clean checkout in one
-command, was not run on release 1.3. Release 1.3 is commit f7dae59, whose
-layouts are those built at 6a7a5ed (the later commits change records and
-documents only), with its record in 79a34a1 and the hand-off that ``make
-handoff`` builds from them.
+Release 1.3 is commit f7dae59. ``make signoff RECORD=1`` from a clean
+checkout of f086cf7, which differs from it in records and documents only,
+rebuilt both levels from an empty build folder and gave SIGNOFF PASS at
+``dmm_tile_recover`` (28 checks) and at ``gorgonea_dmm_recover`` (30 checks,
+frozen 7 of 7, goals 5 of 5), with every own check passing
+(``signoff-all: 18 passed, 0 failed``, 92 minutes). Its figures equal the
+record committed in 79a34a1. The release bars on that build gave
+``SIGNOFF PASS dmm_tile_recover: 29 passed`` (record 14 of 14) and
+``SIGNOFF PASS gorgonea_dmm_recover: 31 passed`` (record 18 of 18, frozen 7
+of 7, goals 5 of 5). The hand-off is what ``make handoff`` builds from these
+layouts; built at 2614ac0 from a stage-by-stage build whose figures the
+clean rebuild equals, it passed the outline check on its six LEF, DEF and
+GDS files, and ``make check-handoff-sdc`` found every compared slack within
+0.001 ps in all eight cases. The run record (Spine mend, release 1.3) gives
+each run.
 
 What stays open in 1.3:
 

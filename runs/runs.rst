@@ -593,3 +593,58 @@ records beside this table give the paths and the reasons.
      - 0
      - 16,767.6 um2
      - Spine mend, release 1.3
+   * - Release 1.3, ``make signoff RECORD=1`` from a clean checkout, first
+     - 1accb7e
+     - tile
+     - sign-off: SIGNOFF PASS dmm_tile_recover, 27 checks, the lock check not applicable in the clone's folder; stopped in the top's sign-off
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2
+     - Spine mend, release 1.3
+   * - Release 1.3, ``make signoff RECORD=1`` from a clean checkout
+     - f086cf7
+     - tile
+     - sign-off: SIGNOFF PASS dmm_tile_recover, 28 checks, 30.722 mW
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2, 1,359 cells swapped
+     - Spine mend, release 1.3
+   * - Release 1.3, ``make signoff RECORD=1`` from a clean checkout
+     - f086cf7
+     - top
+     - sign-off: SIGNOFF PASS gorgonea_dmm_recover, 30 checks, 383.61 mW, 55 minutes; flat timing +5.1 / +9.7 ps; ``signoff-all: 18 passed, 0 failed`` in 92 minutes
+     - +3.770
+     - 0
+     - 8.438
+     - 62 (route, before the ECO)
+     - 0
+     - 16,767.6 um2, 8,808 spine cells swapped
+     - Spine mend, release 1.3
+   * - Release 1.3, release bars of the tile on the ``make signoff`` build
+     - f086cf7
+     - tile
+     - ``signoff run --release``: SIGNOFF PASS dmm_tile_recover, 29 checks, record 14 of 14, 9 minutes
+     - +10.064
+     - 0
+     - 9.574
+     - 
+     - 0
+     - 9,527.1 um2
+     - Spine mend, release 1.3
+   * - Release 1.3, release bars of the top on the ``make signoff`` build
+     - f086cf7
+     - top
+     - ``signoff run -j 8 --release``: SIGNOFF PASS gorgonea_dmm_recover, 31 checks, record 18 of 18, frozen 7 of 7, goals 5 of 5, 56 minutes
+     - +3.770
+     - 0
+     - 8.438
+     - 
+     - 0
+     - 16,767.6 um2
+     - Spine mend, release 1.3

@@ -271,3 +271,84 @@ and ``make check-handoff-sdc`` compared each level, mode and corner under the
 sign-off SDC and under the hand-off SDC: the largest difference was 0.001 ps
 in all eight cases (top ``func`` at SS: setup +3.731 and +3.730 ps, hold
 +30.386 ps; at FF hold +9.743 ps under both).
+
+Sign-off in one command
+-----------------------
+
+``make signoff RECORD=1`` ran once from a clean clone of f086cf7, with an
+empty build folder, on eight threads a step; f086cf7 differs from f7dae59 in
+records and documents only. It took 92 minutes and ended with
+``signoff-all: 18 passed, 0 failed``. A first such run, from a clone in a
+folder where sign-off's lock check found no lock to compare, was stopped in
+the top's sign-off: its layouts had given the figures below, and its tile
+sign-off gave SIGNOFF PASS with the lock check not applicable. The run was
+then made again from a clone where the lock is compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make tile tile-timing``
+     - passed
+     - 187 s
+   * - ``make top-eco top-gds top-views``
+     - passed: route WNS -6.6 ps, overflow 62; ECO setup +3.1 ps, hold
+       +8.7 ps, router DRC 0 (as run 5)
+     - 386 s
+   * - ``make top-trim trim-gds trim-views``
+     - passed
+     - 51 s
+   * - ``make tile-recover``
+     - passed
+     - 148 s
+   * - ``make top-recover``
+     - passed: 8,808 spine cells swapped, SLVT 12.2% to 8.0% (as run 5)
+     - 472 s
+   * - ``signoff run signoff/dmm_tile_recover.toml --record``
+     - SIGNOFF PASS dmm_tile_recover, 28 checks: setup +10.064 ps, hold
+       +9.574 ps, 30.722 mW
+     - 502 s
+   * - ``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --record``
+     - SIGNOFF PASS gorgonea_dmm_recover, 30 checks (frozen 7 of 7, goals 5
+       of 5, levels 1 of 1): setup +3.770 ps, hold +8.438 ps, 383.61 mW
+     - 3,275 s
+   * - Flow gates of both levels, floorplan, outline (and its failure on the
+       1.0 top), ``make checks``, ``make check-faults``
+     - passed
+     - 146 s
+   * - ``make flat-timing``
+     - passed: setup +5.1 ps at SS, hold +9.7 ps at FF
+     - 62 s
+   * - ``make check-scan``
+     - passed: 11 chains, 109,290 flops
+     - 31 s
+   * - ``make check-equivalence``, ``make fault-equivalence``
+     - passed at both levels (top: 21,557 reference and 21,532 netlist
+       register bits), and failed on each bad input as it should
+     - 241 s
+
+Every figure equals that of the stage-by-stage build of run 5, and both
+sign-off runs wrote into ``runs/signoff.csv`` the figures it already held,
+so the record committed in 79a34a1 stands unchanged.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 344 s
+   PASS  frozen       7 of 7 items passed, 420 s
+   PASS  drc          3 of 3 items passed, 3260 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_l3_batch_cycles=128 bench_lanes_per_tile=1 synth_cells=82205 ... power_mw=383.61 period_ns=0.714 setup_slack_ns=0.00377 hold_slack_ns=0.008438 ...
+   SIGNOFF PASS gorgonea_dmm_recover: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The release bars then ran on that build, from the same clone:
+``signoff run signoff/dmm_tile_recover.toml --release`` gave ``SIGNOFF PASS
+dmm_tile_recover: 29 passed`` in 9 minutes, its record check passing all 14
+items (while the own checks of the run still shared the machine), and
+``signoff run signoff/gorgonea_dmm_recover.toml -j 8 --release`` gave
+``SIGNOFF PASS gorgonea_dmm_recover: 31 passed`` in 56 minutes, with lock 2
+of 2, frozen 7 of 7, goals 5 of 5, levels 1 of 1 and its record check
+passing all 18 items.

@@ -12,46 +12,47 @@ twelve SRAMs.
 
 ![Routed top: two columns of four tiles (east column R180) beside the spine and its twelve SRAMs](doc/figures/gorgonea_dmm_routed.png)
 
-*The routed top of release 1.3 after its power recovery (run 5 of Spine mend, release 1.3, build of 6a7a5ed), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
+*The routed top of release 1.3 after its power recovery (`make signoff` from a clean checkout of f086cf7), drawn by `scripts/layout_picture.tcl` from its DEF; `doc/figures/dmm_tile_routed.png` is the signed-off tile, drawn the same way.*
 
 **Status: release 1.3 mends four faults of the spine (two port resets and
-two causes of late pass starts). It is not yet signed off: `make signoff`,
-which rebuilds every level from a clean checkout and runs the sign-off
-command and the own checks in one command, has not yet given its verdict on
-release 1.3.** What was run: the layouts were built stage by stage in one
-build folder that started empty (the tile judged at 2e7e50c, the top built
-at 6a7a5ed, its recovery goals at f7dae59); on that build `signoff run`
-gave SIGNOFF PASS at `dmm_tile_recover` (28 checks) and at
-`gorgonea_dmm_recover` (30 checks), with the figures in `runs/signoff.csv`
-(79a34a1), the release bars gave SIGNOFF PASS at both levels (29 and 31
-checks), and the project's own checks passed. `signoff/pending` is empty.
-The release note and the run record Spine mend, release 1.3
-([runs/spine_mend_1.rst](runs/spine_mend_1.rst)) give each run. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
+two causes of late pass starts) and is signed off at both levels.** `make
+signoff RECORD=1` from a clean checkout of f086cf7 (whose design, flow and
+sign-off files are those of release 1.3, f7dae59), with an empty build
+folder, rebuilt both levels to GDS with their ECOs, the top's supply trim
+and both power recoveries, gave SIGNOFF PASS at `dmm_tile_recover` (28
+checks) and at `gorgonea_dmm_recover` (30 checks), and passed every own
+check: `signoff-all: 18 passed, 0 failed` in 92 minutes. Its figures equal
+the committed record (`runs/signoff.csv`, 79a34a1). On that build the
+release bars gave SIGNOFF PASS at both levels (29 and 31 checks).
+`signoff/pending` is empty. Sign-off does not close every target: the
+top's 62% fill is not met (table below), and the release note lists what
+else stays open. The run record Spine mend, release 1.3
+([runs/spine_mend_1.rst](runs/spine_mend_1.rst)) gives each step. Releases 1.3, 1.2, 1.1 and 1.0 are described below. The table
 gives each target with the run that measured it (runs are listed in
 [runs/runs.rst](runs/runs.rst)).
 
 | Target (Gorgonea-DMM requirements) | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | tile sign-off (2e7e50c) | met (stage-by-stage build; `make signoff` not yet run) |
-| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | tile sign-off (2e7e50c) | met (stage-by-stage build; `make signoff` not yet run) |
-| Core clock, setup at SS, top | slack >= 0 | +3.770 ps, sign-off (tiles by their Liberty views); +5.1 ps in flat timing | top sign-off (6a7a5ed) | met (stage-by-stage build; `make signoff` not yet run) |
-| Hold at FF, top | slack >= 0 | +8.438 ps, sign-off; +9.7 ps in flat timing | top sign-off (6a7a5ed) | met (stage-by-stage build; `make signoff` not yet run) |
-| Modes func and shift | both clean | tile: setup +10.1 ps, hold +9.6 ps; top: setup +3.770 ps, hold +8.438 ps (worst of both modes) | both sign-off runs | met (stage-by-stage build; `make signoff` not yet run) |
-| SLVT share | at most 28% of cells | tile 20.2%; top spine 8.0% after the recovery (12.2% before) | recovery reports (6a7a5ed) | met |
-| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 74.8% of the rows after routing, unchanged by the recovery | tile sign-off (2e7e50c) | met at floorplan |
+| Core clock, setup at SS, 5% OCV, tile | 714 ps, slack >= 0 | +10.1 ps, sign-off | tile sign-off (`make signoff`, f086cf7) | met, signed off |
+| Hold at FF, tile | slack >= 0 | +9.6 ps, sign-off | tile sign-off (`make signoff`, f086cf7) | met, signed off |
+| Core clock, setup at SS, top | slack >= 0 | +3.770 ps, sign-off (tiles by their Liberty views); +5.1 ps in flat timing | top sign-off (`make signoff`, f086cf7) | met, signed off |
+| Hold at FF, top | slack >= 0 | +8.438 ps, sign-off; +9.7 ps in flat timing | top sign-off (`make signoff`, f086cf7) | met, signed off |
+| Modes func and shift | both clean | tile: setup +10.1 ps, hold +9.6 ps; top: setup +3.770 ps, hold +8.438 ps (worst of both modes) | both sign-off runs | met, signed off |
+| SLVT share | at most 28% of cells | tile 20.2%; top spine 8.0% after the recovery (12.2% before) | recovery reports (`make signoff`, f086cf7) | met |
+| Tile shape and utilization | about 3:1 at 68% | core 194.67 x 65.34 um sized at 68%; 74.8% of the rows after routing, unchanged by the recovery | tile sign-off (`make signoff`, f086cf7) | met at floorplan |
 | Top utilization | 62% | spine 63.3% at floorplan, 67.0% placed, 75.7% of its rows on the final database | Spine mend, release 1.3, run 5; `scripts/power_breakdown.py` on the top sign-off | not met (open; the outline is frozen by the die-area goal) |
-| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` (6a7a5ed) | met |
+| Channels | at most 10 um | 4.30 to 8.89 um | `make check-floorplan` (`make signoff`, f086cf7) | met |
 | Layers | tile M1-M6 with a third of M6 free; top to M7; M8/M9 power | tile leaves 352 of 1,055 M6 tracks free; top routes M2-M7 | Tile layout; `make check-floorplan` | met |
-| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (6.5 mV; an estimate: SRAMs at 1.5 mW) | top sign-off (6a7a5ed) | met (stage-by-stage build; `make signoff` not yet run) |
-| Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128, the worst of the three patterns of the sustained test, whose returns fall on pass starts | top bench, workload run, in the top sign-off (6a7a5ed) | met |
+| Static drop | 2% per rail, split 0.5% tile and 1.5% top | tile 0.25%; top 0.93% (6.5 mV; an estimate: SRAMs at 1.5 mW) | top sign-off (`make signoff`, f086cf7) | met, signed off |
+| Throughput | l3_batch_cycles x lanes_per_tile <= 128 | 128 x 1 = 128, the worst of the three patterns of the sustained test, whose returns fall on pass starts | top bench, workload run, in the top sign-off (`make signoff`, f086cf7) | met |
 | Slice placement | every stream, sheared-vertex and edge-function register within two rows of its slot | 0 of 760 off slot in the routed tile | `make check-slices`, in CI and `make checks` | met |
-| Scan | chains per clock domain, every chain shifts | 11 chains, 109,290 flops, all shift in simulation | `make check-scan` (6a7a5ed) | met |
-| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` (6a7a5ed), in CI | met |
-| Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check (6a7a5ed) | met |
+| Scan | chains per clock domain, every chain shifts | 11 chains, 109,290 flops, all shift in simulation | `make check-scan` (`make signoff`, f086cf7) | met |
+| Equivalence | last netlist of each level equal to its RTL | proved at both levels, with x in the RTL taken as free | `make check-equivalence` (`make signoff`, f086cf7), in CI | met |
+| Coverage | 90% of lines and branches | top 100% / 99.7%, tile 100% / 100% | sign-off coverage check (`make signoff`, f086cf7) | met |
 | Size | planned 38,000 (tile), 31,000 (top) | 50,869 and 82,225 synthesized cells (the top 82,205 without its tiles and SRAMs in sign-off's count) | synthesis; both sign-off runs | planned size corrected in the specification |
 | Die area | goal at RTL freeze: at most 159,300 um2 (top), 13,300 um2 (tile) | 159,290 um2 and 13,291 um2 | both sign-off runs | met |
-| Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register | `make check-stream` in `make checks` (6a7a5ed), in CI | met, own check (sign-off's bench runs without the probes) |
-| Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` (6a7a5ed), in CI | met |
+| Nine-cycle stream | a triangle reaches tile 7's input register at most 9 cycles after the feeder's output register | all triangles of all 12 top tests in 9 cycles, one cycle in the turn register | `make check-stream` in `make checks` (`make signoff`, f086cf7), in CI | met, own check (sign-off's bench runs without the probes) |
+| Outline | every shape of each level's views inside its outline | no shape outside in the LEF, DEF or GDS of either level; the 1.0 top had 147, 196 and 196 | `make check-outline` (`make signoff`, f086cf7), in CI | met |
 
 ## Release 1.3
 
@@ -67,34 +68,26 @@ fault has a test in the top bench that fails on the RTL before the mend,
 inside the existing twelve runs; the sustained test, whose L1 returns fall
 on pass starts, now gives the throughput figure. The tile is unchanged.
 
-The top was laid out again from the mended RTL, as a new run through the
-same chain as release 1.2, with these flow changes: SRAM clocks hang only on
-leaves of the free tree (the first layout had clocked a request-table SRAM
-from a gated leaf, which the equivalence check found in CI); the four commit
-register files read a tree level before they write; the core port reset copy
-is clocked a tree level above its leaf; the ECO takes hold padding off ends
-that miss setup before its setup repair; the power recovery's guard band
-comes from flat timing of the new top; and the recovery's sign-off goals
-compare with the new top before its recovery. The run record gives each run,
-the paths behind each change, and what the new tests leave out. Every ECO
-script runs on the release 1.3 layouts (the supply trim still cuts 98 M9
-straps, 98 M9 pin shapes and 224 edge shapes), so none is kept outside the
-build. The breakdown of the top's power and area in its sign-off run is in
+The top was laid out again from the mended RTL through the same chain as
+release 1.2 (flow, supply trim, power recovery, each ECO script on the new
+layouts), with the flow changes that the release note
+([doc/release.rst](doc/release.rst)) lists, together with what stays open;
+the run record gives the paths behind each change. The breakdown of the
+top's power and area in its sign-off run is in
 [runs/breakdown_release_1_3.rst](runs/breakdown_release_1_3.rst)
-(generated by `scripts/power_breakdown.py`). The release note
-([doc/release.rst](doc/release.rst)) gives what changed and what stays open.
-Release 1.3 is commit f7dae59, whose layouts are those built at 6a7a5ed (the
-later commits change records and documents only), with its record in
-79a34a1 and the hand-off that `make handoff` builds from them.
+(generated by `scripts/power_breakdown.py`). Release 1.3 is commit f7dae59,
+signed off by the `make signoff` run above from a clean checkout of f086cf7
+(records and documents changed only), with its record in 79a34a1 and the
+hand-off that `make handoff` builds from them.
 
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
 | l3_batch_cycles, sustained returns on pass starts | 129 (the sustained test on the 1.2 RTL) | 128 | top bench, workload run (Spine mend, release 1.3) |
 | Top synthesized cells | 81,091 | 82,225 | synthesis of fbec487 |
-| Top setup at SS, hold at FF (sign-off) | +3.770, +11.151 ps | +3.770, +8.438 ps | top sign-off (6a7a5ed) |
-| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +5.1, +9.7 ps | `make flat-timing` (6a7a5ed) |
-| Top power (TT, the bench's workload) | 379.268 mW (1.2 workload) | 383.614 mW on a longer workload (384.04 mW before the recovery) | top sign-off (6a7a5ed); partial power run of the trimmed top |
-| Spine cells changed by the recovery | 9,550 | 8,808 | recovery report (6a7a5ed) |
+| Top setup at SS, hold at FF (sign-off) | +3.770, +11.151 ps | +3.770, +8.438 ps | top sign-off (`make signoff`, f086cf7) |
+| Flat timing, setup at SS, hold at FF | +1.0, +11.7 ps | +5.1, +9.7 ps | `make flat-timing` (`make signoff`, f086cf7) |
+| Top power (TT, the bench's workload) | 379.268 mW (1.2 workload) | 383.614 mW on a longer workload (384.04 mW before the recovery) | top sign-off (`make signoff`, f086cf7); partial power run of the trimmed top |
+| Spine cells changed by the recovery | 9,550 | 8,808 | recovery report (`make signoff`, f086cf7) |
 | Spine fill at floorplan, placed | 62.2%, 65.8% | 63.3%, 67.0% | Spine mend, release 1.3, run 5 |
 
 ## Release 1.2
